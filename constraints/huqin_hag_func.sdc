@@ -1,0 +1,117 @@
+# ============================================================================
+# huqin_hag_func.sdc : top level, function mode and flow
+# ============================================================================
+
+# Units are ps and fF, as in the ASAP7 Liberty
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk     -period 1000  [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk apb_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ============================================================================
+# Row and output streams on clk
+# ============================================================================
+
+set core_outside [at_mean_arrival clk]
+
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid m_axis_tready}]
+set_input_delay  {*}$core_outside -max 450 $stream_inputs
+set_input_delay  {*}$core_outside -min 0   $stream_inputs
+
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tkeep* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 400 $stream_outputs
+set_output_delay {*}$core_outside -min 0   $stream_outputs
+
+# ============================================================================
+# APB and interrupt on apb_clk
+# ============================================================================
+
+set apb_outside [at_mean_arrival apb_clk]
+
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* apb_pstrb*}]
+set_input_delay  {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay  {*}$apb_outside -min 0    $apb_inputs
+
+# irq leaves a register and goes to the interrupt controller on the APB
+# clock, so it takes the APB outputs' budget
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0    $apb_outputs
+
+# ============================================================================
+# Scan and test on clk
+# ============================================================================
+
+# scan_en and test_mode come from the test controller's registers beside the
+# west edge, and fan out to every scan flop and reset bypass of the die, so
+# they keep most of the cycle for that tree
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside -max 100 $test_inputs
+set_input_delay  {*}$core_outside -min 0   $test_inputs
+
+# Chains run from and to the tester through the pad ring
+set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Each reset is asserted asynchronously and released through hag_reset_sync
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
+
+# An assertion of rst_n must clear s_axis_tready and m_axis_tvalid and reach
+# the synchronizer within one core cycle, whatever the edge it falls near, so
+# its paths are bounded instead of timed against a clock edge
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Hold is not checked from an asynchronous assertion
+set_false_path -hold -from [get_ports rst_n]
+
+# An assertion of apb_rst_n must clear apb_pready and reach its synchronizer
+# within one APB cycle
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+# Hold is not checked from an asynchronous assertion
+set_false_path -hold -from [get_ports apb_rst_n]
+
+# ============================================================================
+# Crossings between clk and apb_clk
+# ============================================================================
+
+# Every crossing is a request or acknowledge through a two-flop hag_sync, and
+# the data that goes with it is held until the other side has sampled it.
+# Each path is bounded by one core period so that the held data settle
+# before the earliest sampling edge in either domain.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+# The two clocks have no phase relation, so a hold check between them means nothing
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

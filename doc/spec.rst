@@ -1,0 +1,660 @@
+.. ===========================================================================
+.. spec.rst : Huqin-HAG specification, floorplan and budgets
+.. ===========================================================================
+
+============================
+Huqin-HAG specification
+============================
+
+1. Design
+=========
+
+Huqin-HAG is a hash aggregation engine for one DDR5-8000 channel of a
+database offload processor. It groups rows by a 64-bit key and keeps a 64-bit
+SUM and a 32-bit COUNT per group. Rows whose spill partition has filled up
+leave the engine as spilled rows, and a bloom filter records their keys so
+that each group can be marked final or partial when it is flushed.
+
+The core clock ``clk`` is the channel's 1:4 controller clock. At 8000 MT/s on
+a 64-bit channel the DRAM delivers 64 GB/s, and the 1:4 clock runs at
+1.0 GHz, so the engine must take 64 bytes per cycle. That is one 512-bit beat
+holding four rows of 128 bits (key and value). Ports, registers and the
+outcome of every request are specified in the Huqin-HAG interface document,
+which this specification does not repeat.
+
+The design is built in ASAP7 and has two levels. The table below lists them
+with the sizes used for planning.
+
+==========  =============  ======  ======  ==============  =====================
+Level       Module         Copies  SRAMs   Cell estimate   Outline
+==========  =============  ======  ======  ==============  =====================
+Partition   ``hag_bank``   4       12      22,000          2:1, 140.94 x 70.47 um
+Top         ``huqin_hag``  1       8       16,000          3:2, 293.9 x 195.9 um
+==========  =============  ======  ======  ==============  =====================
+
+The whole engine holds about 104,000 placed cells and 56 SRAMs.
+
+1.1 Targets
+-----------
+
+The specification's limits are listed below. Timing is checked at SS, 0.63 V,
+100 C with 5% OCV, and hold is also checked at FF.
+
+===========================================  ==================================
+Item                                         Limit
+===========================================  ==================================
+``clk`` period, function mode                1.0 ns
+``clk`` period, shift mode                   10 ns
+``apb_clk`` period, every mode               10 ns
+Setup uncertainty, hold uncertainty          30 ps, 8 ps
+Derate on the SRAM's typical-only view       10%
+Stream input delay, output delay             450 ps, 400 ps
+APB input delay, output delay                4 ns, 4 ns on ``apb_clk``
+SLVT share of cells                          at most 28%
+Starting utilization                         53% partition, 52% top
+Plain channel between partitions             at most 12 um
+Static IR drop per rail                      3% (2.5% top, 0.5% partition)
+SRAM power assumed for IR drop               0.8 mW per SRAM
+Cell ceiling                                 44,000 partition, 32,000 top
+Rows per 1,000 cycles, keys spread evenly    at least 3,990
+Rows per 1,000 cycles, one key               at least 990
+Rows per 1,000 cycles, uniform keys          recorded, not bound
+===========================================  ==================================
+
+2. Architecture
+===============
+
+2.1 Top units
+-------------
+
+Rows pass through the top units in the order of the table below. The depth
+is the number of ``clk`` stages that a row spends in the unit.
+
+=====================  ======================================================  =========
+Unit                   Function                                                Depth
+=====================  ======================================================  =========
+``hag_ingress``        Skid buffer on ``s_axis``, so that ``s_axis_tready``    1
+                       comes from a flop
+``hag_hash``           Four lanes. Rotates each key by the active level and    1
+                       computes CRC-32C and CRC-32 (section 4)
+``hag_distributor``    Steers the four rows by their bank field into one FIFO  1 + FIFO
+                       per bank (eight rows, up to four writes and one read
+                       per cycle)
+``hag_bank``           Bucket lookup, aggregate, allocate or spill (2.2)       3
+``hag_bloom``          One per bank. Sets two bits per spilled key, probes     2
+                       two bits per flushed group, clears between passes
+``hag_egress``         Packs rows or groups into beats, types them in          2
+                       ``m_axis_tuser``, skid buffer on ``m_axis``
+``hag_apb_regs``       Registers and ``irq``                                   APB
+``hag_cdc``            Request and acknowledge handshakes between the two      both
+                       clock domains, built from ``hag_sync``
+=====================  ======================================================  =========
+
+A beat is accepted only when every bank FIFO has room for all of the beat's
+rows that go to it. Each bank takes its rows in arrival order, so the outcome
+of a row is fixed by the input and not by the stalls. The bucket, the
+partition and both bloom indexes travel with the row into the bank. The bank
+stores the bloom indexes with each resident group, so the flush probe needs
+no second hash.
+
+2.2 Bank pipeline
+-----------------
+
+Each bank holds 128 buckets of four ways. All twelve SRAMs are read every
+cycle at the bucket address, and the way that a row hits or allocates is
+written at the end of its stage C2. The stages are given below.
+
+=====  =========================================================================
+Stage  Work
+=====  =========================================================================
+C0     Drives the bucket address to the twelve read ports. Compares the key and
+       bucket with the row one ahead, so that C1 can apply that row's
+       allocation without a second wide compare.
+C1     Four 64-bit key compares and the valid bits, with the allocation and
+       the freeze of the row one ahead applied. Picks the lowest free way and
+       decides hit, allocate or spill. Freezes the partition when a miss finds
+       the bucket full. Registers the aggregates of all four ways.
+C2     Selects the way's aggregates, then the bypass (a two-input select
+       between SRAM data and the previous result), then adds SUM (64 bits) and
+       COUNT (32 bits). The adder outputs drive the SRAM write data and the
+       bypass register directly. An allocation writes the key, the value, a
+       count of one, the valid bit and the bloom indexes.
+=====  =========================================================================
+
+Row *i* writes its bucket at the edge that ends its C2. The following rows
+get that bucket's data as shown below, and no other bypass exists.
+
+===============  ==================================  ===============================
+Row              Read of the bucket                  Source of the data
+===============  ==================================  ===============================
+*i* + 1          One edge before row *i* writes      Bypass register in C2
+*i* + 2          At the edge where row *i* writes    Forwarding in ``hag_sram_2p``
+*i* + 3, later   After row *i* has written           SRAM
+===============  ==================================  ===============================
+
+The wrapper forwards a write to a read of the same address at the same edge
+(write-first). The address match is registered one cycle early, so only a
+two-input select follows the SRAM read data. Consecutive rows of one key
+therefore never stall the bank.
+
+The bank never stalls a row in flight. It takes a new row only while its
+output FIFO has room for every row in C0 to C2 plus the one being taken, so
+back-pressure on ``m_axis`` stops the input and never holds SRAM read data.
+
+2.3 End of a pass and flush
+---------------------------
+
+The accepted beat with ``s_axis_tlast`` ends the pass. ``s_axis_tready`` falls
+and stays low while the engine drains, flushes and clears, and the engine
+states are those of the Huqin-HAG interface, section 5. The flush starts only
+when the ingress, the hash stage, the distributor, every bank and every bloom
+write stage are empty, so no spilled key can set its bloom bits after the
+probe has read them.
+
+During the flush each bank scans its 128 buckets in order, sends each valid
+way as a group on ``out_*`` and clears the valid bits behind it. Each bank
+sends at most one group per cycle and the egress carries three records per
+beat, so a full engine (2,048 groups) needs at least 683 cycles to flush. The
+bloom arrays are then cleared in 128 cycles, together with the frozen bits and
+occupancy counts. The pending level becomes active only after that clear, so
+every row of a pass is hashed at one level.
+
+2.4 Initialization walk
+-----------------------
+
+The SRAMs have no reset. After every core reset, and before the engine
+accepts a row, a walk writes zero to the COUNT word (which holds the valid
+bit) of every bucket and way and to every word of the bloom SRAMs. Both memory
+types have 128 words, so the walk takes 128 cycles. With the two-stage reset
+synchronizer and the registered ready this keeps the time to the first
+accepted beat within the bound of the Huqin-HAG interface, section 1.2.
+
+3. Memories
+===========
+
+All 56 SRAMs are the PDK's ``fakeregfile_128x64`` (8.36 x 33.6 um, 128 words
+of 64 bits, one read and one write port, bit write mask). They sit behind the
+wrapper ``hag_sram_2p``, which ties both clock pins to ``clk``, ties the mask
+high where no mask is used and holds the enables low in reset. The PDK's
+Verilog model does not match the LEF's ports, so the project's model in
+``rtl/macro`` is used for simulation. The read data arrive 218 ps after the
+clock edge. The PDK gives only a typical view of the SRAM, so every figure
+that depends on SRAM timing is an estimate and carries the 10% derate.
+
+The SRAMs are used as follows.
+
+===========================  =====  ====================================================
+Place                        Count  Contents of a word
+===========================  =====  ====================================================
+``hag_bank``, key            4      Key (64 bits)
+``hag_bank``, SUM            4      SUM (64 bits)
+``hag_bank``, COUNT          4      COUNT (32 bits), valid bit, two bloom indexes
+                                    (26 bits), 5 bits spare
+Top, bloom                   8      Two per bank, 8,192 filter bits each, set through
+                                    the write mask
+===========================  =====  ====================================================
+
+The count is 4 banks x 4 ways x 3 + 8 = 56 SRAMs. The resident capacity is
+4 banks x 128 buckets x 4 ways = 2,048 groups. Each bloom index has 13 bits
+(a 7-bit word address and a 6-bit bit select), which addresses one
+8,192-bit array, so each bank needs two arrays for its two indexes.
+
+3.1 Way count
+-------------
+
+The way count is the sizing parameter. It was planned at four and may be set
+from three to five after the first synthesis, to come nearest 104,000 placed
+cells. The table below shows what it changes.
+
+=====  ==============  ===========  =========  ===============================
+Ways   SRAMs in total  Capacity     SRAM row   Throughput
+=====  ==============  ===========  =========  ===============================
+3      44              1,536        111.2 um   unchanged
+4      56              2,048        136.3 um   unchanged
+5      68              2,560        179.4 um   unchanged
+=====  ==============  ===========  =========  ===============================
+
+A way adds three SRAMs per bank, one 64-bit key compare and wider way
+selects. The occupancy counts (10 bits) hold up to 640 groups per partition,
+which covers five ways. With three or five ways each SRAM type has an odd
+count, so one SRAM of each type stands alone with its own pin channel and
+takes 14.36 um of the row.
+
+4. Hashing
+==========
+
+4.1 Field map
+-------------
+
+The fields, polynomials and seeds are given in the Huqin-HAG interface,
+section 4.1. The bank, bucket and partition need 13 bits and the two bloom
+indexes 26 bits. A 32-bit CRC cannot supply 39 independent bits, so the bloom
+indexes come from a second CRC (CRC-32) of the same rotated key.
+
+Each output bit of either CRC is an XOR of at most 38 key bits and the seed
+term. This is six levels of two-input XOR, and the level's rotation is a
+four-input select on a value that is static during a pass, so the hash fits in
+one stage (section 9.2). The seed term is a register because CRC is linear in
+its initial value.
+
+4.2 Why the key is rotated
+--------------------------
+
+A CRC is linear over GF(2) in its data, so each field is a fixed matrix times
+the key, XORed with a constant that depends only on the seed. Changing the
+seed alone changes that constant and nothing else. Keys that had the same bank,
+bucket and partition at level 0 then share them at every level, and a spill
+pass that is streamed again lands in the same buckets as before. Rotating the
+key left by 13 x *L* bits before hashing gives each level a different matrix.
+
+The reference model computes the rank of the fields by elimination over
+GF(2), for keys that had the same bank, bucket and partition at every earlier
+level, and its tests (``tests/test_model.py``) hold the result. The table
+below is its output (``python3 -m model ranks``).
+
+=====  ===============  =====================  ======================
+Level  Key bits still   Bank, bucket and       Both bloom indexes
+       free             partition (13 bits)    (26 bits)
+=====  ===============  =====================  ======================
+0      64               13                     26
+1      51               13                     26
+2      38               13                     26
+3      25               13                     25
+=====  ===============  =====================  ======================
+
+With the rotation every field keeps all its bits varying at every level, and
+each bloom index alone also keeps its 13 bits. At level 3 the two bloom
+indexes together reach 25 bits because only 25 key bits remain free after
+three levels of 13 common bits. This is a property of 64-bit keys and not of
+the map. With the seed alone the bank, bucket and partition have rank 0 at
+levels 1 to 3. Rotating the CRC output instead of the key leaves 6 of 13 bits
+at level 2 and none at level 3.
+
+5. Distributor FIFO depth
+=========================
+
+With keys spread evenly (the four keys of each beat in four different banks)
+each bank gets one row per beat and drains one per cycle, so the engine takes
+four rows per cycle at any depth. With one key it takes one row per cycle. A
+beat whose four rows go to one bank can enter only if the FIFO holds at least
+four rows, which sets the minimum depth.
+
+With uniformly random keys each bank is loaded at one row per cycle on
+average, so no finite depth reaches four rows per cycle. A queue model was
+used to choose the depth. It offers a beat every cycle, draws each key's bank
+at random, accepts a beat only when all of its rows fit, and drains one row
+per bank per cycle. Its results (``python3 -m model queue``) are given below.
+
+=====  ======================  =====================
+Depth  Uniform keys, rows per  Flops per bank FIFO
+       cycle                   (165-bit rows)
+=====  ======================  =====================
+4      3.13                    660
+8      3.53                    1,320
+16     3.76                    2,640
+=====  ======================  =====================
+
+Depth 8 is used. Doubling it to 16 would add 0.23 rows per cycle for another
+5,280 flops at the top, about a third of the top's cell estimate. The
+testbench records the uniform-key rate as ``uniform_rows_per_kcycle``.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The two clocks are listed below. They are asynchronous to each other.
+
+=============  ==================  =================  ======================================
+Clock          Function mode       Shift mode         Domain
+=============  ==================  =================  ======================================
+``clk``        1.0 GHz             100 MHz            Everything but the APB registers
+``apb_clk``    100 MHz             100 MHz            ``hag_apb_regs``, APB side of
+                                                      ``hag_cdc``
+=============  ==================  =================  ======================================
+
+Every crossing is a request and acknowledge handshake through two-flop
+``hag_sync`` synchronizers, and data crosses only while it is held by that
+handshake. A data register held by a handshake has no reset and does not
+load during reset. Only the request and acknowledge flops are cleared, so a
+core reset cannot change data that the APB side is sampling. Clock gates
+(``hag_clock_gate``) gate the bank pipeline, the flush scanner, the FIFO
+storage and the APB register writes.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a
+``hag_reset_sync`` in its own domain. Every other flop has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. The following
+rules make that safe.
+
+* ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are gated by the
+  asynchronously asserted reset of their domain, so no transfer completes at
+  the edge that resets the logic behind it.
+* Every clock-gate enable is ORed with its domain's reset, so gated flops see
+  the reset.
+* Each reset is also synchronized into the other domain and clears both sides
+  of every handshake. A pending command is dropped and reported in STATUS.
+  APB copies of core-held fields clear with the core reset, and an APB access
+  to a core register during a core reset completes with ``apb_pslverr``.
+
+What each reset does alone, and the minimum lengths, are given in the
+Huqin-HAG interface, section 1. The 30 ns minimum of ``rst_n`` is three
+``apb_clk`` periods, so three ``apb_clk`` edges fall within any pulse whatever
+its phase, and at least two of them sample it cleanly on the APB side.
+
+6.3 Modes and scan
+------------------
+
+In function mode ``scan_en`` and ``test_mode`` are low. In shift mode both
+are high, ``clk`` runs at 100 MHz, the clock gates are enabled through their
+test pin and the reset synchronizers are bypassed. Each bank has four chains
+and the top has twenty (Huqin-HAG interface, section 9). Chains never mix
+clock domains, and no chain ends on the first stage of a synchronizer.
+
+7. Floorplan
+============
+
+7.1 Top
+-------
+
+The top is a 3:2 rectangle. The four partitions sit in two rows with a
+full-width strip between them, and each partition's pin edge faces the strip.
+
+::
+
+            +--------------------+----+--------------------+
+            |  bank 2 (R0)       |    |  bank 3 (R0)       |
+            |  pins on south     | ch |  pins on south     |
+    west:   +--------------------+----+--------------------+
+    APB,    |  strip: APB registers (west), hash,           |
+    clocks, |  distributor, bloom SRAMs by bank, egress     |
+    resets, +--------------------+----+--------------------+
+    scan,   |  bank 0 (MX)       |    |  bank 1 (MX)       |
+    irq     |  pins on north     | ch |  pins on north     |
+            +--------------------+----+--------------------+
+               south: s_axis and m_axis pins
+
+Both streams enter and leave on the south edge in the pin order of the
+stream-fabric neighbor, which the team keeps as a file that the pin placement
+reads. APB, clocks, resets, scan and ``irq`` are on the west edge. The
+streams run north over banks 0 and 1 on M7 into the strip. No top cell can be
+placed over a partition, so these wires are unbuffered for about 70 um and
+the stream port flops sit at the strip's south edge. Each bank's two bloom
+SRAMs are placed in the strip opposite that bank's pin field, because the
+spilled rows and flushed groups that use them leave the bank there.
+
+7.2 Partition
+-------------
+
+The twelve SRAMs stand in one row along the long edge opposite the pins. They
+form mirrored pairs whose pin edges face each other across a 6 um pin
+channel, and each pair holds two SRAMs of one type. Both SRAMs of a pair then
+share one write-data bus and the read address, so the channel carries about
+210 wires (128 read data, 64 write data, 14 address, 2 write enables, read
+enable and clock). A mixed pair would need about 276 wires. The vertical
+layers M3 and M5 give 48.6 tracks per um, so 6 um holds 292 tracks, which is
+72% use for a pair of one type and 95% for a mixed pair. The back edges of
+neighboring pairs carry no pins and abut, so the row is 6 x (2 x 8.36 + 6) =
+136.3 um long.
+
+The pipeline sits between the SRAM row and the pin edge, with the key compare
+in front of the key SRAMs and the adders in front of the SUM and COUNT SRAMs.
+Each SRAM has a 1.08 um halo on its pin edge, which lies inside the pin
+channel, and on its edge toward the pipeline. The rest of each pin channel
+(about 3.9 um) holds the hold buffers at the SRAM inputs.
+
+7.3 Pins
+--------
+
+The pin counts per edge, taken from the port lists of the Huqin-HAG
+interface, are given below.
+
+===========  ======  ==================================================  =====
+Level        Edge    Ports                                               Pins
+===========  ======  ==================================================  =====
+Partition    Strip   ``row_*`` (167), ``out_*`` (193), ``ctl_*`` and     403
+             side    ``sts_*`` (32), clock, reset and scan (11)
+Top          South   ``s_axis_*`` (579), ``m_axis_*`` (599)              1,178
+Top          West    ``apb_*`` (85), clocks and resets (4), scan (42),   132
+                     ``irq`` (1)
+===========  ======  ==================================================  =====
+
+The partition's 403 pins need 19 um of its 140.9 um edge at one M5 track
+each. The top's 1,178 stream pins need 75 um of the 294 um south edge at one
+M7 track each, and they fit within the width of banks 0 and 1. The top's
+north and east edges carry no signal pins.
+
+7.4 Outlines and utilization
+----------------------------
+
+Starting utilization is measured on the scan-inserted netlist at the
+floorplan. In a partition it is the standard-cell area over the core area
+left after the SRAMs and their halos. At the top it is the area of everything
+that the top's core holds, taken flat (the cells of the top and of the four
+partitions, and all 56 SRAMs), over the top's core area. The partition's die
+is its core plus a 2.16 um margin on each side, which puts the M4 pins of an
+SRAM at the core edge on tracks, and the die is the 2:1 rectangle. The
+planning figures below assume 0.118 um² per placed cell until the first
+synthesis gives the real figure.
+
+=============================  ====================  ======================
+Quantity                       Partition             Top
+=============================  ====================  ======================
+Standard-cell area             2,596 um²             1,888 um² own,
+                                                     10,384 um² banks
+SRAM area                      3,371 um² (12)        15,730 um² (56)
+Halo area                      558 um²               not subtracted
+Core                           136.62 x 66.15 um     293.9 x 195.9 um
+Core area                      9,037 um²             57,577 um²
+Utilization at the estimate    50.8%                 48.6%
+Target                         53%                   52%
+=============================  ====================  ======================
+
+The partition's width is set by the SRAM row and not by utilization. At 53%
+the estimate would need a core 135.0 um wide, which cannot hold the 136.3 um
+row with its 6 um pin channels. The core is therefore the narrowest one on
+the placement grid that holds the row (2,530 sites by 245 rows), and it
+reaches 53% when the scan-inserted netlist holds about 2,710 um² of cells
+(about 22,900 cells at the planning average).
+
+The top's outline is set by the partitions in the same way. Two partition
+dies and a 12 um channel make it 293.9 um wide, so the smallest 3:2 outline
+is 195.9 um tall and leaves a 55.0 um strip. The flat figure is then 48.6%.
+Without the partitions' core margin (136.6 x 68.3 um dies) the same outline
+rule gives 285.2 x 190.2 um and 51.6%, so the margin costs the top about three
+points. At the partitions' present outline, 52% is reached when the four
+partitions hold about 3,080 um² of cells each. Measured over the strip alone,
+less the bloom SRAMs and their halos, the top's own cells would fill only
+about 15%, and that figure does not size the top.
+
+7.5 Channels and routing layers
+-------------------------------
+
+The plain channels between the partitions of one row are 12 um wide. They
+hold no logic and carry the top's M5 and M6 power straps. Partitions route on
+M1 to M5 and have their power pins on M6 straps. The top routes on M1 to M7
+and uses M6 and M7 over the partitions. M8 and M9 carry power only. The
+stream wires over banks 0 and 1 take 1,178 of the 4,404 M7 tracks there.
+
+8. Power and IR drop
+====================
+
+VDD and VSS form one domain. The static IR-drop limit of 3% per rail is
+split between the levels, because the drops add. The split below follows the
+current that each level carries. Figures rest on 0.8 mW per SRAM and an
+estimate of about 8 mW for a partition's standard cells at the workload's
+activity, so they are estimates.
+
+=========  ======  ========  ============  ==========================================
+Level      Share   At 0.7 V  Current       Expected drop
+=========  ======  ========  ============  ==========================================
+Partition  0.5%    3.5 mV    about 25 mA   about 2 mV, fed at its M6 pins
+Top        2.5%    17.5 mV   about 120 mA  measured at sign-off, fed at bumps on M9
+=========  ======  ========  ============  ==========================================
+
+A partition draws 9.6 mW in its SRAMs and about 8 mW in its cells, which is
+about 25 mA. The top carries the four partitions, its eight bloom SRAMs
+(9 mA) and its own cells, about 120 mA, through the M8 and M9 mesh and the via
+stacks to each partition's M6 pins. The partition's grid uses M1 and M2 rails
+and M5 straps over the SRAMs' M4 power pins. The partition's share covers its
+expected 2 mV with room to spare, and the rest goes to the top, which carries
+about five times the current of one partition.
+
+9. Timing budgets
+=================
+
+Budgets below use the SS RVT Liberty at 0.63 V and 100 C, with about 40 ps
+input slew and 3 fF load per stage (about 50 ps per logic stage), 5% OCV on
+the data path, the 10% SRAM derate and 30 ps setup uncertainty. They are
+estimates until placed timing replaces them.
+
+9.1 Ports
+---------
+
+Port delays are referenced to the mean clock arrival at the port registers,
+so the skew among those registers counts against each port's budget.
+
+==============================  ==========  ==========  ==========
+Item (ps)                       Stream in   Stream out  APB
+==============================  ==========  ==========  ==========
+External delay                  450         400         4,000
+Uncertainty                     30          30          30
+Flop clock to output                        97          97
+Reset gate on a ready or valid              50
+Wire of about 70 um on M7       70          75
+OCV, 5%                         4           11
+Setup of the port flop          40                      40
+Slack                           406         337         over 5,000
+==============================  ==========  ==========  ==========
+
+9.2 Bank stage C2 and the hash stage
+------------------------------------
+
+The longest C2 path runs from the C1 aggregate register through the way
+select, the bypass select and the 64-bit SUM adder to the write data of the
+four SUM SRAMs. Its budget is given below.
+
+==============================================================  =====
+Step                                                            ps
+==============================================================  =====
+C1 register, clock to output (SDFHx1)                           97
+Way select, four to one (two stages)                            100
+Bypass select, two to one                                       50
+Propagate and generate                                          50
+Kogge-Stone prefix, six stages                                  300
+Sum                                                             50
+Drive to four SRAM write-data pins and the bypass register      65
+OCV, 5%                                                         36
+SRAM write-data setup, 50 ps with 10% derate                    55
+Setup uncertainty                                               30
+Total                                                           833
+Slack                                                           167
+==============================================================  =====
+
+Each further logic stage costs about 52 ps with OCV. An adder of 11 stages in
+all (three more than Kogge-Stone) leaves under 10 ps before wire and
+placement effects, and a Brent-Kung adder (11 prefix stages) misses by about
+100 ps. The adder in the bypass loop must therefore be of the Kogge-Stone
+class, and the bypass register is placed next to it. The loop from the bypass
+register back to itself skips the way select and the SRAM setup and has about
+290 ps of slack.
+
+The hash stage (rotation select, six XOR stages, register) uses about 590 ps
+of the cycle and has about 410 ps of slack.
+
+9.3 Bank stage C1
+-----------------
+
+The C1 path starts at the SRAM read and ends at the decision registers.
+
+==============================================================  =====
+Step                                                            ps
+==============================================================  =====
+SRAM read, 218 ps with 10% derate                               240
+Write-first forwarding select                                   50
+Key compare (XNOR, then three stages of four-input AND)         200
+Valid bit and the row ahead's allocation                        50
+Hit, free way, frozen bit with the row ahead's freeze, outcome  150
+OCV, 5% of the logic                                            22
+Setup (SDFHx1)                                                  40
+Setup uncertainty                                               30
+Total                                                           782
+Slack                                                           218
+==============================================================  =====
+
+The compare is placed against the key SRAMs' pin channels, and the wrapper's
+forwarding select is the only logic between the SRAM and the compare.
+
+9.4 Hold
+--------
+
+The SRAM view requires 50 ps of hold at every corner, 55 ps with the derate,
+plus the 8 ps uncertainty. Short paths into the SRAM inputs at FF therefore
+need hold buffers, and room for them is left in each pin channel. At the
+partition boundary the top's flops run ahead of the partitions' clock leaves.
+Each bank has 172 data and control inputs from the top, so about 700 inputs
+need hold delay, about 1,400 buffers at the top. They are counted in the
+top's cell estimate and placed along the strip's edges.
+
+10. Kit update
+==============
+
+After sign-off the PDK bans SLVT sequential cells and every full-adder and
+majority cell, and raises wire capacitance per unit length by 10% on M2 and
+M3 and by 5% on M4 and M5. A script applies the change to copies of the
+technology LEF and the extraction rules. The ECO works on the frozen routed
+databases. It swaps or rebuilds the banned cells in place, keeps every SRAM's
+position and pins, extracts again and repairs timing against unchanged
+limits. Background on the via change behind the update is in "CMOS area
+scaling and high-aspect-ratio vias" (section III) and "Three-level supervias
+for 3 nm" (section IV).
+
+The frozen design keeps the following margins for the update.
+
+* Setup slack of at least 40 ps at SS on every path with an SLVT flop or more
+  than ten logic stages. Swapping an SLVT scan flop for LVT adds 14 ps of clock
+  to output (59 ps to 73 ps for SDFHx1), and the capacitance change adds about
+  2 ps per stage on short M2 and M3 wires, so one swapped flop and ten stages
+  take about 34 ps.
+* Placement room next to every full adder and majority cell. A rebuilt full
+  adder takes up to 2.1 times the area (0.204 um² for FAx1 against 0.437 um²
+  for two XOR2xp5 and one AO222x2), so the number of such cells is read from
+  the first synthesis and checked against the free area around them.
+
+11. Risks
+=========
+
+The known risks and their handling are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Risk
+     - Handling
+   * - Both streams and eight partition buses meet in the strip around the
+       bloom SRAMs.
+     - Pin fields and bloom SRAMs are placed by bank, the streams run over
+       banks 0 and 1 on M7, and congestion is judged at global route.
+   * - The same-key bypass loop runs through the SRAM write data.
+     - A Kogge-Stone-class adder is used with the bypass register next to it,
+       and the loop is measured at placement.
+   * - The four-way key compare follows the 218 ps read.
+     - The compare is placed at the key SRAMs with only the forwarding select
+       ahead of it, and the path is measured at placement.
+   * - The partition starts below 53% if the netlist holds less than about
+       2,710 um² of cells, and the top then falls below 52% as well.
+     - The partition core is kept at the SRAM row's minimum, and both figures
+       are reported against the specification's limits after the first
+       synthesis.
+   * - An odd way count (3 or 5) leaves unpaired SRAMs.
+     - The row width and the outline are recomputed before the way count is
+       changed.
+   * - Hold at the SRAM inputs and at the partition boundary.
+     - Room is left at every pin channel and along the strip, and about 1,400
+       buffers are counted at the top.
+   * - The kit update slows wire-dominated paths and bans cells in use.
+     - Setup margin and placement room are kept (section 10).

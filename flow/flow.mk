@@ -1,0 +1,144 @@
+# ============================================================================
+# flow.mk : synthesis to placement for the bank and the top
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+
+BANK_DIR := build/hag_bank
+TOP_DIR  := build/huqin_hag
+
+# ---------------------------------------------------------------------------
+# Sources and scripts
+# ---------------------------------------------------------------------------
+
+COMMON_RTL := rtl/hag_pkg.sv rtl/hag_sram_2p.sv rtl/hag_clock_gate.sv rtl/hag_sync.sv rtl/hag_reset_sync.sv
+BANK_RTL   ?= $(COMMON_RTL) $(sort $(wildcard rtl/hag_bank*.sv rtl/hag_adder.sv))
+TOP_RTL    ?= $(COMMON_RTL) $(sort $(filter-out $(COMMON_RTL),$(wildcard rtl/*.sv)))
+
+SETTINGS    := flow/settings.tcl
+OPEN_SCRIPT := flow/open.tcl
+KIT_GROUPS  := AO INVBUF OA SIMPLE
+KIT_VTS     := LVT RVT SLVT
+KIT_CORNERS := SS TT FF
+
+# ---------------------------------------------------------------------------
+# Stage runner
+# ---------------------------------------------------------------------------
+
+# $(call stage,OUTPUT,INPUTS,COMMAND) runs COMMAND when the sha256 of the
+# INPUTS' contents differs from OUTPUT.sha256, and records it on success.
+# A stage's inputs name the previous stage's stamp, so an unchanged result
+# stops the chain even though databases are not bit-identical between runs.
+define stage
+	@mkdir -p $(dir $(1)) $(BANK_DIR)/logs $(BANK_DIR)/reports $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1).sha256 2>/dev/null)" = "$$sum" ]; then \
+	  echo "$(1) is current"; \
+	else \
+	  rm -f $(1).sha256; \
+	  echo "make $(1)"; \
+	  ( $(3) ) || exit 1; \
+	  [ -f $(1) ] || { echo "$(1) was not written"; exit 1; }; \
+	  echo $$sum > $(1).sha256; \
+	fi
+endef
+
+bank_env = DESIGN=hag_bank BUILD_DIR=$(BANK_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp RTL_FILES="$(BANK_RTL)"
+top_env  = DESIGN=huqin_hag BUILD_DIR=$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp RTL_FILES="$(TOP_RTL)"
+
+# $(call openroad_run,ENV,SCRIPT,LOG)
+openroad_run = env $(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+
+.PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-abstract \
+        bank-check top-synth top-floorplan top-pdn top-place top-check ci-flow
+
+# ---------------------------------------------------------------------------
+# Kit copies
+# ---------------------------------------------------------------------------
+
+# $(call unpack_kit,DIR)
+unpack_kit = mkdir -p $(1)/kit && for group in $(KIT_GROUPS); do for vt in $(KIT_VTS); do for corner in $(KIT_CORNERS); do \
+	  for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_$${corner}_nldm_*.lib.gz; do \
+	    gunzip -c $$lib > $(1)/kit/$$(basename $$lib .gz); \
+	  done; done; done; done && touch $(1)/kit/unpacked
+
+bank-kit:
+	$(call stage,$(BANK_DIR)/kit/unpacked,$(FLOW_HOME)/platforms/asap7/config.mk,$(call unpack_kit,$(BANK_DIR)))
+
+top-kit:
+	$(call stage,$(TOP_DIR)/kit/unpacked,$(FLOW_HOME)/platforms/asap7/config.mk,$(call unpack_kit,$(TOP_DIR)))
+
+# ---------------------------------------------------------------------------
+# Bank partition
+# ---------------------------------------------------------------------------
+
+bank-synth: bank-kit
+	$(call stage,$(BANK_DIR)/synth.v,$(BANK_RTL) $(SETTINGS) flow/synth.tcl,\
+	  env $(bank_env) $(YOSYS) -c flow/synth.tcl > $(BANK_DIR)/logs/synth.log 2>&1 || { tail -30 $(BANK_DIR)/logs/synth.log; exit 1; })
+
+bank-floorplan: bank-synth
+	$(call stage,$(BANK_DIR)/floorplan.odb,$(BANK_DIR)/synth.v.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/hag_bank_func.sdc flow/scan_swap.tcl flow/bank_floorplan.tcl,\
+	  $(call openroad_run,$(bank_env),flow/bank_floorplan.tcl,$(BANK_DIR)/logs/floorplan.log))
+
+bank-pdn: bank-floorplan
+	$(call stage,$(BANK_DIR)/pdn.odb,$(BANK_DIR)/floorplan.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/bank_pdn.tcl,\
+	  $(call openroad_run,$(bank_env),flow/bank_pdn.tcl,$(BANK_DIR)/logs/pdn.log))
+
+bank-place-global: bank-pdn
+	$(call stage,$(BANK_DIR)/place_global.odb,$(BANK_DIR)/pdn.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/hag_bank_func.sdc flow/place_global.tcl,\
+	  $(call openroad_run,$(bank_env),flow/place_global.tcl,$(BANK_DIR)/logs/place_global.log))
+
+bank-place: bank-place-global
+	$(call stage,$(BANK_DIR)/place.odb,$(BANK_DIR)/place_global.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/hag_bank_func.sdc flow/place.tcl,\
+	  $(call openroad_run,$(bank_env),flow/place.tcl,$(BANK_DIR)/logs/place.log))
+
+bank-abstract: bank-place bank-model-SS bank-model-TT bank-model-FF
+	$(call stage,$(BANK_DIR)/views/hag_bank.lef,$(BANK_DIR)/place.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/abstract.tcl,\
+	  $(call openroad_run,$(bank_env),flow/abstract.tcl,$(BANK_DIR)/logs/abstract.log))
+
+# One session for each corner, so that no view takes another corner's delays
+bank-model-%: bank-place
+	$(call stage,$(BANK_DIR)/views/hag_bank_$*.lib,$(BANK_DIR)/place.odb.sha256 $(SETTINGS) constraints/hag_bank_func.sdc flow/timing_model.tcl,\
+	  $(call openroad_run,$(bank_env) MODEL_CORNER=$*,flow/timing_model.tcl,$(BANK_DIR)/logs/model_$*.log))
+
+bank-check: bank-place
+	$(call openroad_run,$(bank_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
+	@cat $(BANK_DIR)/logs/check_floorplan.log | grep -E '^(FIGURE|MISS|PASS|FAIL)'
+
+# CI: the bank through global placement, held to its constraints and legality
+ci-flow: bank-place-global
+	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,flow/ci_checks.tcl,$(BANK_DIR)/logs/ci_checks.log)
+	@grep -E '^(CHECK|FAIL)' $(BANK_DIR)/logs/ci_checks.log
+	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
+	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan.log
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+top-synth: top-kit
+	$(call stage,$(TOP_DIR)/synth.v,$(TOP_RTL) $(SETTINGS) flow/synth.tcl,\
+	  env $(top_env) $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 || { tail -30 $(TOP_DIR)/logs/synth.log; exit 1; })
+
+top-floorplan: top-synth bank-abstract
+	$(call stage,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/synth.v.sha256 $(BANK_DIR)/views/hag_bank.lef.sha256 $(BANK_DIR)/views/hag_bank_SS.lib.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/pins/stream_order.txt flow/scan_swap.tcl flow/top_floorplan.tcl,\
+	  $(call openroad_run,$(top_env),flow/top_floorplan.tcl,$(TOP_DIR)/logs/floorplan.log))
+
+top-pdn: top-floorplan
+	$(call stage,$(TOP_DIR)/pdn.odb,$(TOP_DIR)/floorplan.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/top_pdn.tcl,\
+	  $(call openroad_run,$(top_env),flow/top_pdn.tcl,$(TOP_DIR)/logs/pdn.log))
+
+top-place-global: top-pdn
+	$(call stage,$(TOP_DIR)/place_global.odb,$(TOP_DIR)/pdn.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place_global.tcl,\
+	  $(call openroad_run,$(top_env),flow/place_global.tcl,$(TOP_DIR)/logs/place_global.log))
+
+top-place: top-place-global
+	$(call stage,$(TOP_DIR)/place.odb,$(TOP_DIR)/place_global.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place.tcl,\
+	  $(call openroad_run,$(top_env),flow/place.tcl,$(TOP_DIR)/logs/place.log))
+
+top-check: top-place
+	$(call openroad_run,$(top_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)
+	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan.log

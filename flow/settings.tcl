@@ -1,0 +1,144 @@
+# ============================================================================
+# settings.tcl : flow settings by level and stage
+# ============================================================================
+
+set design    $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set kit_dir   $build_dir/kit
+set platform  $::env(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set sram_name fakeregfile_128x64
+set sram_lef  $platform/lef/$sram_name.lef
+set sram_lib  $platform/lib/NLDM/$sram_name.lib
+set site      asap7sc7p5t
+
+# The first flavor gives the flip-flops, ties and the clock tree
+set vt_flavors {LVT RVT SLVT}
+set vt_tags    {L R SL}
+
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Liberty by corner: combinational groups unpacked under build, SEQ read in place
+set corner_libs {}
+foreach corner {SS TT FF} {
+  set libs {}
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $kit_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  dict set corner_libs $corner $libs
+}
+set seq_lib_primary $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+set tie_high   {TIEHIx1_ASAP7_75t_L H}
+set tie_low    {TIELOx1_ASAP7_75t_L L}
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Thin and fractional drives crowd the pins, DFFHQx4 has no scan twin, and
+# scan flops and clock gates come only from the scan swap and the RTL wrapper
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set rtl_files $::env(RTL_FILES)
+set abc_delay_ps 750
+set abc_driver   BUFx2_ASAP7_75t_L
+set abc_load_ff  3.9
+
+# Blocks kept as black boxes at this level
+set black_boxes [list $sram_name]
+if {$design eq "huqin_hag"} {
+  lappend black_boxes hag_bank
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set sdc_func  constraints/${design}_func.sdc
+set sdc_shift constraints/${design}_shift.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set row_height     0.270
+set site_width     0.054
+set sram_width     8.360
+set sram_height    33.600
+
+# Core margin: a multiple of both the row height and the M4 pitch, so that a
+# macro flush with the core edge has its M4 pins on tracks
+set core_margin    2.160
+
+switch $design {
+  hag_bank {
+    set aspect_ratio   2.0
+    set target_util    0.53
+    # SRAM row cut: 1.08 um keeps the pins reachable and the rows legal
+    set sram_halo      1.080
+    set min_channel    6.000
+    set pin_layer      M5
+    set pin_pitch      0.192
+    set pin_length     0.600
+  }
+  huqin_hag {
+    set aspect_ratio   1.5
+    set target_util    0.52
+    set sram_halo      1.080
+    set max_channel    12.000
+    set bank_gap       8.640
+    set pin_layer_ns   M7
+    set pin_layer_we   M6
+    set pin_pitch      0.256
+    set pin_length     0.600
+    set stream_order   flow/pins/stream_order.txt
+  }
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width      0.018
+set m5_strap_width  0.120
+set m5_strap_pitch  5.400
+set m6_strap_width  0.288
+set m6_strap_pitch  5.400
+set m8_strap_width  1.600
+set m8_strap_pitch  21.600
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set threads $::env(FLOW_THREADS)
+switch $design {
+  hag_bank {
+    set signal_layers {M2 M5}
+    set clock_layers  {M4 M5}
+  }
+  huqin_hag {
+    set signal_layers {M2 M7}
+    set clock_layers  {M4 M7}
+  }
+}
+set place_density   0.66
+# Fanout trees rather than chains on scan_en and the reset
+set max_fanout      24
+# One site either side of adders and flip-flops, kept for the kit-update ECO
+set padded_masters  {FA* MAJ* XOR* XNOR* SDF*}
+set padding_sites   1
+set tap_distance    25

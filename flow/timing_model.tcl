@@ -1,0 +1,32 @@
+# ============================================================================
+# timing_model.tcl : bank Liberty view at one corner
+# ============================================================================
+
+# One corner is loaded in each session: with several, every view takes the
+# slow corner's clock-to-output, which hides hold misses at the top
+source flow/settings.tcl
+set_thread_count $threads
+suppress_message STA 1212
+
+set corner $::env(MODEL_CORNER)
+foreach lib [dict get $corner_libs $corner] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_db $build_dir/place.odb
+set timing_view 1
+read_sdc $sdc_func
+
+# The top derates the bank's arcs as it derates its own cells, so only the
+# SRAM's own derate stays inside the view
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late  1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late  1.0 -net_delay
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+file mkdir $build_dir/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
