@@ -7,6 +7,7 @@ module hag_bloom
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
   output logic        clearing,
 
@@ -36,15 +37,23 @@ module hag_bloom
     logic        group;
     logic [63:0] key;
     logic [63:0] sum;
-    logic [31:0] count;
-    logic [3:0]  part;
+    logic [31:0] tally;
     logic [25:0] bloom;
   } record_t;
 
+  typedef struct packed {
+    logic        group;
+    logic [63:0] key;
+    logic [63:0] sum;
+    logic [31:0] tally;
+    logic        final_mark;
+  } result_t;
+
   record_t incoming;
+  record_t stage1_load;
   record_t stage1_q;
   record_t skid_q;
-  record_t stage2_q;
+  result_t stage2_q;
 
   logic    stage1_valid_q;
   logic    skid_valid_q;
@@ -53,7 +62,9 @@ module hag_bloom
   logic    clear_active_q;
   logic [BUCKET_BITS-1:0] clear_addr_q;
 
-  assign incoming = {out_group, out_key, out_sum, out_count, out_part, out_bloom};
+  // A group carries a zero partition and a spilled row a zero count, so one
+  // field holds whichever is present
+  assign incoming = {out_group, out_key, out_sum, out_count | 32'(out_part), out_bloom};
 
   // --------------------------------------------------------------------------
   // Stage 1: capture from the bank
@@ -71,6 +82,7 @@ module hag_bloom
   assign stage2_free = ~stage2_valid_q | rec_take;
   assign stage1_free = ~stage1_valid_q | stage2_free;
   assign stage1_move = stage1_valid_q & stage2_free;
+  assign stage1_load = skid_valid_q ? skid_q : incoming;
 
   always_comb begin
     if (stage1_free) begin
@@ -105,16 +117,38 @@ module hag_bloom
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage1_free) begin
-      stage1_q <= skid_valid_q ? skid_q : incoming;
-    end
-    if (!skid_valid_q) begin
-      skid_q <= incoming;
-    end
-    if (stage2_free) begin
-      stage2_q <= stage1_q;
-    end
+  // Gated record registers
+  logic stage1_clk;
+  logic skid_clk;
+  logic stage2_clk;
+
+  hag_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_free | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  hag_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~skid_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  hag_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_free | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_q <= stage1_load;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= incoming;
   end
 
   // --------------------------------------------------------------------------
@@ -123,7 +157,6 @@ module hag_bloom
 
   logic        set_bits;
   logic        probe;
-  logic        stage2_stall;
   logic [6:0]  read_word0;
   logic [6:0]  read_word1;
   logic [63:0] read_data0;
@@ -135,13 +168,12 @@ module hag_bloom
   logic [63:0] write_mask0;
   logic [63:0] write_mask1;
 
-  // A held group reads its words again, so the read data stay valid however
-  // long the egress stalls.
-  assign stage2_stall = stage2_valid_q & ~rec_take;
-  assign set_bits     = stage1_move & ~stage1_q.group;
-  assign probe        = (stage1_move & stage1_q.group) | (stage2_stall & stage2_q.group);
-  assign read_word0   = stage2_stall ? stage2_q.bloom[12:6] : stage1_q.bloom[12:6];
-  assign read_word1   = stage2_stall ? stage2_q.bloom[25:19] : stage1_q.bloom[25:19];
+  // The words are read for the group that stage 1 holds after this edge, and
+  // read again while it waits, so the mark is ready in stage 1.
+  assign read_word0 = stage1_free ? stage1_load.bloom[12:6] : stage1_q.bloom[12:6];
+  assign read_word1 = stage1_free ? stage1_load.bloom[25:19] : stage1_q.bloom[25:19];
+  assign probe      = stage1_valid_next & (stage1_free ? stage1_load.group : stage1_q.group);
+  assign set_bits   = stage1_move & ~stage1_q.group;
 
   // Masked set of one bit per array, or zero with a full mask while clearing
   always_comb begin
@@ -189,16 +221,24 @@ module hag_bloom
   );
 
   // --------------------------------------------------------------------------
-  // Stage 2: probe result to the egress
+  // Stage 2: marked record to the egress
   // --------------------------------------------------------------------------
+
+  logic final_mark;
+
+  assign final_mark = ~(read_data0[stage1_q.bloom[5:0]] & read_data1[stage1_q.bloom[18:13]]);
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_q <= {stage1_q.group, stage1_q.key, stage1_q.sum, stage1_q.tally, final_mark};
+  end
 
   assign rec_valid = stage2_valid_q;
   assign rec_group = stage2_q.group;
   assign rec_key   = stage2_q.key;
   assign rec_sum   = stage2_q.sum;
-  assign rec_count = stage2_q.count;
-  assign rec_part  = stage2_q.part;
-  assign rec_final = ~(read_data0[stage2_q.bloom[5:0]] & read_data1[stage2_q.bloom[18:13]]);
+  assign rec_count = stage2_q.tally;
+  assign rec_part  = stage2_q.tally[3:0];
+  assign rec_final = stage2_q.final_mark;
 
   assign out_ready   = out_ready_q;
   assign clearing    = clear_active_q;

@@ -7,6 +7,7 @@ module hag_egress
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic [BANKS-1:0]       rec_valid,
   input  logic [BANKS-1:0]       rec_group,
@@ -34,7 +35,7 @@ module hag_egress
 
   typedef struct packed {
     logic [511:0] data;
-    logic [63:0]  keep;
+    logic [3:0]   used;
     logic [19:0]  user;
   } beat_t;
 
@@ -138,11 +139,11 @@ module hag_egress
   always_comb begin
     if (row_beat) begin
       packed_beat.data = row_slot;
-      packed_beat.keep = {{16{row_slot_used[3]}}, {16{row_slot_used[2]}}, {16{row_slot_used[1]}}, {16{row_slot_used[0]}}};
+      packed_beat.used = row_slot_used;
       packed_beat.user = {row_slot_part, 4'd0};
     end else begin
       packed_beat.data = {32'd0, group_slot};
-      packed_beat.keep = {4'd0, {20{group_slot_used[2]}}, {20{group_slot_used[1]}}, {20{group_slot_used[0]}}};
+      packed_beat.used = {1'b0, group_slot_used};
       packed_beat.user = {16'd0, group_slot_final, 1'b1};
     end
   end
@@ -184,17 +185,45 @@ module hag_egress
       end
       tlast_issued_q <= flush_active & (tlast_issued_q | (space & last_beat));
       tlast_sent_q   <= handshake & out_last_q;
-      sent_rows_q    <= (handshake & ~out_q.user[0]) ? 3'(out_q.keep[0]) + 3'(out_q.keep[16]) + 3'(out_q.keep[32]) + 3'(out_q.keep[48]) : 3'd0;
-      sent_groups_q  <= (handshake & out_q.user[0]) ? 2'(out_q.keep[0]) + 2'(out_q.keep[20]) + 2'(out_q.keep[40]) : 2'd0;
+      sent_rows_q    <= (handshake & ~out_q.user[0]) ? 3'(out_q.used[0]) + 3'(out_q.used[1]) + 3'(out_q.used[2]) + 3'(out_q.used[3]) : 3'd0;
+      sent_groups_q  <= (handshake & out_q.user[0]) ? 2'(out_q.used[0]) + 2'(out_q.used[1]) + 2'(out_q.used[2]) : 2'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_q <= skid_valid_q ? skid_q : packed_beat;
-    end
-    if (!skid_valid_q) begin
-      skid_q <= packed_beat;
+  // Gated beat registers
+  logic out_clk;
+  logic skid_clk;
+
+  hag_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  hag_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~skid_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_q <= skid_valid_q ? skid_q : packed_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= packed_beat;
+  end
+
+  // Byte enables from the slot flags, since every slot is all or nothing.
+  // Group records are 20 bytes and row slots 16, and bytes 63:60 belong to no
+  // record.
+  for (genvar byte_index = 0; byte_index < 64; byte_index++) begin : g_keep
+    if (byte_index < 60) begin : g_slot_byte
+      assign m_axis_tkeep[byte_index] = out_q.user[0] ? out_q.used[byte_index / 20] : out_q.used[byte_index / 16];
+    end else begin : g_row_byte
+      assign m_axis_tkeep[byte_index] = out_q.used[3];
     end
   end
 
@@ -202,7 +231,6 @@ module hag_egress
   // as s_axis_tready.
   assign m_axis_tvalid = out_valid_q & rst_n;
   assign m_axis_tdata  = out_q.data;
-  assign m_axis_tkeep  = out_q.keep;
   assign m_axis_tuser  = out_q.user;
   assign m_axis_tlast  = out_last_q;
   assign tlast_sent    = tlast_sent_q;

@@ -7,6 +7,7 @@ module hag_hash
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [LEVEL_BITS-1:0]   level,
 
   input  logic                    in_valid,
@@ -19,11 +20,13 @@ module hag_hash
   output logic [3:0][63:0]        out_key,
   output logic [3:0][63:0]        out_value,
   output logic [3:0][1:0]         out_bank,
-  output logic [3:0][6:0]         out_bucket,
-  output logic [3:0][3:0]         out_part,
-  output logic [3:0][25:0]        out_bloom,
   input  logic                    out_ready,
-  output logic                    empty
+  output logic                    empty,
+
+  input  logic [BANKS-1:0][63:0]  head_key,
+  output logic [BANKS-1:0][6:0]   head_bucket,
+  output logic [BANKS-1:0][3:0]   head_part,
+  output logic [BANKS-1:0][25:0]  head_bloom
 );
 
   // --------------------------------------------------------------------------
@@ -99,38 +102,29 @@ module hag_hash
   end
 
   // --------------------------------------------------------------------------
-  // Lanes
+  // Bank field of the four input lanes
   // --------------------------------------------------------------------------
 
-  logic [3:0][63:0] rotated;
-  logic [3:0][12:0] hash1;
-  logic [3:0][25:0] hash2;
+  logic [3:0][1:0] lane_bank;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [63:0] key;
+    logic [63:0] rotated;
 
     assign key = in_data[128*lane +: 64];
 
-    // Key rotation by level
     always_comb begin
       case (level)
-        2'd0:    rotated[lane] = key;
-        2'd1:    rotated[lane] = rotate_left(key, ROTATE_STEP);
-        2'd2:    rotated[lane] = rotate_left(key, 2 * ROTATE_STEP);
-        default: rotated[lane] = rotate_left(key, 3 * ROTATE_STEP);
+        2'd0:    rotated = key;
+        2'd1:    rotated = rotate_left(key, ROTATE_STEP);
+        2'd2:    rotated = rotate_left(key, 2 * ROTATE_STEP);
+        default: rotated = rotate_left(key, 3 * ROTATE_STEP);
       endcase
     end
 
-    // CRC-32C, low 13 bits
-    for (genvar i = 0; i < 13; i++) begin : g_hash1
+    for (genvar i = 0; i < 2; i++) begin : g_hash1
       localparam logic [63:0] MASK = crc_mask(CRC32C_POLY, 5'(i));
-      assign hash1[lane][i] = (^(rotated[lane] & MASK)) ^ seed_term_q[i];
-    end
-
-    // CRC-32, low 26 bits
-    for (genvar i = 0; i < 26; i++) begin : g_hash2
-      localparam logic [63:0] MASK = crc_mask(CRC32_POLY, 5'(i));
-      assign hash2[lane][i] = (^(rotated[lane] & MASK)) ^ CRC32_TERM[i];
+      assign lane_bank[lane][i] = (^(rotated & MASK)) ^ seed_term_q[i];
     end
   end
 
@@ -140,6 +134,7 @@ module hag_hash
 
   logic       valid_q;
   logic [3:0] present_q;
+  logic       data_clk;
 
   assign in_ready = ~valid_q | out_ready;
 
@@ -153,21 +148,54 @@ module hag_hash
     end
   end
 
+  hag_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (in_ready | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_register
-    logic [12:0] lane_hash1;
-
-    assign lane_hash1 = hash1[lane];
-
-    always_ff @(posedge clk) begin
-      if (in_ready) begin
-        out_key[lane]    <= in_data[128*lane +: 64];
-        out_value[lane]  <= in_data[128*lane+64 +: 64];
-        out_bank[lane]   <= lane_hash1[1:0];
-        out_bucket[lane] <= lane_hash1[8:2];
-        out_part[lane]   <= lane_hash1[12:9];
-        out_bloom[lane]  <= hash2[lane];
-      end
+    always_ff @(posedge data_clk) begin
+      out_key[lane]   <= in_data[128*lane +: 64];
+      out_value[lane] <= in_data[128*lane+64 +: 64];
+      out_bank[lane]  <= lane_bank[lane];
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Remaining fields of each bank queue head
+  // --------------------------------------------------------------------------
+
+  // The bucket, partition and bloom fields are hashed again from the key at
+  // the head of each bank queue, so the queues store only key and value.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_head
+    logic [63:0] rotated;
+    logic [12:2] hash1;
+    logic [25:0] hash2;
+
+    always_comb begin
+      case (level)
+        2'd0:    rotated = head_key[bank];
+        2'd1:    rotated = rotate_left(head_key[bank], ROTATE_STEP);
+        2'd2:    rotated = rotate_left(head_key[bank], 2 * ROTATE_STEP);
+        default: rotated = rotate_left(head_key[bank], 3 * ROTATE_STEP);
+      endcase
+    end
+
+    for (genvar i = 2; i < 13; i++) begin : g_hash1
+      localparam logic [63:0] MASK = crc_mask(CRC32C_POLY, 5'(i));
+      assign hash1[i] = (^(rotated & MASK)) ^ seed_term_q[i];
+    end
+
+    for (genvar i = 0; i < 26; i++) begin : g_hash2
+      localparam logic [63:0] MASK = crc_mask(CRC32_POLY, 5'(i));
+      assign hash2[i] = (^(rotated & MASK)) ^ CRC32_TERM[i];
+    end
+
+    assign head_bucket[bank] = hash1[8:2];
+    assign head_part[bank]   = hash1[12:9];
+    assign head_bloom[bank]  = hash2;
   end
 
   assign out_valid   = valid_q;

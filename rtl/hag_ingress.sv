@@ -5,6 +5,7 @@
 module hag_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [511:0] s_axis_tdata,
   // Only the lowest keep bit of each row slot is read
@@ -87,16 +88,32 @@ module hag_ingress (
     end
   end
 
-  // Data registers
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_present_q <= skid_valid_q ? skid_present_q : present;
-      main_data_q    <= skid_valid_q ? skid_data_q : s_axis_tdata;
-    end
-    if (!skid_valid_q) begin
-      skid_present_q <= present;
-      skid_data_q    <= s_axis_tdata;
-    end
+  // Gated data registers
+  logic main_clk;
+  logic skid_clk;
+
+  hag_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (main_clk)
+  );
+
+  hag_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~skid_valid_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    main_present_q <= skid_valid_q ? skid_present_q : present;
+    main_data_q    <= skid_valid_q ? skid_data_q : s_axis_tdata;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_present_q <= present;
+    skid_data_q    <= s_axis_tdata;
   end
 
   assign beat_valid   = main_valid_q;

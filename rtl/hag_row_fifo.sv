@@ -5,7 +5,7 @@
 module hag_row_fifo
   import hag_pkg::*;
 #(
-  parameter int ROW_BITS = 165
+  parameter int ROW_BITS = 128
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -16,10 +16,9 @@ module hag_row_fifo
   input  logic [3:0][ROW_BITS-1:0] write_rows,
   output logic                     can_take,
 
-  output logic                     row_valid,
-  output logic [ROW_BITS-1:0]      row_data,
-  input  logic                     row_ready,
-  output logic                     empty
+  output logic                     head_valid,
+  output logic [ROW_BITS-1:0]      head_data,
+  input  logic                     pop
 );
 
   localparam int PTR_BITS = $clog2(FIFO_DEPTH);
@@ -27,8 +26,6 @@ module hag_row_fifo
   logic [PTR_BITS:0]   count_q;
   logic [PTR_BITS-1:0] write_ptr_q;
   logic [PTR_BITS-1:0] read_ptr_q;
-  logic                row_valid_q;
-  logic [ROW_BITS-1:0] row_data_q;
 
   logic [ROW_BITS-1:0] entry [FIFO_DEPTH];
 
@@ -105,35 +102,19 @@ module hag_row_fifo
   // Read side
   // --------------------------------------------------------------------------
 
-  logic row_free;
-  logic pop;
-
-  assign row_free = ~row_valid_q | row_ready;
-  assign pop      = row_free & (count_q != '0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count_q     <= '0;
       write_ptr_q <= '0;
       read_ptr_q  <= '0;
-      row_valid_q <= 1'b0;
     end else begin
       count_q     <= count_q + (write_en ? (PTR_BITS + 1)'(need) : '0) - (PTR_BITS + 1)'(pop);
       write_ptr_q <= write_ptr_q + (write_en ? PTR_BITS'(need) : '0);
       read_ptr_q  <= read_ptr_q + PTR_BITS'(pop);
-      row_valid_q <= pop | ~row_free;
     end
   end
 
-  // Row register facing the bank
-  always_ff @(posedge clk) begin
-    if (row_free) begin
-      row_data_q <= entry[read_ptr_q];
-    end
-  end
-
-  assign row_valid = row_valid_q;
-  assign row_data  = row_data_q;
-  assign empty     = (count_q == '0) & ~row_valid_q;
+  assign head_valid = (count_q != '0);
+  assign head_data  = entry[read_ptr_q];
 
 endmodule

@@ -81,6 +81,7 @@ module huqin_hag
   hag_ingress u_ingress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
@@ -101,15 +102,18 @@ module huqin_hag
   logic [3:0][63:0] hashed_key;
   logic [3:0][63:0] hashed_value;
   logic [3:0][1:0]  hashed_bank;
-  logic [3:0][6:0]  hashed_bucket;
-  logic [3:0][3:0]  hashed_part;
-  logic [3:0][25:0] hashed_bloom;
   logic             hashed_ready;
   logic             hash_empty;
+
+  logic [BANKS-1:0][63:0] head_key;
+  logic [BANKS-1:0][6:0]  head_bucket;
+  logic [BANKS-1:0][3:0]  head_part;
+  logic [BANKS-1:0][25:0] head_bloom;
 
   hag_hash u_hash (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .level       (level),
     .in_valid    (beat_valid),
     .in_present  (beat_present),
@@ -120,11 +124,12 @@ module huqin_hag
     .out_key     (hashed_key),
     .out_value   (hashed_value),
     .out_bank    (hashed_bank),
-    .out_bucket  (hashed_bucket),
-    .out_part    (hashed_part),
-    .out_bloom   (hashed_bloom),
     .out_ready   (hashed_ready),
-    .empty       (hash_empty)
+    .empty       (hash_empty),
+    .head_key    (head_key),
+    .head_bucket (head_bucket),
+    .head_part   (head_part),
+    .head_bloom  (head_bloom)
   );
 
   logic [BANKS-1:0]       row_valid;
@@ -137,26 +142,27 @@ module huqin_hag
   logic                   distributor_empty;
 
   hag_distributor u_distributor (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (hashed_valid),
-    .in_present (hashed_present),
-    .in_key     (hashed_key),
-    .in_value   (hashed_value),
-    .in_bank    (hashed_bank),
-    .in_bucket  (hashed_bucket),
-    .in_part    (hashed_part),
-    .in_bloom   (hashed_bloom),
-    .in_ready   (hashed_ready),
-    .row_valid  (row_valid),
-    .row_key    (row_key),
-    .row_value  (row_value),
-    .row_bucket (row_bucket),
-    .row_part   (row_part),
-    .row_bloom  (row_bloom),
-    .row_ready  (row_ready),
-    .empty      (distributor_empty)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (hashed_valid),
+    .in_present  (hashed_present),
+    .in_key      (hashed_key),
+    .in_value    (hashed_value),
+    .in_bank     (hashed_bank),
+    .in_ready    (hashed_ready),
+    .head_key    (head_key),
+    .head_bucket (head_bucket),
+    .head_part   (head_part),
+    .head_bloom  (head_bloom),
+    .row_valid   (row_valid),
+    .row_key     (row_key),
+    .row_value   (row_value),
+    .row_bucket  (row_bucket),
+    .row_part    (row_part),
+    .row_bloom   (row_bloom),
+    .row_ready   (row_ready),
+    .empty       (distributor_empty)
   );
 
   // ==========================================================================
@@ -311,6 +317,7 @@ module huqin_hag
   hag_bloom u_bloom0 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (bloom_clear),
     .clearing    (bloom_clearing[0]),
     .out_valid   (out_valid[0]),
@@ -336,6 +343,7 @@ module huqin_hag
   hag_bloom u_bloom1 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (bloom_clear),
     .clearing    (bloom_clearing[1]),
     .out_valid   (out_valid[1]),
@@ -361,6 +369,7 @@ module huqin_hag
   hag_bloom u_bloom2 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (bloom_clear),
     .clearing    (bloom_clearing[2]),
     .out_valid   (out_valid[2]),
@@ -386,6 +395,7 @@ module huqin_hag
   hag_bloom u_bloom3 (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .clear       (bloom_clear),
     .clearing    (bloom_clearing[3]),
     .out_valid   (out_valid[3]),
@@ -421,6 +431,7 @@ module huqin_hag
   hag_egress u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_group     (rec_group),
     .rec_key       (rec_key),
