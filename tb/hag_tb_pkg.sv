@@ -50,6 +50,7 @@ package hag_tb_pkg;
 
   function automatic logic [31:0] crc_reflected(logic [127:0] message, int length,
                                                  logic [31:0] initial_value, logic [31:0] poly);
+    /*verilator no_inline_task*/
     logic [31:0] crc;
     crc = initial_value;
     for (int i = 0; i < length; i++) begin
@@ -62,6 +63,7 @@ package hag_tb_pkg;
   endfunction
 
   function automatic logic [63:0] rotate_key(logic [63:0] key, int level);
+    /*verilator no_inline_task*/
     int amount;
     amount = (KEY_ROTATION * level) % 64;
     if (amount == 0) begin
@@ -71,6 +73,7 @@ package hag_tb_pkg;
   endfunction
 
   function automatic logic [38:0] hash_fields(logic [63:0] key, int level);
+    /*verilator no_inline_task*/
     logic [63:0] rotated;
     logic [31:0] h1;
     logic [31:0] h2;
@@ -107,6 +110,7 @@ package hag_tb_pkg;
   // Every field is affine in the key, so the keys that keep the selected
   // field bits of a key k are k ^ v for v in the kernel returned here.
   function automatic void solve_kernel(int levels[$], logic [38:0] masks[$], ref logic [63:0] basis[$]);
+    /*verilator no_inline_task*/
     logic [116:0] pivot_value[$];
     logic [63:0]  pivot_combo[$];
     int           pivot_bit[$];
@@ -148,6 +152,7 @@ package hag_tb_pkg;
 
   // Rank of the masked fields at one level over a set of key differences
   function automatic int field_rank(logic [63:0] basis[$], int level, logic [38:0] mask);
+    /*verilator no_inline_task*/
     logic [38:0] pivot_value[$];
     int          pivot_bit[$];
     logic [38:0] offset;
@@ -175,6 +180,7 @@ package hag_tb_pkg;
   endfunction
 
   function automatic logic [63:0] kernel_pick(logic [63:0] basis[$]);
+    /*verilator no_inline_task*/
     logic [63:0] difference;
     difference = '0;
     foreach (basis[i]) begin

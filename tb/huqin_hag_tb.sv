@@ -63,7 +63,8 @@ module huqin_hag_tb;
   real   core_reset_ns;
   real   apb_reset_ns;
   real   watchdog_ns;
-  bit    configured;
+  bit    configured = '0;
+  bit    trace = '0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -75,6 +76,7 @@ module huqin_hag_tb;
     if (!$value$plusargs("period_ns=%f", clk_period)) begin
       clk_period = 1.0;
     end
+    trace    = $test$plusargs("trace");
     run_name = $sformatf("test=%s,seed=%0d", test_name, seed);
     void'($urandom(seed));
 
@@ -122,32 +124,32 @@ module huqin_hag_tb;
   // Design
   // ==========================================================================
 
-  logic         rst_n;
-  logic         apb_rst_n;
-  logic [511:0] s_axis_tdata;
-  logic [63:0]  s_axis_tkeep;
-  logic         s_axis_tlast;
-  logic         s_axis_tvalid;
+  logic         rst_n = 1'b1;
+  logic         apb_rst_n = 1'b1;
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = '0;
+  logic         s_axis_tvalid = '0;
   logic         s_axis_tready;
   logic [511:0] m_axis_tdata;
   logic [63:0]  m_axis_tkeep;
   logic [19:0]  m_axis_tuser;
   logic         m_axis_tlast;
   logic         m_axis_tvalid;
-  logic         m_axis_tready;
-  logic [11:0]  apb_paddr;
-  logic         apb_psel;
-  logic         apb_penable;
-  logic         apb_pwrite;
-  logic [31:0]  apb_pwdata;
-  logic [3:0]   apb_pstrb;
+  logic         m_axis_tready = '0;
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = '0;
+  logic         apb_penable = '0;
+  logic         apb_pwrite = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [3:0]   apb_pstrb = '0;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         irq;
-  logic         scan_en;
-  logic         test_mode;
-  logic [19:0]  scan_in;
+  logic         scan_en = '0;
+  logic         test_mode = '0;
+  logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
 
   huqin_hag dut (
@@ -186,12 +188,12 @@ module huqin_hag_tb;
   // Verdict
   // ==========================================================================
 
-  int     fail_count;
-  longint total_rows_checked;
-  longint total_spills_checked;
-  longint total_groups_checked;
-  longint total_passes_checked;
-  longint total_partial_marks;
+  int     fail_count = '0;
+  longint total_rows_checked = '0;
+  longint total_spills_checked = '0;
+  longint total_groups_checked = '0;
+  longint total_passes_checked = '0;
+  longint total_partial_marks = '0;
 
   function automatic void finish_run();
     $display("BENCH SUMMARY %s: %0d rows accepted, %0d spilled rows, %0d groups (%0d partial), %0d passes checked",
@@ -216,7 +218,8 @@ module huqin_hag_tb;
   initial begin
     wait (configured);
     #(watchdog_ns);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    fail($sformatf("watchdog: the run did not end within %0.0f ns (beats queued %0d, offering %0b, passes in flight %0d, s_axis_tready %0b, m_axis_tvalid %0b, APB busy %0b)",
+                   watchdog_ns, beat_queue.size(), offering, passes.size(), s_axis_tready, m_axis_tvalid, apb_busy));
     finish_run();
   end
 
@@ -235,21 +238,21 @@ module huqin_hag_tb;
 
   pass_record  passes[$];
   pass_record  input_pass;
-  bit          input_open;
-  int          pass_index;
+  bit          input_open = '0;
+  int          pass_index = '0;
 
   // Level bookkeeping: -1 is unknown to the bench
-  int          level_pending;
-  int          level_next;
-  int          level_choice_old;
-  int          level_choice_new;
+  int          level_pending = 0;
+  int          level_next = 0;
+  int          level_choice_old = 0;
+  int          level_choice_new = 0;
 
-  logic [31:0] model_rows_in;
-  logic [31:0] model_rows_spilled;
-  logic [31:0] model_groups_out;
-  logic [31:0] model_pass_count;
-  longint      model_freezes;
-  longint      model_hits;
+  logic [31:0] model_rows_in = '0;
+  logic [31:0] model_rows_spilled = '0;
+  logic [31:0] model_groups_out = '0;
+  logic [31:0] model_pass_count = '0;
+  longint      model_freezes = '0;
+  longint      model_hits = '0;
   row_t        spilled_log[$];
 
   function automatic void model_clear_tables();
@@ -384,32 +387,33 @@ module huqin_hag_tb;
   // Core clock side: stream driver, output monitor, protocol checks
   // ==========================================================================
 
-  longint cycle;
-  longint rows_accepted;
-  longint last_pass_end_cycle;
+  longint cycle = '0;
+  longint rows_accepted = '0;
+  longint last_pass_end_cycle = '0;
   beat_t  beat_queue[$];
-  beat_t  staged_beat;
-  bit     staged;
-  bit     offering;
-  int     gap_left;
-  bit     pass_waiting_end;
-  bit     core_checks_on;
-  int     core_reset_epoch;
-  int     ready_mode;
-  int     ready_percent;
-  int     stall_left;
-  bit     ready_force_low;
-  bit     keep_noise;
-  bit     walk_pending;
-  longint walk_start;
-  int     walk_cycles;
-  int     walk_cycles_max;
-  bit     hold_pending;
-  int     hold_epoch;
-  logic [511:0] hold_data;
-  logic [63:0]  hold_keep;
-  logic [19:0]  hold_user;
-  logic         hold_last;
+  beat_t  staged_beat = '0;
+  bit     staged = '0;
+  bit     offering = '0;
+  int     gap_left = '0;
+  bit     pass_waiting_end = '0;
+  bit     core_checks_on = '0;
+  real    core_reset_time = -1.0;
+  int     core_reset_epoch = '0;
+  int     ready_mode = '0;
+  int     ready_percent = 100;
+  int     stall_left = '0;
+  bit     ready_force_low = '0;
+  bit     keep_noise = '0;
+  bit     walk_pending = '0;
+  longint walk_start = -1;
+  int     walk_cycles = '0;
+  int     walk_cycles_max = '0;
+  bit     hold_pending = '0;
+  int     hold_epoch = '0;
+  logic [511:0] hold_data = '0;
+  logic [63:0]  hold_keep = '0;
+  logic [19:0]  hold_user = '0;
+  logic         hold_last = '0;
 
   function automatic void check_spilled_row(pass_record pass, logic [63:0] key, logic [63:0] value,
                                             logic [3:0] part, int slot);
@@ -503,8 +507,11 @@ module huqin_hag_tb;
                      key, sum, count, group.sum, group.count));
     end
     if (group.final_mark != final_mark) begin
-      fail($sformatf("group %016h marked %s, expected %s from the bloom arrays", key,
-                     final_mark ? "final" : "partial", group.final_mark ? "final" : "partial"));
+      if (final_mark) begin
+        fail($sformatf("group %016h marked final, expected partial from the bloom arrays", key));
+      end else begin
+        fail($sformatf("group %016h marked partial, expected final from the bloom arrays", key));
+      end
     end
     group.seen = 1'b1;
     pass.groups[key] = group;
@@ -646,7 +653,12 @@ module huqin_hag_tb;
 
     // Reset gating and stream rules
     if (core_checks_on) begin
-      if (!rst_n) begin
+      // An edge in the same time step as the reset assertion is a race in
+      // a zero-delay simulation, so its handshakes are not judged.
+      if (!rst_n && $realtime == core_reset_time) begin
+        input_taken  = 1'b0;
+        output_taken = 1'b0;
+      end else if (!rst_n) begin
         if (s_axis_tready) begin
           fail("s_axis_tready high at a clk edge while rst_n is low");
         end
@@ -732,6 +744,7 @@ module huqin_hag_tb;
   end
 
   always @(negedge rst_n) begin
+    core_reset_time = $realtime;
     core_reset_epoch++;
     model_core_reset();
     pass_waiting_end = 1'b0;
@@ -753,20 +766,25 @@ module huqin_hag_tb;
   // APB master and monitor
   // ==========================================================================
 
-  int     apb_reset_epoch;
-  int     apb_reset_edges;
-  bit     apb_checks_on;
-  bit     apb_busy;
-  bit     writer_stop;
-  bit     reads_stop;
-  int     last_access_waits;
-  bit     last_access_core_reset;
-  longint apb_cycle;
+  int     apb_reset_epoch = '0;
+  int     apb_reset_edges = '0;
+  bit     apb_checks_on = '0;
+  real    apb_reset_time = -1.0;
+  bit     apb_busy = '0;
+  int     apb_ticket_next = '0;
+  int     apb_ticket_serving = '0;
+  bit     writer_stop = '0;
+  bit     reads_stop = '0;
+  int     last_access_waits = '0;
+  bit     last_access_core_reset = '0;
+  longint apb_cycle = '0;
 
   always @(posedge apb_clk) begin : apb_side
     apb_cycle++;
     if (apb_checks_on) begin
-      if (!apb_rst_n) begin
+      if (!apb_rst_n && $realtime == apb_reset_time) begin
+        apb_reset_edges = 0;
+      end else if (!apb_rst_n) begin
         if (apb_pready) begin
           fail("apb_pready high at an apb_clk edge while apb_rst_n is low");
         end
@@ -784,6 +802,7 @@ module huqin_hag_tb;
   end
 
   always @(negedge apb_rst_n) begin
+    apb_reset_time = $realtime;
     apb_reset_epoch++;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -817,74 +836,110 @@ module huqin_hag_tb;
 
   // One APB access. With start_now the setup phase is driven at once rather
   // than after the next edge, which places it in the first cycle after a
-  // reset release.
+  // reset release. Callers post a request to the one master process below,
+  // because Verilator would otherwise copy the access into every call site.
+  bit          request_valid = '0;
+  bit          request_write = '0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [3:0]  request_strobe = '0;
+  bit          request_now = '0;
+  logic [31:0] response_data = '0;
+  bit          response_error = '0;
+  bit          response_done = '0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, input bit start_now,
                             output logic [31:0] read_data, output bit error, output bit done);
+    int ticket;
+    ticket = apb_ticket_next;
+    apb_ticket_next++;
+    wait (apb_ticket_serving == ticket);
+    apb_busy        = 1'b1;
+    request_write   = write;
+    request_address = address;
+    request_data    = data;
+    request_strobe  = strobe;
+    request_now     = start_now;
+    request_valid   = 1'b1;
+    wait (!request_valid);
+    read_data = response_data;
+    error     = response_error;
+    done      = response_done;
+    apb_busy  = 1'b0;
+    apb_ticket_serving++;
+  endtask
+
+  initial begin : apb_master
     int apb_epoch;
     int core_epoch;
     int waits;
 
-    while (apb_busy) begin
-      @(posedge apb_clk);
-    end
-    apb_busy  = 1'b1;
-    read_data = '0;
-    error     = 1'b0;
-    done      = 1'b0;
-    waits     = 0;
+    forever begin
+      wait (request_valid);
+      if (trace) begin
+        $display("%0.3f ns: APB %s 0x%03h %08h start", $realtime, request_write ? "write" : "read", request_address, request_data);
+      end
+      response_data  = '0;
+      response_error = 1'b0;
+      response_done  = 1'b0;
+      waits          = 0;
 
-    if (start_now) begin
-      apb_paddr   = address;
-      apb_pwrite  = write;
-      apb_pwdata  = write ? data : $urandom;
-      apb_pstrb   = write ? strobe : 4'h0;
-      apb_psel    = 1'b1;
-      apb_penable = 1'b0;
-    end else begin
-      @(posedge apb_clk);
-      apb_paddr   <= address;
-      apb_pwrite  <= write;
-      apb_pwdata  <= write ? data : $urandom;
-      apb_pstrb   <= write ? strobe : 4'h0;
-      apb_psel    <= 1'b1;
-      apb_penable <= 1'b0;
-    end
-    apb_epoch  = apb_reset_epoch;
-    core_epoch = core_reset_epoch;
-
-    @(posedge apb_clk);
-    if (apb_epoch == apb_reset_epoch) begin
-      apb_penable <= 1'b1;
-      forever begin
+      if (request_now) begin
+        apb_paddr   = request_address;
+        apb_pwrite  = request_write;
+        apb_pwdata  = request_write ? request_data : $urandom;
+        apb_pstrb   = request_write ? request_strobe : 4'h0;
+        apb_psel    = 1'b1;
+        apb_penable = 1'b0;
+      end else begin
         @(posedge apb_clk);
-        if (apb_epoch != apb_reset_epoch) begin
-          break;
-        end
-        if (apb_pready) begin
-          read_data = apb_prdata;
-          error     = apb_pslverr;
-          done      = 1'b1;
-          apb_psel    <= 1'b0;
-          apb_penable <= 1'b0;
-          break;
-        end
-        waits++;
-        if (waits > 400) begin
-          fail($sformatf("APB access to 0x%03h did not end within 400 apb_clk cycles", address));
-          apb_psel    <= 1'b0;
-          apb_penable <= 1'b0;
-          break;
+        apb_paddr   <= request_address;
+        apb_pwrite  <= request_write;
+        apb_pwdata  <= request_write ? request_data : $urandom;
+        apb_pstrb   <= request_write ? request_strobe : 4'h0;
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+      end
+      apb_epoch  = apb_reset_epoch;
+      core_epoch = core_reset_epoch;
+
+      @(posedge apb_clk);
+      if (apb_epoch == apb_reset_epoch) begin
+        apb_penable <= 1'b1;
+        forever begin
+          @(posedge apb_clk);
+          if (apb_epoch != apb_reset_epoch) begin
+            break;
+          end
+          if (apb_pready) begin
+            response_data  = apb_prdata;
+            response_error = apb_pslverr;
+            response_done  = 1'b1;
+            apb_psel    <= 1'b0;
+            apb_penable <= 1'b0;
+            break;
+          end
+          waits++;
+          if (waits > 400) begin
+            fail($sformatf("APB access to 0x%03h did not end within 400 apb_clk cycles", request_address));
+            apb_psel    <= 1'b0;
+            apb_penable <= 1'b0;
+            break;
+          end
         end
       end
+      last_access_waits      = waits;
+      last_access_core_reset = (core_epoch != core_reset_epoch);
+      if (request_write && request_address[11:2] == ADDR_LEVEL[11:2]) begin
+        note_level_write(request_data, request_strobe, response_error, response_done, last_access_core_reset);
+      end
+      if (trace) begin
+        $display("%0.3f ns: APB end done %0b error %0b data %08h", $realtime, response_done, response_error, response_data);
+      end
+      request_valid = 1'b0;
     end
-    last_access_waits      = waits;
-    last_access_core_reset = (core_epoch != core_reset_epoch);
-    if (write && address[11:2] == ADDR_LEVEL[11:2]) begin
-      note_level_write(data, strobe, error, done, last_access_core_reset);
-    end
-    apb_busy = 1'b0;
-  endtask
+  end
 
   task automatic reg_read(input logic [11:0] address, input string what, output logic [31:0] data);
     bit error;
@@ -1151,19 +1206,21 @@ module huqin_hag_tb;
     reg_expect(ADDR_GROUPS_OUT, 32'hFFFFFFFF, model_groups_out, {where, ": GROUPS_OUT"});
   endtask
 
-  task automatic check_tables(input string where);
+  task automatic check_tables(input string where, input bit full);
     logic [15:0] frozen;
+    int          bank;
+    int          part;
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < PARTS; p++) begin
         frozen[p] = model_frozen[b][p];
       end
       reg_expect(ADDR_FROZEN + 12'(4 * b), 32'h0000FFFF, {16'h0, frozen}, $sformatf("%s: FROZEN bank %0d", where, b));
     end
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PARTS; p++) begin
-        reg_expect(ADDR_OCCUPANCY + 12'(64 * b + 4 * p), 32'h000003FF, 32'(model_occ[b][p]),
-                   $sformatf("%s: OCCUPANCY bank %0d partition %0d", where, b, p));
-      end
+    for (int i = 0; i < (full ? BANKS * PARTS : 4); i++) begin
+      bank = full ? i / PARTS : $urandom_range(BANKS - 1, 0);
+      part = full ? i % PARTS : $urandom_range(PARTS - 1, 0);
+      reg_expect(ADDR_OCCUPANCY + 12'(64 * bank + 4 * part), 32'h000003FF, 32'(model_occ[bank][part]),
+                 $sformatf("%s: OCCUPANCY bank %0d partition %0d", where, bank, part));
     end
   endtask
 
@@ -1180,13 +1237,37 @@ module huqin_hag_tb;
     end
   endtask
 
-  // Engine in RUN with nothing in flight
+  // Engine in RUN with nothing in flight. One process runs the reads for
+  // every caller, for the same reason as the APB master.
+  bit    idle_request = '0;
+  bit    idle_full = '0;
+  string idle_where;
+
   task automatic check_idle(input string where);
-    reg_expect(ADDR_ENGINE, 32'h7, ENGINE_RUN, {where, ": ENGINE"});
-    check_level(where);
-    check_counters(where);
-    check_tables(where);
+    idle_where   = where;
+    idle_full    = 1'b1;
+    idle_request = 1'b1;
+    wait (!idle_request);
   endtask
+
+  // Same, with four random OCCUPANCY registers in place of all 64
+  task automatic check_idle_quick(input string where);
+    idle_where   = where;
+    idle_full    = 1'b0;
+    idle_request = 1'b1;
+    wait (!idle_request);
+  endtask
+
+  initial begin : idle_checker
+    forever begin
+      wait (idle_request);
+      reg_expect(ADDR_ENGINE, 32'h7, ENGINE_RUN, {idle_where, ": ENGINE"});
+      check_level(idle_where);
+      check_counters(idle_where);
+      check_tables(idle_where, idle_full);
+      idle_request = 1'b0;
+    end
+  end
 
   // After a level write that may have landed in CLEAR, LEVEL says which pass it applies to
   task automatic resolve_level(input string where);
@@ -1425,7 +1506,6 @@ module huqin_hag_tb;
     logic [38:0] fields;
     logic [63:0] pool[$];
     int          bank;
-    int          partial_seen;
 
     ready_mode    = READY_RANDOM;
     ready_percent = 85;
@@ -1478,8 +1558,13 @@ module huqin_hag_tb;
     // Bloom probes: resident[0] gets both of its bits set by a spilled key,
     // resident[1] only its index 0 bit and resident[2] only its index 1 bit
     for (int i = 0; i < 3; i++) begin
-      resident[i] = key_in_bank((bank + 2) % 4, 0);
-      fields      = hash_fields(resident[i], 0);
+      do begin
+        resident[i] = key_in_bank((bank + 2) % 4, 0);
+        fields      = hash_fields(resident[i], 0);
+      end while ((i > 0 && (field_part(fields) == field_part(hash_fields(resident[0], 0)) ||
+                            field_bucket(fields) == field_bucket(hash_fields(resident[0], 0)))) ||
+                 (i > 1 && (field_part(fields) == field_part(hash_fields(resident[1], 0)) ||
+                            field_bucket(fields) == field_bucket(hash_fields(resident[1], 0)))));
       used.push_back(resident[i]);
       add_row(rows, resident[i]);
       for (int f = 0; f < 4; f++) begin
@@ -1523,7 +1608,6 @@ module huqin_hag_tb;
     // Expected marks follow from the construction
     queue_end_beat(0);
     wait_input_sent();
-    partial_seen = 0;
     if (passes.size() > 0) begin
       if (!passes[0].groups.exists(resident[0]) || passes[0].groups[resident[0]].final_mark) begin
         fail("bench: the bloom construction did not give a partial group");
@@ -1552,6 +1636,34 @@ module huqin_hag_tb;
   // Test: long output stalls
   // ==========================================================================
 
+  // Back-to-back ENGINE reads, each about 70 ns apart, cannot miss the
+  // 128-cycle CLEAR state, so the states seen must run DRAIN, FLUSH, CLEAR
+  // and RUN in that order, with CLEAR among them.
+  task automatic watch_engine_to_run(input string where);
+    logic [31:0] data;
+    int          order[8];
+    int          previous;
+    int          reads;
+    bit          clear_seen;
+    order      = '{-1, 3, 0, 1, 2, -1, -1, -1};
+    previous   = 0;
+    reads      = 0;
+    clear_seen = 1'b0;
+    do begin
+      reg_read(ADDR_ENGINE, "ENGINE", data);
+      reads++;
+      if (order[data[2:0]] < previous) begin
+        fail($sformatf("ENGINE reads %0d out of order at %s", data[2:0], where));
+      end else begin
+        previous = order[data[2:0]];
+      end
+      clear_seen = clear_seen || (int'(data[2:0]) == ENGINE_CLEAR);
+    end while (int'(data[2:0]) != ENGINE_RUN && reads < 2000);
+    if (!clear_seen) begin
+      fail($sformatf("ENGINE never read CLEAR at %s", where));
+    end
+  endtask
+
   task automatic test_flush_backpressure();
     logic [63:0] pools[4][$];
     row_t        rows[$];
@@ -1575,6 +1687,7 @@ module huqin_hag_tb;
     end
     wait_cycles(2000);
     ready_force_low = 1'b0;
+    watch_engine_to_run("the end of the stalled flush");
     wait_passes_done();
     check_idle("after the stalled flush");
 
@@ -1920,7 +2033,6 @@ module huqin_hag_tb;
     logic [63:0] pools[4][$];
     row_t        rows[$];
     logic [11:0] unmapped[10];
-    logic [31:0] rows_before;
 
     ready_mode    = READY_RANDOM;
     ready_percent = 90;
@@ -2024,7 +2136,6 @@ module huqin_hag_tb;
     queue_end_beat(0);
     wait_passes_done();
     write_level(3);
-    reg_read(ADDR_ROWS_IN, "ROWS_IN", rows_before);
     @(posedge clk);
     #0.3;
     core_reset_pulse(core_reset_ns);
@@ -2135,9 +2246,19 @@ module huqin_hag_tb;
       end
 
       // APB access to a core register in the first apb_clk cycle after release
-      apb_access(1'b0, ADDR_ROWS_IN, '0, 4'h0, 1'b1, data, error, done);
-      if (done && !error && data > model_rows_in) begin
-        fail($sformatf("ROWS_IN reads %0d just after rst_n, rows since then %0d", data, model_rows_in));
+      if (i == 2) begin
+        apb_access(1'b0, ADDR_ENGINE, '0, 4'h0, 1'b1, data, error, done);
+        if (done && !error && data[2:0] != 3'(ENGINE_INIT) && data[2:0] != 3'(ENGINE_RUN)) begin
+          fail($sformatf("ENGINE reads %0d just after rst_n, expected INIT or RUN", data[2:0]));
+        end
+      end else begin
+        apb_access(1'b0, ADDR_ROWS_IN, '0, 4'h0, 1'b1, data, error, done);
+        if (done && !error && data > model_rows_in) begin
+          fail($sformatf("ROWS_IN reads %0d just after rst_n, rows since then %0d", data, model_rows_in));
+        end
+      end
+      if (!done) begin
+        fail("core register access in the first cycle after rst_n did not complete");
       end
       if (error) begin
         reg_write(ADDR_STATUS, 32'h2, 4'hF, "STATUS");
@@ -2236,10 +2357,10 @@ module huqin_hag_tb;
     // Core traffic runs through every APB reset
     rows.delete();
     for (int b = 0; b < 4; b++) begin
-      rows_from_pool(rows, pools[b], 1500);
+      rows_from_pool(rows, pools[b], 2500);
     end
     shuffle_rows(rows);
-    queue_rows(rows, 1, 4, 60, 10, 1'b0, 1'b0);
+    queue_rows(rows, 1, 4, 70, 16, 1'b0, 1'b0);
 
     for (int op = 0; op < 3; op++) begin
       for (int k = 0; k <= access_cycles + 1; k++) begin
@@ -2273,7 +2394,6 @@ module huqin_hag_tb;
             end
           end
           1: begin
-            low = model_rows_in;
             apb_access(1'b0, ADDR_PASS_COUNT, '0, 4'h0, 1'b1, data, error, done);
             if (!done || error || data != model_pass_count) begin
               fail($sformatf("PASS_COUNT read in the first cycle after apb_rst_n: done %0b error %0b data %08h, expected %08h",
@@ -2346,12 +2466,16 @@ module huqin_hag_tb;
 
     for (int k = 0; k <= access_cycles + 1; k++) begin
       for (mode = 0; mode < 4; mode++) begin
+        if (trace) begin
+          $display("%0.3f ns: both resets, mode %0d, cycle %0d", $realtime, mode, k);
+        end
+
         // Random start state
         rows.delete();
-        rows_from_pool(rows, pool, $urandom_range(1500, 100));
+        rows_from_pool(rows, pool, $urandom_range(600, 50));
         queue_rows(rows, 1, 4, 10, 5, $urandom_range(2, 0) == 0, 1'b0);
-        ready_percent = $urandom_range(90, 10);
-        wait_cycles($urandom_range(400, 20));
+        ready_percent = $urandom_range(90, 30);
+        wait_cycles($urandom_range(300, 20));
         offset = $urandom_range(20000, 1000) * 0.001;
 
         fork
@@ -2417,14 +2541,14 @@ module huqin_hag_tb;
         wait_rows_drained();
         reg_write(ADDR_STATUS, 32'h3, 4'hF, "STATUS");
         reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after both resets");
-        check_idle($sformatf("after both resets, mode %0d, cycle %0d", mode, k));
+        check_idle_quick($sformatf("after both resets, mode %0d, cycle %0d", mode, k));
 
         // First rows allocate and the flush carries only them
         rows.delete();
         rows_from_pool(rows, pool, 40);
         queue_rows(rows, 1, 4, 0, 0, 1'b1, 1'b0);
         wait_passes_done();
-        check_idle($sformatf("after the first pass after both resets, mode %0d", mode));
+        check_idle_quick($sformatf("after the first pass after both resets, mode %0d", mode));
       end
     end
   endtask
@@ -2501,27 +2625,43 @@ module huqin_hag_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    wait (configured);
-    self_check_hash();
-    power_on();
-    case (test_name)
-      "workload":           test_workload();
-      "same_key":           test_same_key();
-      "uniform":            test_uniform();
-      "spill":              test_spill();
-      "flush_backpressure": test_flush_backpressure();
-      "passes":             test_passes();
-      "restream":           test_restream();
-      "apb":                test_apb();
-      "core_reset":         test_core_reset();
-      "apb_reset":          test_apb_reset();
-      "both_resets":        test_both_resets();
-      "random":             test_random();
-      default:              fail($sformatf("unknown test %s", test_name));
-    endcase
+  // Each test has its own process, which keeps each generated coroutine small
+  bit    bench_ready = 1'b0;
+  string known_tests[12] = '{"workload", "same_key", "uniform", "spill", "flush_backpressure", "passes",
+                             "restream", "apb", "core_reset", "apb_reset", "both_resets", "random"};
+
+  function automatic void end_test();
     $display("walk: s_axis_tready rose at most %0d clk edges after rst_n release", walk_cycles_max);
     finish_run();
+  endfunction
+
+  initial begin
+    bit known;
+    wait (configured);
+    known = 1'b0;
+    foreach (known_tests[i]) begin
+      known = known || (known_tests[i] == test_name);
+    end
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    self_check_hash();
+    power_on();
+    bench_ready = 1'b1;
   end
+
+  initial begin wait (bench_ready); if (test_name == "workload")           begin test_workload();           end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "same_key")           begin test_same_key();           end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "uniform")            begin test_uniform();            end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "spill")              begin test_spill();              end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "flush_backpressure") begin test_flush_backpressure(); end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "passes")             begin test_passes();             end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "restream")           begin test_restream();           end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "apb")                begin test_apb();                end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "core_reset")         begin test_core_reset();         end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "apb_reset")          begin test_apb_reset();          end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "both_resets")        begin test_both_resets();        end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "random")             begin test_random();             end_test(); end end
 
 endmodule

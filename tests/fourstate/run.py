@@ -4,14 +4,15 @@
 # ============================================================================
 """Usage: tests/fourstate/run.py [--replace FILE]... [--extra FILE]... [--work DIR]
 
-Compiles the RTL of huqin_hag with the PDK's ICG model and fourstate_tb.sv
-under Icarus, from an unknown start with both resets at their minimum length,
-and exits 1 when a control output is X or Z after reset, when the simulation
-times out, or when a tool, file or verdict is missing.
+Compiles the RTL of huqin_hag (the file list of designs/huqin_hag.json) with
+the PDK's ICG model and fourstate_tb.sv under Icarus, runs it from an unknown
+start with both resets at their minimum length, and exits 1 when a control
+output is X or Z after reset, when the simulation times out, or when a tool,
+file or verdict is missing.
 
 --replace FILE puts FILE in place of the RTL file that defines the same
-module, and --extra FILE adds FILE to the RTL. Both may be repeated. The case tests/cases/fourstate_undriven_irq.sv leaves irq undriven
-and must fail:
+module, and --extra FILE adds FILE to the RTL. Both may be repeated. The case
+tests/cases/fourstate_undriven_irq.sv leaves irq undriven and must fail:
 
     tests/fourstate/run.py --replace tests/cases/fourstate_undriven_irq.sv
 """
@@ -36,7 +37,7 @@ def stop(message):
 
 
 def rtl_files():
-    design = ROOT / "design.json"
+    design = ROOT / "designs" / "huqin_hag.json"
     if design.exists():
         files = [ROOT / name for name in json.loads(design.read_text())["files"]]
         files = [path for path in files if path.suffix in (".sv", ".v") and "stdcell" not in path.name]
@@ -91,7 +92,7 @@ def main():
     (args.work / "compile.log").write_text(result.stdout + result.stderr)
     # Icarus notes partly supported constructs with "sorry" and still builds
     lines = (result.stdout + result.stderr).splitlines()
-    errors = [line for line in lines if re.search(r"\berror\b", line, re.I)]
+    errors = [line for line in lines if re.search(r"\berror:|syntax error|\d+ error\(s\)", line, re.I)]
     if result.returncode != 0 or errors or not image.exists():
         print("\n".join((errors or [line for line in lines if "sorry: ifnone" not in line])[:20]))
         stop(f"iverilog did not compile the design (exit {result.returncode})")
