@@ -27,7 +27,7 @@ bench-top:
 
 # Four-state simulation after reset
 fourstate:
-	$(PYTHON) tests/fourstate/run_fourstate.py
+	$(PYTHON) tests/fourstate/run.py
 
 # Constraints and taps before routing
 early-bank: bank-place-global

@@ -68,8 +68,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/hag_bank_func.sdc",
-      "constraints/hag_bank_shift.sdc"
+      "constraints/hag_bank_func.sdc"
     ]
   },
   "goal": {

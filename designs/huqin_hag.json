@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/huqin_hag_func.sdc",
-      "constraints/huqin_hag_shift.sdc"
+      "constraints/huqin_hag_func.sdc"
     ]
   },
   "goal": {
