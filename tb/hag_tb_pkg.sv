@@ -191,6 +191,51 @@ package hag_tb_pkg;
     return difference;
   endfunction
 
+  // A key whose masked fields at one level equal the target, or 0 with
+  // found low when no key has them
+  function automatic logic [63:0] solve_key(int level, logic [38:0] mask, logic [38:0] target, output bit found);
+    /*verilator no_inline_task*/
+    logic [38:0] pivot_value[$];
+    logic [63:0] pivot_combo[$];
+    int          pivot_bit[$];
+    logic [38:0] offset;
+    logic [38:0] value;
+    logic [63:0] combo;
+    int          low;
+
+    offset = hash_fields(64'h0, level);
+    for (int i = 0; i < 64; i++) begin
+      combo = 64'h1 << i;
+      value = (hash_fields(combo, level) ^ offset) & mask;
+      for (int j = 0; j < pivot_value.size(); j++) begin
+        if (value[pivot_bit[j]]) begin
+          value = value ^ pivot_value[j];
+          combo = combo ^ pivot_combo[j];
+        end
+      end
+      if (value != '0) begin
+        low = 0;
+        while (!value[low]) begin
+          low++;
+        end
+        pivot_value.push_back(value);
+        pivot_combo.push_back(combo);
+        pivot_bit.push_back(low);
+      end
+    end
+
+    value = (target ^ offset) & mask;
+    combo = '0;
+    for (int j = 0; j < pivot_value.size(); j++) begin
+      if (value[pivot_bit[j]]) begin
+        value = value ^ pivot_value[j];
+        combo = combo ^ pivot_combo[j];
+      end
+    end
+    found = (value == '0);
+    return found ? combo : 64'h0;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Expected output of one pass
   // --------------------------------------------------------------------------

@@ -2192,6 +2192,253 @@ module huqin_hag_tb;
     $display("core register access takes up to %0d apb_clk cycles", cycles);
   endtask
 
+  // A key of one bank at level 0 with both bloom indexes zero, in an unused
+  // bucket. A reset leaves zeros in registers, so a stale record ahead of
+  // the bloom filter would mark this group partial.
+  function automatic logic [63:0] zero_bloom_key(int bank, ref bit bucket_used[BANKS][BUCKETS]);
+    logic [63:0] key;
+    int          bucket;
+    bit          found;
+    do begin
+      bucket = $urandom_range(BUCKETS - 1, 0);
+    end while (bucket_used[bank][bucket]);
+    bucket_used[bank][bucket] = 1'b1;
+    key = solve_key(0, BANK_MASK | BUCKET_MASK | BLOOM0_MASK | BLOOM1_MASK, 39'(bank) | (39'(bucket) << 2), found);
+    if (!found) begin
+      fail($sformatf("bench: no key of bank %0d and bucket %0d has zero bloom indexes", bank, bucket));
+    end
+    return key;
+  endfunction
+
+  // Per bank, level 0: five keys of one bucket and partition, the fifth of
+  // which freezes the partition, and keys of that partition in buckets of
+  // their own, which all spill
+  function automatic void build_spill_sets(ref logic [63:0] fillers[BANKS][$], ref logic [63:0] spillers[BANKS][$],
+                                           ref bit bucket_used[BANKS][BUCKETS], input int count);
+    logic [63:0] basis[$];
+    int          levels[$];
+    logic [38:0] masks[$];
+    logic [63:0] anchor;
+    logic [63:0] candidate;
+    int          bucket;
+
+    levels.push_back(0);
+    masks.push_back(BANK_MASK | PART_MASK);
+    for (int b = 0; b < BANKS; b++) begin
+      fillers[b].delete();
+      spillers[b].delete();
+      do begin
+        anchor = key_in_bank(b, 0);
+        bucket = field_bucket(hash_fields(anchor, 0));
+      end while (bucket_used[b][bucket]);
+      bucket_used[b][bucket] = 1'b1;
+      fillers[b].push_back(anchor);
+      while (fillers[b].size() < WAYS + 1) begin
+        fillers[b].push_back(key_sharing(anchor, BANK_MASK | BUCKET_MASK | PART_MASK, fillers[b]));
+      end
+      solve_kernel(levels, masks, basis);
+      while (spillers[b].size() < count) begin
+        candidate = anchor ^ kernel_pick(basis);
+        bucket    = field_bucket(hash_fields(candidate, 0));
+        if (!bucket_used[b][bucket]) begin
+          bucket_used[b][bucket] = 1'b1;
+          spillers[b].push_back(candidate);
+        end
+      end
+    end
+  endfunction
+
+  // Fillers first, one bank per slot, then every bank at full rate with
+  // spills, hits and allocating misses of other partitions
+  function automatic void queue_spill_beats(logic [63:0] fillers[BANKS][$], logic [63:0] spillers[BANKS][$], int beats);
+    logic [63:0] pools[4][$];
+    row_t        slot_rows[4];
+    logic [63:0] key;
+    int          frozen_part;
+
+    for (int i = 0; i < WAYS + 1; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        slot_rows[b].key   = fillers[b][i];
+        slot_rows[b].value = random64();
+      end
+      beat_queue.push_back(build_beat(slot_rows, 4'hF, 1'b0, 0));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      frozen_part = field_part(hash_fields(fillers[b][0], 0));
+      pools[b] = spillers[b];
+      foreach (fillers[b][i]) begin
+        pools[b].push_back(fillers[b][i]);
+      end
+      while (pools[b].size() < spillers[b].size() + fillers[b].size() + 20) begin
+        key = key_in_bank(b, 0);
+        if (field_part(hash_fields(key, 0)) != frozen_part) begin
+          pools[b].push_back(key);
+        end
+      end
+    end
+    queue_spread_beats(pools, beats, 1'b0);
+  endfunction
+
+  // Distinct keys of the spill sets among the given rows
+  function automatic void collect_spilled(ref logic [63:0] keys[$], input row_t rows[$],
+                                          input logic [63:0] fillers[BANKS][$], input logic [63:0] spillers[BANKS][$]);
+    int bank;
+    foreach (rows[i]) begin
+      bank = field_bank(hash_fields(rows[i].key, 0));
+      if (!in_queue(rows[i].key, keys) && (in_queue(rows[i].key, spillers[bank]) || in_queue(rows[i].key, fillers[bank]))) begin
+        keys.push_back(rows[i].key);
+      end
+    end
+  endfunction
+
+  // STATUS and core registers read back to back while rst_n is released.
+  // Once STATUS.CORE_RESET reads 0, the next core access must be answered.
+  task automatic release_core_reset_polled(input string where);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [11:0] address;
+    bit          error;
+    bit          done;
+    int          reads;
+
+    fork
+      begin
+        wait_apb_cycles($urandom_range(3, 0));
+        #($urandom_range(9900, 100) * 0.001);
+        rst_n = 1'b1;
+      end
+      begin
+        reads = 0;
+        do begin
+          address = ADDR_OCCUPANCY + 12'($urandom_range(63, 0) * 4);
+          apb_access(1'b0, address, '0, 4'h0, 1'b0, data, error, done);
+          if (!done || (!error && data != '0)) begin
+            fail($sformatf("%s: OCCUPANCY read of 0x%03h around the release: done %0b error %0b data %08h",
+                           where, address, done, error, data));
+          end
+          apb_access(1'b0, ADDR_STATUS, '0, 4'h0, 1'b0, status, error, done);
+          reads++;
+        end while (status[2] && reads < 200);
+        address = ADDR_OCCUPANCY + 12'($urandom_range(63, 0) * 4);
+        apb_access(1'b0, address, '0, 4'h0, 1'b0, data, error, done);
+        if (!done || error || data != '0) begin
+          fail($sformatf("%s: OCCUPANCY read of 0x%03h as STATUS.CORE_RESET clears: done %0b error %0b data %08h",
+                         where, address, done, error, data));
+        end
+        apb_access(1'b0, ADDR_LEVEL, '0, 4'h0, 1'b0, data, error, done);
+        if (!done || error || data != '0) begin
+          fail($sformatf("%s: LEVEL read just after STATUS.CORE_RESET clears: done %0b error %0b data %08h",
+                         where, done, error, data));
+        end
+      end
+    join
+    reg_write(ADDR_STATUS, 32'h2, 4'hF, "STATUS");
+  endtask
+
+  // One pass of the given keys, twice each, with no freeze, so that every
+  // group must be marked final
+  task automatic queue_final_pass(input logic [63:0] keys[$], input string where);
+    row_t rows[$];
+    bit   bad_mark;
+
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      foreach (keys[i]) begin
+        add_row(rows, keys[i]);
+      end
+    end
+    shuffle_rows(rows);
+    queue_rows(rows, 1, 4, 0, 0, 1'b1, 1'b0);
+    wait_input_sent();
+    if (passes.size() == 0 || passes[0].groups.size() != keys.size()) begin
+      fail($sformatf("bench: %s does not hold %0d groups", where, keys.size()));
+    end else begin
+      bad_mark = 1'b0;
+      foreach (passes[0].groups[key]) begin
+        bad_mark = bad_mark || !passes[0].groups[key].final_mark;
+      end
+      if (bad_mark) begin
+        fail($sformatf("bench: a group of %s is expected partial", where));
+      end
+    end
+    wait_passes_done();
+    check_idle($sformatf("after %s", where));
+  endtask
+
+  // rst_n in a pass in which every bank spills. With stalled set, m_axis is
+  // held low first so that every bank FIFO and bloom stage holds a record.
+  // The pass after the reset carries exactly the keys that spilled before
+  // it, and those of the completed pass before, so every group is final.
+  task automatic reset_in_spills(input bit stalled);
+    logic [63:0] fillers[BANKS][$];
+    logic [63:0] spillers[BANKS][$];
+    logic [63:0] keys[$];
+    bit          bucket_used[BANKS][BUCKETS];
+    row_t        rows[$];
+    row_t        row;
+    string       where;
+
+    where = stalled ? "rst_n with m_axis stalled" : "rst_n at full rate";
+    if (level_next != 0) begin
+      fail($sformatf("bench: %s starts at level %0d", where, level_next));
+    end
+    ready_mode    = READY_ALWAYS;
+    ready_percent = 100;
+
+    // Completed pass with spills in every bank
+    build_spill_sets(fillers, spillers, bucket_used, 14);
+    spilled_log.delete();
+    queue_spill_beats(fillers, spillers, 120);
+    queue_end_beat(0);
+    wait_passes_done();
+    collect_spilled(keys, spilled_log, fillers, spillers);
+    queue_final_pass(keys, $sformatf("the re-streamed pass before %s", where));
+
+    // Second pass, cut by rst_n
+    build_spill_sets(fillers, spillers, bucket_used, 14);
+    spilled_log.delete();
+    ready_force_low = stalled;
+    queue_spill_beats(fillers, spillers, 400);
+    wait_cycles(stalled ? 300 : $urandom_range(120, 40));
+    if (!input_open || input_pass.spills_left() == 0) begin
+      fail($sformatf("bench: %s: no spilled row in flight at the reset", where));
+    end
+    rows = spilled_log;
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (input_pass.spills[b][i]) begin
+        row.key   = input_pass.spills[b][i].key;
+        row.value = input_pass.spills[b][i].value;
+        rows.push_back(row);
+      end
+    end
+    collect_spilled(keys, rows, fillers, spillers);
+    @(posedge clk);
+    #($urandom_range(950, 50) * 0.001 * clk_period);
+    rst_n = 1'b0;
+    beat_queue.delete();
+    staged          = 1'b0;
+    offering        = 1'b0;
+    ready_force_low = 1'b0;
+    #(core_reset_ns);
+    release_core_reset_polled(where);
+
+    // Nothing leaves before new rows arrive
+    wait_walk();
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (m_axis_tvalid) begin
+        fail($sformatf("%s: m_axis_tvalid high before any row was sent", where));
+        break;
+      end
+    end
+    check_idle($sformatf("after %s", where));
+
+    // Spilled keys and zero bloom keys
+    for (int b = 0; b < BANKS; b++) begin
+      keys.push_back(zero_bloom_key(b, bucket_used));
+    end
+    queue_final_pass(keys, $sformatf("the re-streamed pass after %s", where));
+  endtask
+
   task automatic test_core_reset();
     logic [63:0] pools[4][$];
     logic [63:0] stale[$];
@@ -2283,6 +2530,12 @@ module huqin_hag_tb;
       end
     end
     check_idle("after resets in traffic");
+
+    // rst_n while every bank spills, first with the output stalled
+    reset_in_spills(1'b1);
+    reset_in_spills(1'b0);
+    ready_mode    = READY_RANDOM;
+    ready_percent = 80;
 
     // A core reset cuts a core register read in each of its cycles
     rows.delete();
@@ -2453,10 +2706,15 @@ module huqin_hag_tb;
     int          access_cycles;
     int          mode;
     real         offset;
+    logic [63:0] zero_keys[BANKS];
+    bit          bucket_used[BANKS][BUCKETS];
 
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
     build_bank_pools(pools, 300, 0);
+    for (int b = 0; b < BANKS; b++) begin
+      zero_keys[b] = zero_bloom_key(b, bucket_used);
+    end
     for (int b = 0; b < 4; b++) begin
       foreach (pools[b][i]) begin
         pool.push_back(pools[b][i]);
@@ -2539,6 +2797,11 @@ module huqin_hag_tb;
         staged = 1'b0;
         wait_walk();
         wait_rows_drained();
+
+        // The beat still offered at the reset may carry tlast
+        if (passes.size() > 0 && passes[0].input_done) begin
+          wait_passes_done();
+        end
         reg_write(ADDR_STATUS, 32'h3, 4'hF, "STATUS");
         reg_expect(ADDR_CONTROL, 32'h1, 32'h0, "CONTROL after both resets");
         check_idle_quick($sformatf("after both resets, mode %0d, cycle %0d", mode, k));
@@ -2546,6 +2809,10 @@ module huqin_hag_tb;
         // First rows allocate and the flush carries only them
         rows.delete();
         rows_from_pool(rows, pool, 40);
+        for (int b = 0; b < BANKS; b++) begin
+          add_row(rows, zero_keys[b]);
+        end
+        shuffle_rows(rows);
         queue_rows(rows, 1, 4, 0, 0, 1'b1, 1'b0);
         wait_passes_done();
         check_idle_quick($sformatf("after the first pass after both resets, mode %0d", mode));
