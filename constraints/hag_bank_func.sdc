@@ -46,15 +46,15 @@ if {![info exists ::timing_view]} {
 # Port budgets
 # ============================================================================
 
-# The top launches row_*, ctl_* and the synchronized reset from flops in the
-# strip and captures out_* and sts_* in flops there. The farthest of them is
-# about 70 um of wire from the bank pin. At SS a flop's clock-to-output is
-# about 60 ps and 70 um of buffered wire about 70 ps, and 30 ps are left for
-# the skew between the top's tree and the bank's, so each side of the
-# boundary gets 200 ps and the bank keeps 800 ps for its own logic.
+# The top launches row_* and ctl_* from flops in the strip and captures
+# out_* and sts_* in flops there. The farthest of them is about 70 um of wire
+# from the bank pin. At SS a flop's clock-to-output is about 60 ps and 70 um
+# of buffered wire about 70 ps, and 30 ps are left for the skew between the
+# top's tree and the bank's, so each side of the boundary gets 200 ps and the
+# bank keeps 800 ps for its own logic.
 set outside [at_mean_arrival clk]
 
-set row_inputs [get_ports -filter "direction == input" {row_* out_* ctl_* rst_n}]
+set row_inputs [get_ports -filter "direction == input" {row_* out_* ctl_*}]
 set_input_delay  {*}$outside -max 200 $row_inputs
 set_input_delay  {*}$outside -min 0   $row_inputs
 
@@ -62,10 +62,22 @@ set row_outputs [get_ports -filter "direction == output" {row_* out_* sts_*}]
 set_output_delay {*}$outside -max 200 $row_outputs
 set_output_delay {*}$outside -min 0   $row_outputs
 
+# The synchronized reset reaches the bank through the top's reset tree, which
+# also serves about 10,000 flops in the strip and spans the die, so it gets
+# 400 ps
+set_input_delay  {*}$outside -max 400 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
 # scan_en reaches the bank through the top's buffer tree from a pin that the
 # test controller drives, so it gets the data ports' budget
 set_input_delay  {*}$outside -max 200 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+
+# scan_en falls after the last shift edge and rises after the capture edge,
+# and the tester holds it for at least one 100 MHz shift period either way,
+# so its paths get four core cycles instead of one
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
 
 set_input_delay  {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]

@@ -48,9 +48,12 @@ set_load 4 [all_outputs]
 # pins are the same wires at a tenth of the rate
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports -filter "direction == input" {row_* out_* ctl_* rst_n scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {row_* out_* ctl_* scan_in*}]
 set_input_delay  {*}$outside -max 200 $data_inputs
 set_input_delay  {*}$outside -min 0   $data_inputs
+
+set_input_delay  {*}$outside -max 400 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 set data_outputs [get_ports -filter "direction == output" {row_* out_* sts_* scan_out*}]
 set_output_delay {*}$outside -max 200 $data_outputs

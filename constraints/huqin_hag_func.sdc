@@ -68,12 +68,25 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Scan and test on clk
 # ============================================================================
 
-# scan_en and test_mode come from the test controller's registers beside the
-# west edge, and fan out to every scan flop and reset bypass of the die, so
-# they keep most of the cycle for that tree
-set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_outside -max 100 $test_inputs
-set_input_delay  {*}$core_outside -min 0   $test_inputs
+# scan_en comes from the test controller's register beside the west edge and
+# reaches every scan flop of the die, so it keeps most of the cycle for that
+# tree
+set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+
+# scan_en falls after the last shift edge and rises after the capture edge,
+# and the tester holds it for at least one 100 MHz shift period either way,
+# so its paths get four core cycles instead of one
+set_multicycle_path 4 -setup -from [get_ports scan_en]
+set_multicycle_path 3 -hold  -from [get_ports scan_en]
+
+# test_mode feeds the reset bypasses of both domains and changes only while
+# both clocks are stopped, before and after a test, so its paths are bounded
+# by one shift period instead of timed against an edge of either clock
+set_input_delay  {*}$core_outside 0 [get_ports test_mode]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
+# Hold is not checked from a pin that moves only with the clocks stopped
+set_false_path -hold -from [get_ports test_mode]
 
 # Chains run from and to the tester through the pad ring
 set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
@@ -89,14 +102,17 @@ set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
 
-# An assertion of rst_n must clear s_axis_tready and m_axis_tvalid and reach
-# the synchronizer within one core cycle, whatever the edge it falls near, so
-# its paths are bounded instead of timed against a clock edge
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# An assertion of rst_n must drop s_axis_tready and m_axis_tvalid within one
+# core cycle, whatever edge it falls near
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+# Elsewhere rst_n reaches only the synchronizer, whose release comes two
+# cycles late, and in test mode the flops through its bypass, while the tester
+# holds the pin for many shift cycles
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not checked from an asynchronous assertion
 set_false_path -hold -from [get_ports rst_n]
 
-# An assertion of apb_rst_n must clear apb_pready and reach its synchronizer
+# An assertion of apb_rst_n must drop apb_pready and reach its synchronizer
 # within one APB cycle
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Hold is not checked from an asynchronous assertion

@@ -91,14 +91,17 @@ set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
 
-# An assertion of rst_n must clear s_axis_tready and m_axis_tvalid and reach
-# the synchronizer within one core cycle, whatever the edge it falls near, so
-# its paths are bounded instead of timed against a clock edge
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# An assertion of rst_n must drop s_axis_tready and m_axis_tvalid within one
+# core cycle, whatever edge it falls near
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+# Elsewhere rst_n reaches only the synchronizer, whose release comes two
+# cycles late, and in test mode the flops through its bypass, while the tester
+# holds the pin for many shift cycles
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 # Hold is not checked from an asynchronous assertion
 set_false_path -hold -from [get_ports rst_n]
 
-# An assertion of apb_rst_n must clear apb_pready and reach its synchronizer
+# An assertion of apb_rst_n must drop apb_pready and reach its synchronizer
 # within one APB cycle
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 # Hold is not checked from an asynchronous assertion

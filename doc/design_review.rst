@@ -13,7 +13,9 @@ The plan was checked against the requirements by working concrete cases
 through it and recomputing its budgets. Every fault below was shown with a
 failing case, and the plan and the specification were changed to fix it.
 Rows 1 to 13 come from that review. Rows 14 and 15 were found later and were
-handled in the same way. Testbench runs are named by their ``+test=`` plusarg.
+handled in the same way. Rows 16 to 18 were found while the model, the RTL
+and the first synthesis were built, and row 18 records an architecture change
+made then. Testbench runs are named by their ``+test=`` plusarg.
 
 The findings are listed in the table below.
 
@@ -140,7 +142,7 @@ The findings are listed in the table below.
      - The accepted ``s_axis_tlast`` beat ends the pass and starts the flush.
        ``s_axis_tready`` stays low until the flush and the clears are done
        and the pending level is active.
-     - restream, random, tests/test_model.py (pass boundaries)
+     - passes, restream, random, tests/test_model.py (pass boundaries)
    * - 15
      - A core reset could clear handshake data while the APB side was still
        sampling it, so a read completed with 0 and no error.
@@ -148,3 +150,38 @@ The findings are listed in the table below.
      - Data registers held by a handshake have no reset and do not load
        during reset. Only the request and acknowledge flops are cleared.
      - core_reset, both_resets
+   * - 16
+     - Under the freeze rule a key is never both resident and spilled in one
+       pass: a resident key always hits, and a key that spilled meets a
+       frozen partition on every later row. Every resident group is
+       therefore complete, and a partial mark can only come from a bloom
+       false positive (14 of 1,133 groups in the model's heavy test).
+     - low
+     - None. The requirements call for the bloom marks, which stay as
+       specified. The interface states that a partial group may have no
+       spilled rows.
+     - spill, core_reset (zero-bloom keys), tests/test_model.py
+   * - 17
+     - The plan's size estimate (22,000 cells a partition, 16,000 at the top)
+       sets the outlines. Synthesized, a bank has about 10,500 cells, so the
+       smallest 2:1 outline that holds the row of twelve SRAMs reads about
+       32% and not 53%. The top's own logic maps to about 37,000 cells,
+       above the 32,000 ceiling and within the 1.5 times allowed in
+       synthesis.
+     - medium
+     - No padding, blockage or added logic. The way count stays at 4, the
+       utilization miss is listed in the run records and the README, and the
+       top was reduced by clock gates on its wide registers.
+     - scripts/check_floorplan.tcl, placement runs of both levels (runs/)
+   * - 18
+     - Change: the bank FIFOs at the top held 165 bits per row, of which 37
+       were hash fields that can be computed again from the key. The fields
+       are now hashed again at each FIFO head before the register that
+       drives ``row_*``. The case checked was a row that waits in a FIFO
+       across a level change, which cannot occur because the level changes
+       only in CLEAR with every FIFO empty.
+     - low
+     - The FIFOs store key and value only. Order, depth and latency are
+       unchanged.
+     - every testbench run (hash fields are checked through the outcome of
+       every row), restream

@@ -17,20 +17,21 @@ All numbers that a testbench needs are given here once.
 
 The table below lists the clock and reset ports of the top.
 
-=============  =====  ==========================================================
-Port           Dir    Description
-=============  =====  ==========================================================
-``clk``        in     Core clock, 1.0 GHz in function mode, 100 MHz in shift
-``rst_n``      in     Core reset, active low, asserted asynchronously
-``apb_clk``    in     APB clock, 100 MHz, asynchronous to ``clk``
-``apb_rst_n``  in     APB reset, active low, asserted asynchronously
-=============  =====  ==========================================================
+=============  ===  ======================================================
+Port           Dir  Description
+=============  ===  ======================================================
+``clk``        in   Core clock, 1.0 GHz in function mode, 100 MHz in shift
+``rst_n``      in   Core reset, active low, asserted asynchronously
+``apb_clk``    in   APB clock, 100 MHz, asynchronous to ``clk``
+``apb_rst_n``  in   APB reset, active low, asserted asynchronously
+=============  ===  ======================================================
 
 1.1 Minimum reset length
 ------------------------
 
-``rst_n`` must stay low for at least 30 ns and at least three ``clk`` rising
-edges, so that the APB domain sees it through its synchronizer. ``apb_rst_n``
+``rst_n`` must stay low for at least 30 ns, so that the APB domain sees it
+through its synchronizer, and for at least three ``clk`` rising edges, so
+that the core's own reset synchronizer and reset registers act. ``apb_rst_n``
 must stay low for at least 30 ns (three ``apb_clk`` periods). Both resets may
 be asserted at any time, in any order, alone or together.
 
@@ -39,35 +40,39 @@ be asserted at any time, in any order, alone or together.
 
 The following table gives the outcome of each reset asserted alone.
 
-==================================  =======================================  =======================================
-Item                                ``rst_n`` alone                          ``apb_rst_n`` alone
-==================================  =======================================  =======================================
-Resident groups, spilled rows in    Lost. The initialization walk clears     Kept. The pass goes on.
+==================================  ========================================  ==============================
+Item                                ``rst_n`` alone                           ``apb_rst_n`` alone
+==================================  ========================================  ==============================
+Resident groups, spilled rows in    Lost. The initialization walk clears      Kept. The pass goes on.
 flight, bloom filters               valid bits and bloom words after release
-``s_axis_tready``                   Low while ``rst_n`` is low, falling      Not affected
+``s_axis_tready``                   Low while ``rst_n`` is low, falling       Not affected
                                     asynchronously with it
-``m_axis_tvalid``                   Low while ``rst_n`` is low, falling      Not affected
+``m_axis_tvalid``                   Low while ``rst_n`` is low, falling       Not affected
                                     asynchronously with it. A beat that was
                                     offered and not taken is lost.
-LEVEL (pending and active)          Cleared to 0                             Kept
-PASS_COUNT, ROWS_IN, ROWS_SPILLED,  Cleared to 0                             Kept
+LEVEL (pending and active)          Cleared to 0                              Kept
+PASS_COUNT, ROWS_IN, ROWS_SPILLED,  Cleared to 0                              Kept
 GROUPS_OUT
-CONTROL, STATUS.PASS_DONE,          Kept                                     Cleared to 0
+CONTROL, STATUS.PASS_DONE,          Kept                                      Cleared to 0
 STATUS.DROPPED
-``apb_pready``                      Not affected                             Low while ``apb_rst_n`` is low
-An APB access to a core register    Completes with ``apb_pslverr`` and       Dropped, and not completed
-in flight or started during the     ``apb_prdata`` of 0, and sets            (the APB master is reset too)
+``apb_pready``                      Not affected                              Low while ``apb_rst_n`` is low
+An APB access to a core register    Completes with ``apb_pslverr`` and        Dropped, and not completed
+in flight or started during the     ``apb_prdata`` of 0, and sets             (the APB master is reset too)
 reset                               STATUS.DROPPED, unless the core had
                                     already answered it
-``irq``                             Follows STATUS and CONTROL               Low
-==================================  =======================================  =======================================
+``irq``                             Follows STATUS and CONTROL                Low
+==================================  ========================================  ==============================
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` is released, the engine runs the initialization walk and then raises
 ``s_axis_tready``. It rises no later than 140 ``clk`` cycles after the first
 rising edge of ``clk`` at which ``rst_n`` is high. The first beat offered in
-that cycle is accepted. An APB access may start in the first ``apb_clk``
-cycle after ``apb_rst_n`` is released. An access to a core register that
+that cycle is accepted. If ``rst_n`` falls within about one ``apb_clk``
+period after the core has answered a core-register access, the answer can be
+lost. The access then ends with ``apb_pslverr`` and sets STATUS.DROPPED even
+though a write had reached the core, whose reset then clears it. An APB
+access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` is
+released. An access to a core register that
 starts while the core is still in reset, or during its initialization walk,
 completes with ``apb_pslverr`` only while ``rst_n`` is low, as seen through
 the synchronizer (STATUS.CORE_RESET); once that bit is clear, the access is
@@ -79,21 +84,22 @@ answered normally.
 Rows arrive on an AXI4-Stream slave on ``clk``. Each beat carries up to four
 rows.
 
-=======================  =====  ======  ==================================================
-Port                     Dir    Width   Description
-=======================  =====  ======  ==================================================
-``s_axis_tdata``         in     512     Row slot ``r`` (0 to 3) in bits ``128r+127:128r``
-``s_axis_tkeep``         in     64      Byte enables, 16 per row slot
-``s_axis_tlast``         in     1       Last beat of a pass
-``s_axis_tvalid``        in     1       Beat offered
-``s_axis_tready``        out    1       Beat accepted when high with ``s_axis_tvalid``
-=======================  =====  ======  ==================================================
+=================  ===  =====  =================================================
+Port               Dir  Width  Description
+=================  ===  =====  =================================================
+``s_axis_tdata``   in   512    Row slot ``r`` (0 to 3) in bits ``128r+127:128r``
+``s_axis_tkeep``   in   64     Byte enables, 16 per row slot
+``s_axis_tlast``   in   1      Last beat of a pass
+``s_axis_tvalid``  in   1      Beat offered
+``s_axis_tready``  out  1      Beat accepted when high with ``s_axis_tvalid``
+=================  ===  =====  =================================================
 
 Within a row slot, bits 63:0 are the key and bits 127:64 the value. A row is
 present when the lowest keep bit of its slot, ``s_axis_tkeep[16r]``, is set.
 The other keep bits are not read. Slots may be empty in any pattern.
 
-``s_axis_tready`` is driven by a register and is low during the
+``s_axis_tready`` is driven by a register, gated by the asynchronously
+asserted core reset, and is low during the
 initialization walk, from the beat with ``s_axis_tlast`` until the pass has
 ended (section 5), and while ``rst_n`` is low. It also falls when a bank
 FIFO cannot take all rows of the next beat that go to it.
@@ -103,33 +109,33 @@ FIFO cannot take all rows of the next beat that go to it.
 
 Groups and spilled rows leave on one AXI4-Stream master on ``clk``.
 
-=======================  =====  ======  ==================================================
-Port                     Dir    Width   Description
-=======================  =====  ======  ==================================================
-``m_axis_tdata``         out    512     Row slots or group records
-``m_axis_tkeep``         out    64      Byte enables of the present slots or records
-``m_axis_tuser``         out    20      Beat type, final marks, spill partitions
-``m_axis_tlast``         out    1       Last beat of a pass
-``m_axis_tvalid``        out    1       Beat offered
-``m_axis_tready``        in     1       Beat taken when high with ``m_axis_tvalid``
-=======================  =====  ======  ==================================================
+=================  ===  =====  ============================================
+Port               Dir  Width  Description
+=================  ===  =====  ============================================
+``m_axis_tdata``   out  512    Row slots or group records
+``m_axis_tkeep``   out  64     Byte enables of the present slots or records
+``m_axis_tuser``   out  20     Beat type, final marks, spill partitions
+``m_axis_tlast``   out  1      Last beat of a pass
+``m_axis_tvalid``  out  1      Beat offered
+``m_axis_tready``  in   1      Beat taken when high with ``m_axis_tvalid``
+=================  ===  =====  ============================================
 
 The beat type is ``m_axis_tuser[0]``. The two beat formats are given below.
 
-=================  =========================  ==============================================
-Field              Row beat (tuser[0] = 0)    Group beat (tuser[0] = 1)
-=================  =========================  ==============================================
-Slot size          128 bits, 4 per beat       160 bits, 3 per beat, bits 511:480 zero
-Slot ``s`` data    key ``128s+63:128s``,      key ``160s+63:160s``, SUM ``160s+127:160s+64``,
-                   value ``128s+127:128s+64`` COUNT ``160s+159:160s+128``
-``m_axis_tkeep``   bytes ``16s`` to           bytes ``20s`` to ``20s+19`` per present record,
-                   ``16s+15`` per present     bits 63:60 zero
-                   slot
-``tuser[3:1]``     zero                       bit ``1+s``: record ``s`` is final
-``tuser[19:4]``    bits ``4s+7:4s+4``: spill  zero
+=================  ===============================  ==============================================
+Field              Row beat (tuser[0] = 0)          Group beat (tuser[0] = 1)
+=================  ===============================  ==============================================
+Slot size          128 bits, 4 per beat             160 bits, 3 per beat, bits 511:480 zero
+Slot ``s`` data    key ``128s+63:128s``,            key ``160s+63:160s``,
+                   value ``128s+127:128s+64``       SUM ``160s+127:160s+64``,
+                                                    COUNT ``160s+159:160s+128``
+``m_axis_tkeep``   bytes ``16s`` to ``16s+15``      bytes ``20s`` to ``20s+19`` per present
+                   per present slot                 record, bits 63:60 zero
+``tuser[3:1]``     zero                             bit ``1+s``: record ``s`` is final
+``tuser[19:4]``    bits ``4s+7:4s+4``: spill        zero
                    partition of slot ``s``
-``m_axis_tlast``   zero                       set on the last beat of the pass
-=================  =========================  ==============================================
+``m_axis_tlast``   zero                             set on the last beat of the pass
+=================  ===============================  ==============================================
 
 Present slots and records are packed from slot 0 upward with no gap. Unused
 slots, records and ``tuser`` bits are zero. A row beat carries one to four
@@ -147,7 +153,8 @@ beat of a pass follows every row beat of that pass. The number of beats is
 free, within the slot counts above. The egress does not wait to fill a beat.
 
 While ``m_axis_tvalid`` is high and ``m_axis_tready`` is low, the beat holds
-its value. Back-pressure stops the input through the bank FIFOs. No row or
+its value. While ``m_axis_tvalid`` is low the other output signals carry no
+meaning. Back-pressure stops the input through the bank FIFOs. No row or
 group is dropped, however long ``m_axis_tready`` stays low.
 
 4. Hashing and aggregation
@@ -160,27 +167,27 @@ Each key is rotated left by ``13 * L`` bits, where ``L`` is the active
 recursion level (0 to 3). The eight bytes of the rotated key, least
 significant byte first, are then hashed twice with reflected CRCs:
 
-==========  ============  =================  ==========================  =========
-Hash        Polynomial    Reflected form     Initial value               Final XOR
-==========  ============  =================  ==========================  =========
-``h1``      CRC-32C       ``0x82F63B78``     ``SEED[L]``                 all ones
-``h2``      CRC-32        ``0xEDB88320``     ``0xFFFFFFFF``              all ones
-==========  ============  =================  ==========================  =========
+======  ==========  ==============  ==============  =========
+Hash    Polynomial  Reflected form  Initial value   Final XOR
+======  ==========  ==============  ==============  =========
+``h1``  CRC-32C     ``0x82F63B78``  ``SEED[L]``     all ones
+``h2``  CRC-32      ``0xEDB88320``  ``0xFFFFFFFF``  all ones
+======  ==========  ==============  ==============  =========
 
 The seeds are ``SEED[0..3]`` = ``0xFFFFFFFF``, ``0x9E3779B9``,
 ``0x7F4A7C15`` and ``0xF39CC060``. At level 0, ``h1`` is the standard
 CRC-32C of the eight bytes and ``h2`` the standard CRC-32. The fields are
 taken as follows.
 
-===============  ===========  =========================================
-Field            Bits         Use
-===============  ===========  =========================================
-bank             ``h1[1:0]``  bank that owns the key
-bucket           ``h1[8:2]``  bucket within the bank
-partition        ``h1[12:9]`` spill partition
-bloom index 0    ``h2[12:0]`` word ``[12:6]``, bit ``[5:0]`` of bloom array 0
-bloom index 1    ``h2[25:13]`` word ``[25:19]``, bit ``[18:13]`` of bloom array 1
-===============  ===========  =========================================
+=============  ===============  ===========================================
+Field          Bits             Use
+=============  ===============  ===========================================
+bank           ``h1[1:0]``      bank that owns the key
+bucket         ``h1[8:2]``      bucket within the bank
+partition      ``h1[12:9]``     spill partition
+bloom index 0  ``h2[12:0]``     word ``[12:6]``, bit ``[5:0]`` of array 0
+bloom index 1  ``h2[25:13]``    word ``[25:19]``, bit ``[18:13]`` of array 1
+=============  ===============  ===========================================
 
 4.2 Order within a bank
 -----------------------
@@ -223,15 +230,15 @@ A pass is the run of beats up to and including the accepted beat with
 ``s_axis_tlast``. That beat may be empty. The engine states, as read in the
 ENGINE register, are given below.
 
-=========  =====  ==================================================================
-State      Code   Description
-=========  =====  ==================================================================
-INIT       0      Initialization walk after ``rst_n``: 128 cycles
-RUN        1      Rows accepted
-DRAIN      2      tlast beat accepted, ``s_axis_tready`` low, rows still in flight
-FLUSH      3      Banks stream out their groups, bloom filters are probed
-CLEAR      4      Bloom arrays cleared (128 cycles), frozen bits and counts cleared
-=========  =====  ==================================================================
+=====  ====  =================================================================
+State  Code  Description
+=====  ====  =================================================================
+INIT   0     Initialization walk after ``rst_n``: 128 cycles
+RUN    1     Rows accepted
+DRAIN  2     tlast beat accepted, ``s_axis_tready`` low, rows still in flight
+FLUSH  3     Banks stream out their groups, bloom filters are probed
+CLEAR  4     Bloom arrays cleared (128 cycles), frozen bits and counts cleared
+=====  ====  =================================================================
 
 DRAIN ends when the ingress, the hash stage, every bank FIFO, every bank and
 every bloom write stage are empty. Every spilled row of the pass has then set
@@ -257,24 +264,24 @@ write to a read-only register is ignored without error.
 
 The register map is given below.
 
-================  =======  ======  ====================================================
-Address           Name     Domain  Fields
-================  =======  ======  ====================================================
-``0x000``         ID       APB     RO ``0x48414701``
-``0x004``         CONTROL  APB     RW ``[0]`` IRQ_ENABLE
-``0x008``         STATUS   APB     ``[0]`` PASS_DONE (W1C), ``[1]`` DROPPED (W1C),
-                                   ``[2]`` CORE_RESET (RO)
-``0x010``         LEVEL    core    W ``[1:0]`` pending level. R ``[1:0]`` pending,
-                                   ``[9:8]`` active
-``0x014``         ENGINE   core    RO ``[2:0]`` state code (section 5)
-``0x018``         PASS_COUNT core  RO passes ended since ``rst_n``
-``0x01C``         ROWS_IN  core    RO rows accepted since ``rst_n``
-``0x020``         ROWS_SPILLED core RO rows spilled since ``rst_n``
-``0x024``         GROUPS_OUT core  RO group records sent since ``rst_n``
-``0x040+4b``      FROZEN   core    RO ``[15:0]`` frozen bits of bank ``b`` (0 to 3)
-``0x100+64b+4p``  OCCUPANCY core   RO ``[9:0]`` resident groups of partition ``p``
-                                   in bank ``b``
-================  =======  ======  ====================================================
+================  ============  ======  ====================================================
+Address           Name          Domain  Fields
+================  ============  ======  ====================================================
+``0x000``         ID            APB     RO ``0x48414701``
+``0x004``         CONTROL       APB     RW ``[0]`` IRQ_ENABLE
+``0x008``         STATUS        APB     ``[0]`` PASS_DONE (W1C), ``[1]`` DROPPED (W1C),
+                                        ``[2]`` CORE_RESET (RO)
+``0x010``         LEVEL         core    W ``[1:0]`` pending level. R ``[1:0]`` pending,
+                                        ``[9:8]`` active
+``0x014``         ENGINE        core    RO ``[2:0]`` state code (section 5)
+``0x018``         PASS_COUNT    core    RO passes ended since ``rst_n``
+``0x01C``         ROWS_IN       core    RO rows accepted since ``rst_n``
+``0x020``         ROWS_SPILLED  core    RO rows spilled since ``rst_n``
+``0x024``         GROUPS_OUT    core    RO group records sent since ``rst_n``
+``0x040+4b``      FROZEN        core    RO ``[15:0]`` frozen bits of bank ``b`` (0 to 3)
+``0x100+64b+4p``  OCCUPANCY     core    RO ``[9:0]`` resident groups of partition ``p``
+                                        in bank ``b``
+================  ============  ======  ====================================================
 
 Counters are 32 bits wide and wrap. ``irq`` is high while STATUS.PASS_DONE
 and CONTROL.IRQ_ENABLE are both set, and is driven by a register on
@@ -297,44 +304,46 @@ pass runs are allowed and never disturb it.
 The table below gives the outcome where requests meet on one address or
 resource.
 
-=============================================  =========================================================
-Case                                           Outcome
-=============================================  =========================================================
-Rows of one key in consecutive cycles          Each adds exactly once. No stall.
-Two rows of one beat for one bank              Taken in slot order, one per cycle
-A miss allocates while the next row hits the   The next row sees the new group and hits it
+============================================  =======================================================
+Case                                          Outcome
+============================================  =======================================================
+Rows of one key in consecutive cycles         Each adds exactly once. No stall.
+Two rows of one beat for one bank             Taken in slot order, one per cycle
+A miss allocates while the next row hits the  The next row sees the new group and hits it
 same bucket with the same key
-A row freezes its partition                    Later misses of that partition in that bank spill,
-                                               including the very next row
-Two spilled keys set bits in one bloom word    Both bits are set
-Flush against traffic                          Cannot meet: rows stop at tlast, and FLUSH starts only
-                                               when every spilled row has set its bloom bits
-LEVEL write against traffic                    Section 6.1
-APB access to a core register during           ``apb_pslverr``, ``apb_prdata`` 0, STATUS.DROPPED set
-``rst_n``                                      (section 1.2)
-Two APB accesses                               APB serializes them. A core access holds ``apb_pready``
-                                               low until the core answers.
-OCCUPANCY read while the count changes         The count at one cycle during the access
-=============================================  =========================================================
+A row freezes its partition                   Later misses of that partition in that bank spill,
+                                              including the very next row
+Two spilled keys set bits in one bloom word   Both bits are set
+Flush against traffic                         Cannot meet: rows stop at tlast, and FLUSH starts only
+                                              when every spilled row has set its bloom bits
+LEVEL write against traffic                   Section 6.1
+APB access to a core register during          ``apb_pslverr``, ``apb_prdata`` 0, STATUS.DROPPED set
+``rst_n``                                     (section 1.2)
+Two APB accesses                              APB serializes them. A core access holds ``apb_pready``
+                                              low until the core answers.
+OCCUPANCY read while the count changes        The count at one cycle during the access
+A pass ends in the cycle of a STATUS write    PASS_DONE is set. The event wins over the clear.
+that clears PASS_DONE
+============================================  =======================================================
 
 7. APB port
 ===========
 
 The APB slave follows AMBA APB4 on ``apb_clk``.
 
-=================  =====  =====  ===========================================================
-Port               Dir    Width  Description
-=================  =====  =====  ===========================================================
-``apb_paddr``      in     12     Byte address, bits 1:0 ignored
-``apb_psel``       in     1      Select
-``apb_penable``    in     1      Access phase
-``apb_pwrite``     in     1      Write when high
-``apb_pwdata``     in     32     Write data
-``apb_pstrb``      in     4      Byte lane strobes of a write
-``apb_prdata``     out    32     Read data, valid in the cycle with ``apb_pready``
-``apb_pready``     out    1      Access ends, low while ``apb_rst_n`` is low
-``apb_pslverr``    out    1      Error, valid in the cycle with ``apb_pready``
-=================  =====  =====  ===========================================================
+===============  ===  =====  =================================================
+Port             Dir  Width  Description
+===============  ===  =====  =================================================
+``apb_paddr``    in   12     Byte address, bits 1:0 ignored
+``apb_psel``     in   1      Select
+``apb_penable``  in   1      Access phase
+``apb_pwrite``   in   1      Write when high
+``apb_pwdata``   in   32     Write data
+``apb_pstrb``    in   4      Byte lane strobes of a write
+``apb_prdata``   out  32     Read data, valid in the cycle with ``apb_pready``
+``apb_pready``   out  1      Access ends, low while ``apb_rst_n`` is low
+``apb_pslverr``  out  1      Error, valid in the cycle with ``apb_pready``
+===============  ===  =====  =================================================
 
 8. Bank partition ports
 =======================
@@ -342,38 +351,41 @@ Port               Dir    Width  Description
 ``hag_bank`` runs on ``clk`` alone. Its ``rst_n`` is the top's synchronized
 core reset and is used as a synchronous reset. The table lists every port.
 
-====================  =====  =====  ============================================================
-Port                  Dir    Width  Description
-====================  =====  =====  ============================================================
-``clk``               in     1      Core clock
-``rst_n``             in     1      Synchronized core reset, active low
-``scan_en``           in     1      Scan shift enable, also the clock-gate test enable
-``scan_in``           in     4      Scan chain inputs
-``scan_out``          out    4      Scan chain outputs, low until chains are stitched
-``row_valid``         in     1      Row offered
-``row_ready``         out    1      Row taken when high with ``row_valid``
-``row_key``           in     64     Key
-``row_value``         in     64     Value
-``row_bucket``        in     7      Bucket field
-``row_part``          in     4      Partition field
-``row_bloom``         in     26     Bloom indexes, index 1 in bits 25:13
-``out_valid``         out    1      Spilled row or group offered
-``out_ready``         in     1      Taken when high with ``out_valid``
-``out_group``         out    1      1 for a group, 0 for a spilled row
-``out_key``           out    64     Key
-``out_sum``           out    64     SUM of a group, value of a spilled row
-``out_count``         out    32     COUNT of a group, 0 for a spilled row
-``out_part``          out    4      Partition of a spilled row, 0 for a group
-``out_bloom``         out    26     Bloom indexes of the row or of the stored group
-``ctl_flush``         in     1      One-cycle pulse that starts the flush scan
-``ctl_occ_part``      in     4      Partition whose occupancy ``sts_occ_count`` shows
-``sts_busy``          out    1      Initializing, flushing, or a row or output in flight
-``sts_frozen``        out    16     Frozen bit of each partition
-``sts_occ_count``     out    10     Occupancy of ``ctl_occ_part`` at the previous edge
-====================  =====  =====  ============================================================
+=================  ===  =====  ====================================================
+Port               Dir  Width  Description
+=================  ===  =====  ====================================================
+``clk``            in   1      Core clock
+``rst_n``          in   1      Synchronized core reset, active low
+``scan_en``        in   1      Scan shift enable, also the clock-gate test enable
+``scan_in``        in   4      Scan chain inputs
+``scan_out``       out  4      Scan chain outputs, low until chains are stitched
+``row_valid``      in   1      Row offered
+``row_ready``      out  1      Row taken when high with ``row_valid``
+``row_key``        in   64     Key
+``row_value``      in   64     Value
+``row_bucket``     in   7      Bucket field
+``row_part``       in   4      Partition field
+``row_bloom``      in   26     Bloom indexes, index 1 in bits 25:13
+``out_valid``      out  1      Spilled row or group offered
+``out_ready``      in   1      Taken when high with ``out_valid``
+``out_group``      out  1      1 for a group, 0 for a spilled row
+``out_key``        out  64     Key
+``out_sum``        out  64     SUM of a group, value of a spilled row
+``out_count``      out  32     COUNT of a group, 0 for a spilled row
+``out_part``       out  4      Partition of a spilled row, 0 for a group
+``out_bloom``      out  26     Bloom indexes of the row or of the stored group
+``ctl_flush``      in   1      One-cycle pulse that starts the flush scan
+``ctl_occ_part``   in   4      Partition whose occupancy ``sts_occ_count`` shows
+``sts_busy``       out  1      Initializing, flushing, or a row or output in flight
+``sts_frozen``     out  16     Frozen bit of each partition
+``sts_occ_count``  out  10     Occupancy of ``ctl_occ_part`` at the previous edge
+=================  ===  =====  ====================================================
 
-``row_ready`` is low while ``rst_n`` is low, during the initialization walk
-and during the flush. ``sts_busy`` is high from reset until the walk ends,
+``row_ready`` and ``out_valid`` are driven by registers. ``row_ready`` is low
+from the first edge at which ``rst_n`` is low, during the initialization walk
+and during the flush scan. The top resets its side of ``row_*`` and ``out_*``
+at the same edge as the bank or one cycle earlier, so a transfer at a reset
+edge is dropped on both sides. ``sts_busy`` is high from reset until the walk ends,
 from the cycle after a row is taken until that row's outcome has left
 ``out_*`` or been written, and from the cycle after ``ctl_flush`` until the
 last group has left ``out_*``. When the flush scan ends, the frozen bits and
@@ -383,15 +395,15 @@ low.
 9. Scan and test ports
 ======================
 
-=================  =====  =====  ===========================================================
-Port               Dir    Width  Description
-=================  =====  =====  ===========================================================
-``scan_en``        in     1      Shift enable
-``test_mode``      in     1      Bypasses the reset synchronizers, enables clock gates
-``scan_in``        in     20     Chains 0 to 15: bank ``b`` owns chains ``4b`` to ``4b+3``.
-                                 Chains 16 to 18: top core logic. Chain 19: APB logic.
-``scan_out``       out    20     Chain outputs, low until chains are stitched
-``irq``            out    1      Interrupt, ``apb_clk`` domain
-=================  =====  =====  ===========================================================
+=============  ===  =====  ==========================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==========================================================
+``scan_en``    in   1      Shift enable
+``test_mode``  in   1      Bypasses the reset synchronizers, enables clock gates
+``scan_in``    in   20     Chains 0 to 15: bank ``b`` owns chains ``4b`` to ``4b+3``.
+                           Chains 16 to 18: top core logic. Chain 19: APB logic.
+``scan_out``   out  20     Chain outputs, low until chains are stitched
+``irq``        out  1      Interrupt, ``apb_clk`` domain
+=============  ===  =====  ==========================================================
 
 In function mode ``scan_en`` and ``test_mode`` are low.

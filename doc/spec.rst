@@ -76,7 +76,7 @@ Unit                   Function                                                D
 ``hag_ingress``        Skid buffer on ``s_axis``, so that ``s_axis_tready``    1
                        comes from a flop
 ``hag_hash``           Four lanes. Rotates each key by the active level and    1
-                       computes CRC-32C and CRC-32 (section 4)
+                       computes the bank field of CRC-32C (section 4)
 ``hag_distributor``    Steers the four rows by their bank field into one FIFO  1 + FIFO
                        per bank (eight rows, up to four writes and one read
                        per cycle)
@@ -92,10 +92,12 @@ Unit                   Function                                                D
 
 A beat is accepted only when every bank FIFO has room for all of the beat's
 rows that go to it. Each bank takes its rows in arrival order, so the outcome
-of a row is fixed by the input and not by the stalls. The bucket, the
-partition and both bloom indexes travel with the row into the bank. The bank
-stores the bloom indexes with each resident group, so the flush probe needs
-no second hash.
+of a row is fixed by the input and not by the stalls. The bank FIFOs hold
+only key and value (128 bits). The bucket, the partition and both bloom
+indexes are hashed again from the key at each FIFO head, in the cycle before
+the register that drives the bank's ``row_*`` port, so 37 bits per queued row
+are not stored. The bank stores the bloom indexes with each resident group,
+so the flush probe needs no further hash.
 
 2.2 Bank pipeline
 -----------------
@@ -287,15 +289,15 @@ per bank per cycle. Its results (``python3 -m model queue``) are given below.
 
 =====  ======================  =====================
 Depth  Uniform keys, rows per  Flops per bank FIFO
-       cycle                   (165-bit rows)
+       cycle                   (128-bit rows)
 =====  ======================  =====================
-4      3.13                    660
-8      3.53                    1,320
-16     3.76                    2,640
+4      3.13                    512
+8      3.53                    1,024
+16     3.76                    2,048
 =====  ======================  =====================
 
 Depth 8 is used. Doubling it to 16 would add 0.23 rows per cycle for another
-5,280 flops at the top, about a third of the top's cell estimate. The
+4,096 flops at the top, about a quarter of the top's cell estimate. The
 testbench records the uniform-key rate as ``uniform_rows_per_kcycle``.
 
 6. Clocks, resets and modes

@@ -62,6 +62,11 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
+# The core edges as snapped to the site grid
+set core_box   [$block getCoreArea]
+set core_right [ord::dbu_to_microns [$core_box xMax]]
+set core_top   [ord::dbu_to_microns [$core_box yMax]]
+
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts [format "floorplan: cells %.1f um2, SRAMs with halos %.1f um2, utilization %.2f%%, pin channel %.3f um" \
   $cell_area $blocked_area [expr {100.0 * $utilization}] $channel]

@@ -16,7 +16,11 @@ proc fail {text} {
 # Constraints: every STA message while reading the SDC is an error
 # ---------------------------------------------------------------------------
 
-tee -quiet -variable sdc_log [list read_sdc $sdc_func]
+set sdc_file $sdc_func
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc_file $::env(CHECK_SDC)
+}
+tee -quiet -variable sdc_log [list read_sdc $sdc_file]
 set sdc_messages [regexp -all -inline {\[(?:WARNING|ERROR) STA-\d+\][^\n]*} $sdc_log]
 foreach message $sdc_messages {
   fail "sdc: $message"

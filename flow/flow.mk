@@ -53,7 +53,7 @@ top_env  = DESIGN=huqin_hag BUILD_DIR=$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_THR
 openroad_run = env $(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-abstract \
-        bank-check top-synth top-floorplan top-pdn top-place top-check ci-flow
+        bank-check top-synth top-floorplan top-pdn top-place-global top-place top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
 # Kit copies
@@ -106,14 +106,17 @@ bank-model-%: bank-place
 
 bank-check: bank-place
 	$(call openroad_run,$(bank_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
-	@cat $(BANK_DIR)/logs/check_floorplan.log | grep -E '^(FIGURE|MISS|PASS|FAIL)'
+	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan.log
 
 # CI: the bank through global placement, held to its constraints and legality
 ci-flow: bank-place-global
 	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,flow/ci_checks.tcl,$(BANK_DIR)/logs/ci_checks.log)
 	@grep -E '^(CHECK|FAIL)' $(BANK_DIR)/logs/ci_checks.log
-	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
-	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan.log
+
+# CI: the globally placed bank held to the floorplan and scan targets
+ci-floorplan: bank-place-global
+	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan_global.log)
+	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan_global.log
 
 # ---------------------------------------------------------------------------
 # Top

@@ -30,7 +30,7 @@ set_placement_padding -masters $padded -left $padding_sites -right $padding_site
 set_max_fanout $max_fanout [current_design]
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
 repair_design
 detailed_placement
 optimize_mirroring
@@ -42,7 +42,8 @@ check_placement -verbose
 
 estimate_parasitics -placement
 set reports $build_dir/reports
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
 report_wns > $reports/place_summary.txt
 report_tns >> $reports/place_summary.txt
@@ -69,6 +70,11 @@ dict for {flavor count} $counts {
   puts $handle [format "cells %-5s %6d  %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
 }
 close $handle
+
+# Cell outlines only, so that crowding and empty rows show
+set die_width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -resolution [expr {$die_width / 2400.0}] -display_option {Layers/* false} \
+  -display_option {Misc/Instances/Names false} $reports/place.png
 
 global_connect
 write_db $build_dir/place.odb

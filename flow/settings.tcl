@@ -67,21 +67,20 @@ if {$design eq "huqin_hag"} {
 # Constraints
 # ============================================================================
 
-set sdc_func  constraints/${design}_func.sdc
-set sdc_shift constraints/${design}_shift.sdc
+set sdc_func constraints/${design}_func.sdc
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
 set row_height     0.270
-set site_width     0.054
 set sram_width     8.360
 set sram_height    33.600
 
 # Core margin: a multiple of both the row height and the M4 pitch, so that a
 # macro flush with the core edge has its M4 pins on tracks
 set core_margin    2.160
+set min_channel    6.000
 
 switch $design {
   hag_bank {
@@ -89,7 +88,6 @@ switch $design {
     set target_util    0.53
     # SRAM row cut: 1.08 um keeps the pins reachable and the rows legal
     set sram_halo      1.080
-    set min_channel    6.000
     set pin_layer      M5
     set pin_pitch      0.192
     set pin_length     0.600
@@ -100,9 +98,12 @@ switch $design {
     set sram_halo      1.080
     set max_channel    12.000
     set bank_gap       8.640
+    # Rows left on either side of the bloom SRAMs for the strip's logic
+    set strip_margin   8.000
     set pin_layer_ns   M7
     set pin_layer_we   M6
-    set pin_pitch      0.256
+    set pin_pitch_ns   0.192
+    set pin_pitch_we   0.256
     set pin_length     0.600
     set stream_order   flow/pins/stream_order.txt
   }
@@ -117,6 +118,8 @@ set m5_strap_width  0.120
 set m5_strap_pitch  5.400
 set m6_strap_width  0.288
 set m6_strap_pitch  5.400
+set m7_strap_width  0.544
+set m7_strap_pitch  10.800
 set m8_strap_width  1.600
 set m8_strap_pitch  21.600
 
@@ -129,13 +132,15 @@ switch $design {
   hag_bank {
     set signal_layers {M2 M5}
     set clock_layers  {M4 M5}
+    set place_density 0.66
   }
   huqin_hag {
+    # The strip alone holds the top's cells at about 62%
     set signal_layers {M2 M7}
     set clock_layers  {M4 M7}
+    set place_density 0.74
   }
 }
-set place_density   0.66
 # Fanout trees rather than chains on scan_en and the reset
 set max_fanout      24
 # One site either side of adders and flip-flops, kept for the kit-update ECO

@@ -260,7 +260,7 @@ module hag_bank
     end
   end
 
-  assign row_ready = row_ready_q & rst_n;
+  assign row_ready = row_ready_q;
   assign accept    = row_valid & row_ready;
   assign c0_load   = accept | scan_issue;
   assign sts_busy  = busy_q;

@@ -39,9 +39,10 @@ module hag_bank_fifo #(
   logic head_clk;
 
   // Handshake
-  // The head register drives the ports, and the asynchronously asserted
-  // reset blocks a transfer at the edge that resets the FIFO.
-  assign out_valid = head_valid_q & rst_n;
+  // The head register drives the ports. The reader is reset by the same
+  // core reset, no later than this FIFO, so a transfer at the reset edge is
+  // dropped on both sides.
+  assign out_valid = head_valid_q;
   assign out_data  = head_data_q;
   assign pop       = out_valid & out_ready;
 

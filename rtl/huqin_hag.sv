@@ -57,6 +57,22 @@ module huqin_hag
     .sync_rst_n (core_rst_n)
   );
 
+  // The banks take the core reset from one register each, placed beside the
+  // bank, because the reset tree of the strip leaves no time to cross the
+  // channel and reach the bank's own tree in the same cycle. The banks
+  // therefore enter and leave reset one cycle after the strip.
+  (* keep *) logic [BANKS-1:0] bank_rst_n_q;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_reset
+    (* keep *) logic bank_rst_n_stage;
+
+    always_ff @(posedge clk) begin
+      bank_rst_n_stage <= core_rst_n;
+    end
+
+    assign bank_rst_n_q[bank] = bank_rst_n_stage;
+  end
+
   hag_reset_sync u_apb_reset_sync (
     .clk        (apb_clk),
     .rst_n      (apb_rst_n),
@@ -185,7 +201,7 @@ module huqin_hag
 
   hag_bank u_bank0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n_q[0]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
@@ -213,7 +229,7 @@ module huqin_hag
 
   hag_bank u_bank1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n_q[1]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4]),
@@ -241,7 +257,7 @@ module huqin_hag
 
   hag_bank u_bank2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n_q[2]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8]),
@@ -269,7 +285,7 @@ module huqin_hag
 
   hag_bank u_bank3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (bank_rst_n_q[3]),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12]),

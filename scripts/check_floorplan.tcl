@@ -195,26 +195,36 @@ foreach inst $macros {
 figure srams [llength $srams]
 figure partitions [llength $banks]
 
-# Cells inside a keep-out: standard cells that touch an SRAM grown by its halo
+# Keep-outs: no row may reach into an SRAM grown by its halo, and once the
+# cells are legal none may touch it either
 set halo [ord::microns_to_dbu $sram_halo]
-set intruders 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-    continue
-  }
-  set box [$inst getBBox]
+proc in_keepout {box srams halo} {
   foreach sram $srams {
     set keep [$sram getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
-      incr intruders
-      break
+      return 1
     }
   }
+  return 0
 }
-figure cells_in_sram_keepouts $intruders
-expect {$intruders == 0} "no standard cell within $sram_halo um of an SRAM"
+set row_intruders 0
+foreach row [$block getRows] {
+  incr row_intruders [in_keepout [$row getBBox] $srams [expr {$halo - 1}]]
+}
+figure rows_in_sram_keepouts $row_intruders
+expect {$row_intruders == 0} "no row within $sram_halo um of an SRAM"
+if {$stage ne "place_global"} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    incr intruders [in_keepout [$inst getBBox] $srams $halo]
+  }
+  figure cells_in_sram_keepouts $intruders
+  expect {$intruders == 0} "no standard cell within $sram_halo um of an SRAM"
+}
 
 # ============================================================================
 # Level-specific floorplan
