@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top
+.PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures
 
 all: bank-place top-place
 
@@ -34,5 +34,10 @@ early-bank: bank-place-global
 	$(SIGNOFF) run signoff/hag_bank.toml --early build/hag_bank/place_global.odb --out build/signoff/early_hag_bank
 early-top: top-synth
 	$(SIGNOFF) run signoff/huqin_hag.toml --early build/huqin_hag/synth.v --out build/signoff/early_huqin_hag
+
+# Layout pictures for runs/, reduced from the placement reports
+pictures: bank-place top-place
+	convert build/hag_bank/reports/place.png -resize 800x -colors 64 runs/hag_bank_place.png
+	convert build/huqin_hag/reports/place.png -resize 800x -colors 64 runs/huqin_hag_place.png
 
 include flow/flow.mk

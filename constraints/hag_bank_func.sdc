@@ -62,22 +62,16 @@ set row_outputs [get_ports -filter "direction == output" {row_* out_* sts_*}]
 set_output_delay {*}$outside -max 200 $row_outputs
 set_output_delay {*}$outside -min 0   $row_outputs
 
-# The synchronized reset reaches the bank through the top's reset tree, which
-# also serves about 10,000 flops in the strip and spans the die, so it gets
-# 400 ps
+# The reset comes from a register in the top beside the bank, and its path
+# crosses the channel to the bank's own reset tree, so it gets 400 ps
 set_input_delay  {*}$outside -max 400 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
-# scan_en reaches the bank through the top's buffer tree from a pin that the
-# test controller drives, so it gets the data ports' budget
+# Function mode runs with scan disabled, so scan_en is held low here. Its
+# paths are timed at the shift period in the shift mode, where it is held high.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay  {*}$outside -max 200 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]
-
-# scan_en falls after the last shift edge and rises after the capture edge,
-# and the tester holds it for at least one 100 MHz shift period either way,
-# so its paths get four core cycles instead of one
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold  -from [get_ports scan_en]
 
 set_input_delay  {*}$outside -max 200 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0   [get_ports scan_in*]

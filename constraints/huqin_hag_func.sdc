@@ -68,25 +68,14 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # Scan and test on clk
 # ============================================================================
 
-# scan_en comes from the test controller's register beside the west edge and
-# reaches every scan flop of the die, so it keeps most of the cycle for that
-# tree
+# Function mode runs with scan and test disabled, so scan_en and test_mode
+# are held low here. Their paths are timed at the shift period in the shift
+# mode, where both are held high.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
-
-# scan_en falls after the last shift edge and rises after the capture edge,
-# and the tester holds it for at least one 100 MHz shift period either way,
-# so its paths get four core cycles instead of one
-set_multicycle_path 4 -setup -from [get_ports scan_en]
-set_multicycle_path 3 -hold  -from [get_ports scan_en]
-
-# test_mode feeds the reset bypasses of both domains and changes only while
-# both clocks are stopped, before and after a test, so its paths are bounded
-# by one shift period instead of timed against an edge of either clock
 set_input_delay  {*}$core_outside 0 [get_ports test_mode]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports test_mode]
-# Hold is not checked from a pin that moves only with the clocks stopped
-set_false_path -hold -from [get_ports test_mode]
 
 # Chains run from and to the tester through the pad ring
 set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]

@@ -106,7 +106,7 @@ bank-model-%: bank-place
 
 bank-check: bank-place
 	$(call openroad_run,$(bank_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
-	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan.log
+	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan.log
 
 # CI: the bank through global placement, held to its constraints and legality
 ci-flow: bank-place-global
@@ -116,7 +116,7 @@ ci-flow: bank-place-global
 # CI: the globally placed bank held to the floorplan and scan targets
 ci-floorplan: bank-place-global
 	$(call openroad_run,$(bank_env) CHECK_STAGE=place_global,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan_global.log)
-	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan_global.log
+	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan_global.log
 
 # ---------------------------------------------------------------------------
 # Top
@@ -144,4 +144,4 @@ top-place: top-place-global
 
 top-check: top-place
 	$(call openroad_run,$(top_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)
-	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan.log
+	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan.log

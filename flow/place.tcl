@@ -31,7 +31,13 @@ set_max_fanout $max_fanout [current_design]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+
+# The function-mode SDC holds the test pins low, which leaves their nets out
+# of the electrical repair, so they are freed for it and held again after
+set test_pins [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_pins
 repair_design
+set_case_analysis 0 $test_pins
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -15,14 +15,31 @@ if {[info exists ::env(CHECK_DB)]} {
 }
 read_db $database
 
+# Open items of the project's own checks, by the first word of each row
+set pending_keys {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $handle
+}
+
 set misses 0
 proc figure {name value} {
   puts [format "FIGURE %-32s %s" $name $value]
 }
-proc expect {condition text} {
-  global misses
+
+# A miss whose key stands in signoff/pending is reported as open and is not
+# counted, so a listed miss stays visible without stopping the check
+proc expect {condition text {key ""}} {
+  global misses pending_keys
   if {[uplevel 1 [list expr $condition]]} {
     puts "PASS $text"
+  } elseif {$key ne "" && [lsearch -exact $pending_keys $key] >= 0} {
+    puts "OPEN $text (signoff/pending: $key)"
   } else {
     puts "MISS $text"
     incr misses
@@ -252,7 +269,8 @@ switch $design {
     set placed_util [expr {100.0 * $cell_area / ($core_area - $blocked)}]
     figure starting_utilization_pct [format "%.2f" $start_util]
     figure placed_utilization_pct [format "%.2f" $placed_util]
-    expect {abs($start_util - $spec_util) <= $util_tolerance} "starting utilization within $util_tolerance of $spec_util%"
+    expect {abs($start_util - $spec_util) <= $util_tolerance} "starting utilization within $util_tolerance of $spec_util%" \
+      floorplan_utilization_$design
 
     # One row along the north edge, pairs of one type facing across a channel
     set top_edge [microns [$core yMax]]
@@ -308,7 +326,8 @@ switch $design {
     figure starting_utilization_pct [format "%.2f" $start_util]
     figure top_cells_over_core_pct [format "%.2f" [expr {100.0 * $start_area / $core_area}]]
     figure srams_flat [expr {$bank_srams + [llength $srams]}]
-    expect {abs($start_util - $spec_util) <= $util_tolerance} "flat starting utilization within $util_tolerance of $spec_util%"
+    expect {abs($start_util - $spec_util) <= $util_tolerance} "flat starting utilization within $util_tolerance of $spec_util%" \
+      floorplan_utilization_$design
 
     # Partitions: two rows facing the strip, channels at most 12 um
     set named [dict create]

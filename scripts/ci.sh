@@ -50,8 +50,10 @@ finish top_synth
 start early_top make --no-print-directory early-top
 finish flow_bank
 start early_bank make --no-print-directory early-bank
+start floorplan  make --no-print-directory ci-floorplan
 finish early_top
 finish early_bank
+finish floorplan
 finish bench_bank
 finish bench_top
 

@@ -10,28 +10,37 @@ and OpenROAD Tcl flow.
 
 ![Top placed, banks as abstracts](runs/huqin_hag_place.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-routing, GDS and the full sign-off run are the next work.
+The picture is made by `make pictures` from the placement reports.
+
+The design is **not signed off**. Both levels are placed at 1.0 GHz. Clock
+trees, scan stitching, routing, GDS and the full sign-off run are the next
+work. Open misses stand in `signoff/pending`: the bank's starting
+utilization is 32% against 53%, because the row of twelve SRAMs sets its 2:1
+outline and the bank synthesizes to about half of the planned 22,000 cells
+(design review, row 17).
 
 ## Status
 
 The table below compares the specification's targets with what has been
-measured. Each figure names the run that made it (records in `runs/`).
+measured. Placement runs are listed in `runs/runs.rst` and were made on
+commit COMMIT_FLOW; mutant runs are in `runs/bench_mutants.rst`, made on commit
+3dc9330. Placement figures rest on ideal clocks and on the SRAM's
+typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload`, RUN_BENCH |
-| Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key`, RUN_BENCH |
-| Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform`, RUN_BENCH |
-| Bench, coverage, mutants, both levels | pass | pass | RUN_BENCH |
-| Setup at SS, bank, at placement | WNS about -50 ps or better | BANK_WNS | RUN_BANK |
-| Setup at SS, top, at placement | WNS about -50 ps or better | TOP_WNS | RUN_TOP |
-| SLVT share of cells | at most 28% | SLVT_FIGURES | RUN_BANK, RUN_TOP |
-| Starting utilization, bank | 53% | BANK_UTIL | RUN_BANK |
-| Starting utilization, top (flat) | 52% | TOP_UTIL | RUN_TOP |
-| Plain channel between partitions | at most 12 um | TOP_GAP | RUN_TOP |
-| Cells of the top's own logic, synthesized | at most 48,000 (1.5 x 32,000) | TOP_CELLS | RUN_TOP |
-| Cells of a bank, synthesized | at most 66,000 (1.5 x 44,000) | BANK_CELLS | RUN_BANK |
+| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload`, mutant run 2 |
+| Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key`, mutant run 2 |
+| Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform`, mutant run 2 |
+| Bench, coverage, mutants, both levels | pass | pass (mutants 27 and 28 of 30) | mutant run 2 |
+| Setup at SS, bank, at placement (ideal clocks) | WNS about -50 ps or better | 0 ps | placement run 4 |
+| Setup at SS, top, at placement (ideal clocks) | WNS about -50 ps or better | 0 ps | placement run 4 |
+| SLVT share of cells | at most 28% | 13.4% bank, 14.5% top | placement run 4 |
+| Starting utilization, bank | 53% | **32.4% (open)** | placement run 4 |
+| Starting utilization, top (flat) | 52% | 51.7% | placement run 4 |
+| Plain channel between partitions | at most 12 um | 9.8 um | placement run 4 |
+| Cells of the top's own logic, synthesized | at most 48,000 (1.5 x 32,000) | 41,423 (buffers included) | placement run 4 |
+| Cells of a bank, synthesized | at most 66,000 (1.5 x 44,000) | 10,809 | placement run 4 |
 | Hold at FF, setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Use
@@ -48,6 +57,8 @@ command, which is the project's sign-off.
 | `make bench-bank`, `make bench-top` | `signoff run --only lock,design,bench,mutants` at each level |
 | `make fourstate` | Icarus four-state run: no control output unknown after reset |
 | `make ci-flow` | Bank synthesis through global placement with the CI checks |
+| `make ci-floorplan`, `make bank-check`, `make top-check` | Floorplan and scan target check of a placed level |
+| `make pictures` | Layout pictures for `runs/` |
 | `make bank-place`, `make top-place` | Each level through detailed placement |
 | `make early-bank`, `make early-top` | `signoff run --early` on each level |
 
