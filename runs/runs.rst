@@ -25,8 +25,8 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 1    3dc9330             top       placement  0 (-314)          0            n/m         n/m       n/m  6,760     44,188  top meets timing
 2    3dc9330, no MCP     top       placement  -143 (-360)       -0.3         n/m         n/m       n/m  6,773     44,200  scan_en cannot take 1 ns
 3    3dc9330, case 0     both      placement  0 (-342)          0            27.7, 42.7  n/m       n/m  6,773     44,212  scan_en held in func mode
-4    this commit         hag_bank  placement  0 (0)             0            27.7        n/m       n/m  1,653     11,839  test-pin nets repaired
-4    this commit         top       placement  0 (-342)          0            42.7        n/m       n/m  6,773     44,212  33 port slew misses left
+4    50c6248             hag_bank  placement  0 (0)             0            27.7        n/m       n/m  1,653     11,839  test-pin nets repaired
+4    50c6248             top       placement  0 (-342)          0            42.7        n/m       n/m  6,773     44,212  33 port slew misses left
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Run A was made on the first top RTL, before its wide registers were gated.

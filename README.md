@@ -23,7 +23,7 @@ outline and the bank synthesizes to about half of the planned 22,000 cells
 
 The table below compares the specification's targets with what has been
 measured. Placement runs are listed in `runs/runs.rst` and were made on
-commit COMMIT_FLOW; mutant runs are in `runs/bench_mutants.rst`, made on commit
+commit 50c6248; mutant runs are in `runs/bench_mutants.rst`, made on commit
 3dc9330. Placement figures rest on ideal clocks and on the SRAM's
 typical-only timing view, so they are estimates.
 
