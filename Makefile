@@ -6,6 +6,9 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
+# The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures
 
 all: bank-place top-place
