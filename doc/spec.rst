@@ -337,6 +337,11 @@ rules make that safe.
   the edge that resets the logic behind it.
 * Every clock-gate enable is ORed with its domain's reset, so gated flops see
   the reset.
+* Each bank takes the core reset from its own register in the top, placed
+  beside the bank, so the strip's reset tree and the bank's tree each have a
+  full cycle. The banks therefore enter and leave reset one cycle after the
+  strip, and the top's side of ``row_*`` and ``out_*`` is reset no later than
+  the bank's.
 * Each reset is also synchronized into the other domain and clears both sides
   of every handshake. A pending command is dropped and reported in STATUS.
   APB copies of core-held fields clear with the core reset, and an APB access
@@ -350,7 +355,9 @@ its phase, and at least two of them sample it cleanly on the APB side.
 6.3 Modes and scan
 ------------------
 
-In function mode ``scan_en`` and ``test_mode`` are low. In shift mode both
+In function mode ``scan_en`` and ``test_mode`` are low, and the
+function-mode constraints hold them there, so their paths are timed only at
+the shift period. In shift mode both
 are high, ``clk`` runs at 100 MHz, the clock gates are enabled through their
 test pin and the reset synchronizers are bypassed. Each bank has four chains
 and the top has twenty (Huqin-HAG interface, section 9). Chains never mix
