@@ -9,9 +9,11 @@ SIGNOFF ?= signoff
 # The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures
+.PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures \
+        signoff signoff-bank signoff-top own-checks final-check-bank final-check-top
 
-all: bank-place top-place
+# Both levels to GDS with the bank's views
+all: bank-views top-views
 
 # Continuous integration: every step, with a summary line
 test: ci
@@ -22,11 +24,11 @@ ci:
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# RTL benches, coverage of the design file and mutants, each level
+# RTL benches, coverage and mutants, each level
 bench-bank:
-	$(SIGNOFF) run signoff/hag_bank.toml --only lock,design,bench,mutants --out build/signoff/bench_hag_bank
+	$(SIGNOFF) run signoff/hag_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_hag_bank
 bench-top:
-	$(SIGNOFF) run signoff/huqin_hag.toml --only lock,design,bench,mutants --out build/signoff/bench_huqin_hag
+	$(SIGNOFF) run signoff/huqin_hag.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_huqin_hag
 
 # Four-state simulation after reset
 fourstate:
@@ -38,9 +40,31 @@ early-bank: bank-place-global
 early-top: top-synth
 	$(SIGNOFF) run signoff/huqin_hag.toml --early build/huqin_hag/synth.v --out build/signoff/early_huqin_hag
 
-# Layout pictures for runs/, reduced from the placement reports
-pictures: bank-place top-place
-	convert build/hag_bank/reports/place.png -resize 800x -colors 64 runs/hag_bank_place.png
-	convert build/huqin_hag/reports/place.png -resize 800x -colors 64 runs/huqin_hag_place.png
+# Layout pictures for runs/, reduced from the flow's reports
+pictures: bank-route top-route
+	convert build/hag_bank/reports/final.png -resize 800x -colors 64 runs/hag_bank_final.png
+	convert build/huqin_hag/reports/final.png -resize 800x -colors 64 runs/huqin_hag_final.png
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level from the checkout to GDS, the command, own checks
+# ---------------------------------------------------------------------------
+
+signoff: signoff-bank signoff-top own-checks
+
+signoff-bank: bank-views
+	$(SIGNOFF) run signoff/hag_bank.toml
+
+signoff-top: top-views signoff-bank
+	$(SIGNOFF) run signoff/huqin_hag.toml
+
+final-check-bank: bank-route
+	$(call openroad_run,$(bank_env) CHECK_STAGE=final,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan_final.log)
+	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(BANK_DIR)/logs/check_floorplan_final.log
+
+final-check-top: top-route
+	$(call openroad_run,$(top_env) CHECK_STAGE=final,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan_final.log)
+	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan_final.log
+
+own-checks: fourstate final-check-bank final-check-top
 
 include flow/flow.mk

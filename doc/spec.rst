@@ -363,6 +363,39 @@ test pin and the reset synchronizers are bypassed. Each bank has four chains
 and the top has twenty (Huqin-HAG interface, section 9). Chains never mix
 clock domains, and no chain ends on the first stage of a synchronizer.
 
+The chains are stitched after placement. Each domain's scan flops are cut
+into vertical stripes of equal count, one stripe to a chain, and each stripe
+is walked in rows of 4.32 um, alternately left to right and right to left.
+The flops of every ``hag_sync`` stay out of the chains. Every ASAP7 scan flop
+has only an inverted output, so each stage inverts the shifted bit.
+
+6.4 Clock trees
+---------------
+
+Each clock port drives a tree of its own, built by the tree builder over the
+registers and the clock gates, so ``apb_clk`` never shares a buffer with
+``clk``. SRAM and partition clock pins are taken off the tree builder, which
+would otherwise put them on a macro tree of their own that switches well
+ahead of the registers. After the tree is built each of them gets one
+buffer beside it (BUFx12f, which drives the 50 fF of an SRAM's two clock
+pins), fed from the tree net whose driver switches nearest the wanted time.
+The wanted time is given in the table below.
+
+=======================  ==========================================================
+Pin                      Buffer input switches at
+=======================  ==========================================================
+SRAM ``rclk``, ``wclk``  mean register arrival, less 30 ps for the buffer and a
+                         40 ps lead
+Partition ``clk``        top's mean register arrival, less 30 ps for the buffer
+                         and the partition's own mean register latency, read
+                         from the partition's clock report
+=======================  ==========================================================
+
+The SRAM lead is useful skew. It turns most of the SRAM's 50 ps input hold
+into slack, so that few hold buffers are needed in the pin channels, and it
+gives the same 40 ps to the read path into the key compare. The write data
+from the C2 adders give them up.
+
 7. Floorplan
 ============
 

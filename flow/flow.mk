@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : synthesis to placement for the bank and the top
+# flow.mk : synthesis to GDS and views for the bank and the top
 # ============================================================================
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -20,6 +20,8 @@ TOP_RTL    ?= $(COMMON_RTL) $(sort $(filter-out $(COMMON_RTL),$(wildcard rtl/*.s
 
 SETTINGS    := flow/settings.tcl
 OPEN_SCRIPT := flow/open.tcl
+OPEN_CORNERS := flow/open_corners.tcl
+KLAYOUT     ?= klayout
 KIT_GROUPS  := AO INVBUF OA SIMPLE
 KIT_VTS     := LVT RVT SLVT
 KIT_CORNERS := SS TT FF
@@ -52,8 +54,23 @@ top_env  = DESIGN=huqin_hag BUILD_DIR=$(TOP_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_THR
 # $(call openroad_run,ENV,SCRIPT,LOG)
 openroad_run = env $(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 
-.PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-abstract \
-        bank-check top-synth top-floorplan top-pdn top-place-global top-place top-check ci-flow ci-floorplan
+# GDS merge inputs. The SRAM has an abstract only, so its cell stays empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS  := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+BANK_LEFS := $(CELL_LEFS)
+TOP_LEFS  := $(CELL_LEFS) $(abspath build/hag_bank/views/hag_bank.lef)
+
+# $(call gds_run,DESIGN,DIR,LEFS,GDS)
+gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$(3)" -rd gds_in="$(4)" \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$(2)/final.gds -rd allow_empty='fakeregfile_128x64' \
+	  -r flow/gds.py > $(2)/logs/gds.log 2>&1 || { tail -30 $(2)/logs/gds.log; exit 1; }
+
+.PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
+        bank-route-global bank-route-detail bank-route bank-gds bank-abstract bank-views bank-check \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-route \
+        top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
 # Kit copies
@@ -95,14 +112,41 @@ bank-place: bank-place-global
 	$(call stage,$(BANK_DIR)/place.odb,$(BANK_DIR)/place_global.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/hag_bank_func.sdc flow/place.tcl,\
 	  $(call openroad_run,$(bank_env),flow/place.tcl,$(BANK_DIR)/logs/place.log))
 
-bank-abstract: bank-place bank-model-SS bank-model-TT bank-model-FF
-	$(call stage,$(BANK_DIR)/views/hag_bank.lef,$(BANK_DIR)/place.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/abstract.tcl,\
+bank-scan: bank-place
+	$(call stage,$(BANK_DIR)/scan.odb,$(BANK_DIR)/place.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/hag_bank_func.sdc flow/scan_stitch.tcl,\
+	  $(call openroad_run,$(bank_env),flow/scan_stitch.tcl,$(BANK_DIR)/logs/scan.log))
+
+bank-cts: bank-scan
+	$(call stage,$(BANK_DIR)/cts.odb,$(BANK_DIR)/scan.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/cts.tcl,\
+	  $(call openroad_run,$(bank_env),flow/cts.tcl,$(BANK_DIR)/logs/cts.log))
+
+bank-route-global: bank-cts
+	$(call stage,$(BANK_DIR)/route_global.odb,$(BANK_DIR)/cts.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/route_global.tcl,\
+	  $(call openroad_run,$(bank_env),flow/route_global.tcl,$(BANK_DIR)/logs/route_global.log))
+
+bank-route-detail: bank-route-global
+	$(call stage,$(BANK_DIR)/route.odb,$(BANK_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/route_detail.tcl,\
+	  $(call openroad_run,$(bank_env),flow/route_detail.tcl,$(BANK_DIR)/logs/route.log))
+
+bank-route: bank-route-detail
+	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
+	  $(call openroad_run,$(bank_env),flow/finish.tcl,$(BANK_DIR)/logs/finish.log))
+
+bank-gds: bank-route
+	$(call stage,$(BANK_DIR)/final.gds,$(BANK_DIR)/final.odb.sha256 flow/gds.py,\
+	  $(call gds_run,hag_bank,$(BANK_DIR),$(BANK_LEFS),$(CELL_GDS)))
+
+# Views for the top: LEF abstract and one Liberty session for each corner,
+# so that no view takes another corner's delays
+bank-abstract: bank-route bank-model-SS bank-model-TT bank-model-FF
+	$(call stage,$(BANK_DIR)/views/hag_bank.lef,$(BANK_DIR)/final.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/abstract.tcl,\
 	  $(call openroad_run,$(bank_env),flow/abstract.tcl,$(BANK_DIR)/logs/abstract.log))
 
-# One session for each corner, so that no view takes another corner's delays
-bank-model-%: bank-place
-	$(call stage,$(BANK_DIR)/views/hag_bank_$*.lib,$(BANK_DIR)/place.odb.sha256 $(SETTINGS) constraints/hag_bank_func.sdc flow/timing_model.tcl,\
+bank-model-%: bank-route
+	$(call stage,$(BANK_DIR)/views/hag_bank_$*.lib,$(BANK_DIR)/final.odb.sha256 $(SETTINGS) constraints/hag_bank_func.sdc flow/timing_model.tcl,\
 	  $(call openroad_run,$(bank_env) MODEL_CORNER=$*,flow/timing_model.tcl,$(BANK_DIR)/logs/model_$*.log))
+
+bank-views: bank-abstract bank-gds
 
 bank-check: bank-place
 	$(call openroad_run,$(bank_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan.log)
@@ -141,6 +185,32 @@ top-place-global: top-pdn
 top-place: top-place-global
 	$(call stage,$(TOP_DIR)/place.odb,$(TOP_DIR)/place_global.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place.tcl,\
 	  $(call openroad_run,$(top_env),flow/place.tcl,$(TOP_DIR)/logs/place.log))
+
+top-scan: top-place
+	$(call stage,$(TOP_DIR)/scan.odb,$(TOP_DIR)/place.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/scan_stitch.tcl,\
+	  $(call openroad_run,$(top_env),flow/scan_stitch.tcl,$(TOP_DIR)/logs/scan.log))
+
+top-cts: top-scan
+	$(call stage,$(TOP_DIR)/cts.odb,$(TOP_DIR)/scan.odb.sha256 $(BANK_DIR)/views/hag_bank_FF.lib.sha256 $(BANK_DIR)/reports/clock_latency.txt $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/cts.tcl,\
+	  $(call openroad_run,$(top_env),flow/cts.tcl,$(TOP_DIR)/logs/cts.log))
+
+top-route-global: top-cts
+	$(call stage,$(TOP_DIR)/route_global.odb,$(TOP_DIR)/cts.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_global.tcl,\
+	  $(call openroad_run,$(top_env),flow/route_global.tcl,$(TOP_DIR)/logs/route_global.log))
+
+top-route-detail: top-route-global
+	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
+	  $(call openroad_run,$(top_env),flow/route_detail.tcl,$(TOP_DIR)/logs/route.log))
+
+top-route: top-route-detail
+	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
+	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
+
+top-gds: top-route bank-gds
+	$(call stage,$(TOP_DIR)/final.gds,$(TOP_DIR)/final.odb.sha256 $(BANK_DIR)/final.gds.sha256 flow/gds.py,\
+	  $(call gds_run,huqin_hag,$(TOP_DIR),$(TOP_LEFS),$(CELL_GDS) $(abspath $(BANK_DIR)/final.gds)))
+
+top-views: top-gds
 
 top-check: top-place
 	$(call openroad_run,$(top_env) CHECK_STAGE=place,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan.log)

@@ -26,13 +26,16 @@ foreach tag $vt_tags {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# Liberty by corner: combinational groups unpacked under build, SEQ read in place
+# Liberty by corner: combinational groups unpacked under build, SEQ read in
+# place. The releases are named, since FF holds a second SIMPLE release whose
+# XOR arcs differ from the other corners'.
+set lib_releases [dict create AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120]
 set corner_libs {}
 foreach corner {SS TT FF} {
   set libs {}
   foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $kit_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib]
+    dict for {group release} $lib_releases {
+      lappend libs $kit_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib
     }
     lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
@@ -147,3 +150,46 @@ set max_fanout      24
 set padded_masters  {FA* MAJ* XOR* XNOR* SDF*}
 set padding_sites   1
 set tap_distance    25
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 40
+
+# One buffer for the two clock pins of each SRAM (25 fF each) or for one
+# partition's clock pin, with its delay at SS in ps
+set macro_clock_buffer     BUFx12f_ASAP7_75t_L
+set macro_buffer_delay     30.0
+set macro_pin_reach        3.0
+
+# SRAM inputs need 50 ps of hold at every corner. Clocking the SRAMs 40 ps
+# ahead of the registers turns most of it into slack, which keeps hold
+# buffers out of the pin channels, and gives the read path into the key
+# compare the same 40 ps. The write data from the C2 adders give them up.
+set sram_clock_lead        40.0
+
+# The partition's clock report, whose mean register latency the top's tree
+# allows for at each partition's clock pin
+set bank_clock_report build/hag_bank/reports/clock_latency.txt
+
+# Hold is repaired at FF with margin for flat timing across the hierarchy
+set hold_margin 12
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# M2 and M3 carry the cells' pin access, so they keep a little more spare
+# capacity than the layers above
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
+set router_iterations 64
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set rcx_rules $platform/rcx_patterns.rules
+set cell_gds [list \
+  $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]

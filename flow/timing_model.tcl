@@ -13,9 +13,11 @@ foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }
 read_liberty $sram_lib
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 set timing_view 1
+set ::clock_tree_built 1
 read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 
 # The top derates the bank's arcs as it derates its own cells, so only the
 # SRAM's own derate stays inside the view
@@ -24,9 +26,7 @@ set_timing_derate -late  1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late  1.0 -net_delay
 
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib

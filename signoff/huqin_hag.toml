@@ -5,9 +5,14 @@
 include = "signoff/huqin_hag.limits.toml"
 design  = "designs/huqin_hag.json"
 
+# The layout can be named on the command line (-D layout=...) for a
+# structural check on a database linked from the synthesized netlist
+[vars]
+layout = "build/huqin_hag/final.odb"
+
 [files]
 synth = "build/huqin_hag/synth.v"
-odb   = "build/huqin_hag/final.odb"
+odb   = "$layout"
 gds   = "build/huqin_hag/final.gds"
 
 # Modes
@@ -109,3 +114,53 @@ name      = "test_mode"
 modes     = ["func", "shift"]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
+
+# ============================================================================
+# Crossings between clk and apb_clk
+# ============================================================================
+
+# Shift mode bypasses the reset synchronizers, so both raw resets reach
+# their domains' flops directly while the tester holds them
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "apb_rst_n"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets inactive"
+
+# Handshake toggles, each through a hag_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.req_q", "u_cdc.ack_q", "u_cdc.pass_toggle_q"]
+reason = "request and acknowledge of the command handshake and the pass-boundary toggle"
+
+# Asynchronous resets, released through hag_reset_sync
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+reason = "core reset port into its reset synchronizer"
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["apb_rst_n"]
+to     = ["u_apb_reset_sync.stage1_q", "u_apb_reset_sync.stage2_q"]
+reason = "APB reset port into its reset synchronizer"
+
+# Each domain's synchronized reset, carried into the other domain by a hag_sync
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.stage2_q", "u_cdc.core_reset_flag_q"]
+reason = "a reset of one domain clears both sides of every handshake"
+
+# Command and read-back words, held stable while the handshake is pending
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_write_q", "u_cdc.held_wdata_q", "u_cdc.held_strb_q", "u_cdc.held_addr_q"]
+to     = ["u_cdc.capture_write_q", "u_cdc.capture_wdata_q", "u_cdc.capture_strb_q", "u_cdc.capture_addr_q"]
+reason = "held in the APB domain from request to acknowledge, captured on the synchronized request"
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.answer_q"]
+to     = ["u_apb_regs.prdata_q"]
+reason = "held in the core domain until the request drops, captured on the synchronized acknowledge"

@@ -1,0 +1,73 @@
+# ============================================================================
+# route_global.tcl : global route, repair on its parasitics, antennas
+# ============================================================================
+
+source flow/open_corners.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use]
+set_propagated_clock [all_clocks]
+
+set top_level [string range [lindex $signal_layers 1] 1 end]
+foreach {layer adjustment} $layer_adjustments {
+  if {[string range $layer 1 end] <= $top_level} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set reports $build_dir/reports
+pin_access
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+
+# ---------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set test_pins [get_ports -quiet {scan_en test_mode}]
+
+global_route -start_incremental
+unset_case_analysis $test_pins
+repair_design
+set_case_analysis 0 $test_pins
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
+unset_case_analysis $test_pins
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_case_analysis 0 $test_pins
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing there
+repair_antennas
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 > $reports/route_global_setup.txt
+report_checks -path_delay min -scenes FF -digits 1 > $reports/route_global_hold.txt
+report_wns -max > $reports/route_global_summary.txt
+report_tns -max >> $reports/route_global_summary.txt
+report_worst_slack -min >> $reports/route_global_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/route_global_summary.txt
+report_design_area >> $reports/route_global_summary.txt
+
+global_connect
+write_guides $build_dir/route.guide
+write_db $build_dir/route_global.odb
