@@ -10,7 +10,8 @@ SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures \
-        signoff signoff-bank signoff-top own-checks final-check-bank final-check-top
+        signoff signoff-bank signoff-top own-checks final-check-bank final-check-top \
+        flat-sta clock-report flat-sta-case clock-report-case scan-sim
 
 # Both levels to GDS with the bank's views
 all: bank-views top-views
@@ -65,6 +66,47 @@ final-check-top: top-route
 	$(call openroad_run,$(top_env) CHECK_STAGE=final,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan_final.log)
 	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan_final.log
 
-own-checks: fourstate final-check-bank final-check-top
+own-checks: fourstate final-check-bank final-check-top flat-sta clock-report scan-sim
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock reports
+# ---------------------------------------------------------------------------
+
+STA         ?= sta
+STA_LEVELS  ?= hag_bank huqin_hag
+STA_MODES   ?= func shift
+STA_CORNERS ?= SS TT FF
+
+# $(call sta_sessions,SCRIPT,MODES) runs one OpenSTA session for each level,
+# mode and corner with a log of its own under build/SCRIPT. It fails unless
+# every session ends on its PASS line.
+sta_sessions = mkdir -p build/$(1); status=0; \
+	for level in $(STA_LEVELS); do for mode in $(2); do for corner in $(STA_CORNERS); do \
+	  log=build/$(1)/$${level}_$${mode}_$${corner}.log; \
+	  echo "== $(1) $$level $$mode $$corner"; \
+	  STA_LEVEL=$$level STA_MODE=$$mode STA_CORNER=$$corner $(STA) -no_init -exit scripts/$(1).tcl > $$log 2>&1; \
+	  grep -E '^(FIGURE|MISS|FAIL|PASS $(1) |note: read|note: worst|note: .* is newer)' $$log; \
+	  grep -qx "PASS $(1) $$level $$mode $$corner" $$log || { echo "FAIL $(1) $$level $$mode $$corner, see $$log"; status=1; }; \
+	done; done; done; exit $$status
+
+flat-sta:
+	@$(call sta_sessions,flat_sta,$(STA_MODES))
+
+clock-report:
+	@$(call sta_sessions,clock_report,func)
+
+# Each script seen failing on its case: the target passes only when the
+# script stops with the expected reason
+flat-sta-case:
+	@out=$$(STA_OUT=build/flat_sta/cases STA_LEVEL=huqin_hag BANK_SPEF_LIST=tests/cases/flat_sta_spefs_without_u_bank3.txt \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
+	echo "$$out" | grep '^FAIL'; \
+	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*no SPEF for u_bank3'
+
+clock-report-case:
+	@out=$$(STA_OUT=build/clock_report/cases STA_LEVEL=hag_bank STA_CORNER=TT STA_SDC=tests/cases/hag_bank_clock_on_reset.sdc \
+	  $(STA) -no_init -exit scripts/clock_report.tcl 2>&1); rc=$$?; \
+	echo "$$out" | grep '^FAIL'; \
+	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL clock_report .*reaches no register clock pin'
 
 include flow/flow.mk

@@ -77,11 +77,24 @@ set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$core_outside 0 [get_ports test_mode]
 
-# Chains run from and to the tester through the pad ring
-set_input_delay  {*}$core_outside -max 200 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 200 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0   [get_ports scan_out*]
+# Chains run from and to the tester through the pad ring. Chains 0 to 18
+# shift on clk, and chain 19, the APB registers', on apb_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set apb_scan_in   [get_ports {scan_in[19]}]
+set apb_scan_out  [get_ports {scan_out[19]}]
+set_input_delay  {*}$core_outside -max 200 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 200 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+set_input_delay  {*}$apb_outside  -max 200 $apb_scan_in
+set_input_delay  {*}$apb_outside  -min 0   $apb_scan_in
+set_output_delay {*}$apb_outside  -max 200 $apb_scan_out
+set_output_delay {*}$apb_outside  -min 0   $apb_scan_out
 
 # ============================================================================
 # Resets

@@ -173,7 +173,8 @@ proc group_pins {entries reach} {
 
 # The buffer's input goes on the tree net whose driver switches nearest the
 # target: the mean register arrival, less the leaf wire, the buffer and the
-# partition's own latency. A micron from that driver weighs as two ps.
+# partition's own latency. A micron from that driver weighs as half a ps,
+# since the wire only carries the buffer's input.
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set hang_report {}
 set targets [dict create]
@@ -217,7 +218,7 @@ foreach group [group_pins $hung_pins [ord::microns_to_dbu $macro_pin_reach]] {
   foreach candidate [dict get $net_candidates $root_port] {
     lassign $candidate net arrival dx dy
     set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-    set cost [expr {abs($arrival - $target) + 2.0 * $distance}]
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $arrival $distance]
