@@ -11,7 +11,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures \
         signoff signoff-bank signoff-top own-checks final-check-bank final-check-top \
-        flat-sta clock-report flat-sta-case clock-report-case scan-sim
+        flat-sta clock-report flat-sta-case clock-report-case scan-sim scan-sim-case
 
 # Both levels to GDS with the bank's views
 all: bank-views top-views
@@ -34,6 +34,15 @@ bench-top:
 # Four-state simulation after reset
 fourstate:
 	$(PYTHON) tests/fourstate/run.py
+
+# Scan shift through every chain of each level's routed netlist
+scan-sim:
+	$(PYTHON) tests/scan/run.py hag_bank
+	$(PYTHON) tests/scan/run.py huqin_hag
+
+# The scan check seen failing on a chain list of wrong lengths
+scan-sim-case:
+	@! $(PYTHON) tests/scan/run.py hag_bank --work build/scan_sim/case --chains tests/cases/scan_chains_wrong_length.txt
 
 # Constraints and taps before routing
 early-bank: bank-place-global

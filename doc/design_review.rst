@@ -15,7 +15,8 @@ failing case, and the plan and the specification were changed to fix it.
 Rows 1 to 13 come from that review. Rows 14 and 15 were found later and were
 handled in the same way. Rows 16 to 18 were found while the model, the RTL
 and the first synthesis were built, and row 18 records an architecture change
-made then. Testbench runs are named by their ``+test=`` plusarg.
+made then. Rows 19 and 20 were found in the first layout runs, and row 19
+records a change to the clock structure. Testbench runs are named by their ``+test=`` plusarg.
 
 The findings are listed in the table below.
 
@@ -185,3 +186,26 @@ The findings are listed in the table below.
        unchanged.
      - every testbench run (hash fields are checked through the outcome of
        every row), restream
+   * - 19
+     - Change: the tree builder puts the SRAMs and the partitions on a
+       macro tree of their own. Hung on the register tree's leaf nets
+       instead, the SRAM clock pins (25 fF each) reached 439 to 866 ps
+       at SS against 200 to 330 ps at the registers, which cost up to
+       259 ps of setup and needed 3,900 hold buffers in the pin channels,
+       where global routing then overflowed (clock runs 5a to 5c).
+     - high
+     - Each SRAM and each partition clock pin gets one BUFx12f beside it,
+       fed from the tree net that switches at the wanted time. SRAMs are
+       clocked 40 ps ahead of the registers, which covers most of their
+       50 ps input hold, and partitions by their own mean register latency
+       (specification, section 6.4).
+     - Bank clock run 5d and its sign-off run, flat timing
+       (scripts/flat_sta.tcl)
+   * - 20
+     - The plan's partition current (25 mA) sets the 0.5% IR-drop share.
+       In the workload a bank draws 82 mW, about 117 mA, and its drop is
+       0.76% on VDD and 0.91% on VSS with the plan's 5.4 um strap pitch.
+     - medium
+     - The bank's M5 and M6 straps are at 2.7 um. The share is the
+       specification's and is not changed.
+     - ``signoff run`` ir at the bank

@@ -35,13 +35,13 @@ foreach inst [$block getInsts] {
   if {$master eq $sram_name} {
     foreach pin {rclk wclk} {
       set iterm [$inst findITerm $pin]
-      lappend hung_pins [list $iterm [[$iterm getNet] getName] $sram_clock_lead]
+      lappend hung_pins [list $iterm [[$iterm getNet] getName] $sram_clock_lead 2.0]
       $iterm disconnect
     }
   }
   if {$master eq "hag_bank"} {
     set iterm [$inst findITerm clk]
-    lappend hung_pins [list $iterm [[$iterm getNet] getName] $bank_clock_latency]
+    lappend hung_pins [list $iterm [[$iterm getNet] getName] $bank_clock_latency 0.5]
     $iterm disconnect
   }
 }
@@ -173,15 +173,16 @@ proc group_pins {entries reach} {
 
 # The buffer's input goes on the tree net whose driver switches nearest the
 # target: the mean register arrival, less the leaf wire, the buffer and the
-# partition's own latency. A micron from that driver weighs as half a ps,
-# since the wire only carries the buffer's input.
+# SRAM's lead or the partition's own latency. A micron from that driver
+# weighs as two ps for an SRAM, which keeps it on a nearby leaf, and as half
+# a ps for a partition, whose pin is far from any net that switches early.
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set hang_report {}
 set targets [dict create]
 set group_index 0
 foreach group [group_pins $hung_pins [ord::microns_to_dbu $macro_pin_reach]] {
   lassign $group x y members
-  lassign [lindex $members 0] first_iterm old_net_name own_latency
+  lassign [lindex $members 0] first_iterm old_net_name own_latency distance_weight
   set root_port ""
   foreach bterm [[$block findNet $old_net_name] getBTerms] {
     set root_port [$bterm getName]
@@ -218,7 +219,7 @@ foreach group [group_pins $hung_pins [ord::microns_to_dbu $macro_pin_reach]] {
   foreach candidate [dict get $net_candidates $root_port] {
     lassign $candidate net arrival dx dy
     set distance [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    set cost [expr {abs($arrival - $target) + $distance_weight * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $net $arrival $distance]

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/open_corners.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -68,8 +68,8 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 	  -r flow/gds.py > $(2)/logs/gds.log 2>&1 || { tail -30 $(2)/logs/gds.log; exit 1; }
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
-        bank-route-global bank-route-detail bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-route \
+        bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -128,8 +128,14 @@ bank-route-detail: bank-route-global
 	$(call stage,$(BANK_DIR)/route.odb,$(BANK_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(bank_env),flow/route_detail.tcl,$(BANK_DIR)/logs/route.log))
 
-bank-route: bank-route-detail
-	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
+# Timing repair on the routed database, then only the touched nets are routed again
+bank-eco: bank-route-detail
+	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/eco.tcl,\
+	  $(call openroad_run,$(bank_env),flow/extract.tcl,$(BANK_DIR)/logs/extract.log) && \
+	  $(call openroad_run,$(bank_env),flow/eco.tcl,$(BANK_DIR)/logs/eco.log))
+
+bank-route: bank-eco
+	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(bank_env),flow/finish.tcl,$(BANK_DIR)/logs/finish.log))
 
 bank-gds: bank-route
@@ -202,8 +208,14 @@ top-route-detail: top-route-global
 	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(top_env),flow/route_detail.tcl,$(TOP_DIR)/logs/route.log))
 
-top-route: top-route-detail
-	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
+# Timing repair on the routed database, then only the touched nets are routed again
+top-eco: top-route-detail
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl,\
+	  $(call openroad_run,$(top_env),flow/extract.tcl,$(TOP_DIR)/logs/extract.log) && \
+	  $(call openroad_run,$(top_env),flow/eco.tcl,$(TOP_DIR)/logs/eco.log))
+
+top-route: top-eco
+	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
 top-gds: top-route bank-gds

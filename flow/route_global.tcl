@@ -1,5 +1,5 @@
 # ============================================================================
-# route_global.tcl : global route, repair on its parasitics, antennas
+# route_global.tcl : global route, antennas and timing on its parasitics
 # ============================================================================
 
 source flow/open_corners.tcl
@@ -28,28 +28,9 @@ set reports $build_dir/reports
 pin_access
 global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
 
-# ---------------------------------------------------------------------------
-# Repair on global-route parasitics
-# ---------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-set test_pins [get_ports -quiet {scan_en test_mode}]
-
-global_route -start_incremental
-unset_case_analysis $test_pins
-repair_design
-set_case_analysis 0 $test_pins
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -max_passes 20 -repair_tns 100
-unset_case_analysis $test_pins
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_case_analysis 0 $test_pins
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+# Setup and hold were repaired after the clock tree. Repair here would need
+# the incremental global route, which ran for over ten minutes on a bank
+# whose full global route takes 17 s, so this stage only reports.
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing there
 repair_antennas

@@ -126,6 +126,14 @@ set m7_strap_pitch  10.800
 set m8_strap_width  1.600
 set m8_strap_pitch  21.600
 
+# A bank draws about 80 mW, four times the plan's estimate, so its own grid
+# halves the M5 and M6 pitch. No cell is then more than 1.35 um of M1 rail
+# from a strap, and the top meets twice as many M6 pins.
+if {$design eq "hag_bank"} {
+  set m5_strap_pitch 2.700
+  set m6_strap_pitch 2.700
+}
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -55,3 +55,56 @@ Run 5d routed with no router violation after 58 iterations and reached GDS.
 The mean register latency of the bank is 257 ps at SS with placement
 parasitics (``reports/clock_latency.txt``), which the top reads to time the
 buffer that feeds each bank's clock pin.
+
+2. Bank IR drop (runs 5d and 6)
+===============================
+
+The sign-off run of run 5d passed every check but the static IR drop and the
+run record::
+
+    fail drop/VDD: 0.76271 % (at most 0.5), 5.34 mV at clkbuf_macro_8 (80.514, 66.15)
+    fail drop/VSS: 0.90986 % (at most 0.5), 6.37 mV at wire3785 (80.514, 66.42)
+    power_mw=81.643
+
+The bank draws 82 mW in the workload, about four times the plan's 25 mA.
+The drop rises towards the north edge inside the SRAM row, where the cells
+of the pin channels hang on M1 and M2 rails fed from one M5 strap each
+(about 2 mV at y = 50 um, 4 to 5 mV at y = 60 um).
+
+Run 6 halved the bank's M5 and M6 strap pitch to 2.7 um in a separate build.
+Its first global route had no overflow, but the incremental global route
+after the repairs at global route had not ended after 44 minutes, and the
+run was stopped. Run 7, on the old grid with the partition clock weight
+changed, stalled at the same step, so the grid was not the cause. It is the
+incremental global route, which is known to take very long after many
+buffer insertions. From run 8 on, the global-route stage only routes and
+reports, and setup and hold rest on the repairs after the clock tree and on
+an ECO stage on the routed database.
+
+Run 8 routed with the halved grid. Its IR drop fell from 0.76% to 0.68% on
+VDD and from 0.91% to 0.72% on VSS, still above the 0.5% share::
+
+    fail drop/VDD: 0.68057 % (at most 0.5), 4.76 mV at clkbuf_macro_9 (128.736, 66.69)
+    fail drop/VSS: 0.72057 % (at most 0.5), 5.04 mV at clkbuf_macro_9 (128.736, 66.42)
+
+The worst points lie beside the SRAM clock buffers at the north edge of the
+SRAM row. The halved grid stays. The miss is listed in ``signoff/pending``.
+
+3. SRAM clock feed and the routed ECO (runs 8 to 10)
+====================================================
+
+Run 8 also weighed distance at 0.5 ps/um for the SRAM clock buffers, as for
+the partitions at the top. The buffers were then fed from trunk nets 75 um
+away, and the routed bank missed setup by 33 ps and hold by 16 ps::
+
+    fail setup/func/SS: -0.033445 ns (at least 0), c2_bypass$_SDFF_PN0_/QN to g_way[3].u_sum_sram.u_array/wdata_in[55]
+    fail hold/func/FF: -0.016018 ns (at least 0), c2_bucket[4]$_DFF_P_/QN to g_way[2].u_key_sram.u_array/waddr_in[4]
+
+Run 9 keeps 2 ps/um for SRAMs, which gives back the clock tree of run 5d
+(2,722 hold buffers, WNS 0 at the tree). Without the repair at global route
+its routed setup was -38 ps on the flow's extraction, so run 10 adds the ECO
+stage (``flow/eco.tcl``): setup and hold repair on the extracted routed
+database, then global and detailed routing of the touched nets only. The
+first ECO run extracted parasitics in the same session, which drops the
+router's patches, and detailed routing ended with broken nets. Extraction
+now runs in a session of its own (``flow/extract.tcl``).

@@ -6,13 +6,19 @@
 Flow runs
 ==============
 
-Every run below was made with ``make bank-place bank-abstract top-place`` at
+Runs A to 4 were made with ``make bank-place bank-abstract top-place`` at
 8 threads, at SS with 5% OCV, 30 ps setup uncertainty and ideal clocks. WNS
 and TNS are at detailed placement after repair, and in brackets at global
 placement. Hold is the worst hold slack at SS with ideal clocks. Global route
 and DRC are not part of these runs, so overflow and DRC count are not
 measured (n/m). Area is the standard-cell area at the floorplan, and the
 cells are those placed. The commit names the sources that the run used.
+
+Runs 5a to 6 go on through clock trees and routing (``make bank-views``, 8
+threads). WNS and TNS are at SS after the clock tree, hold is at FF, both with
+placement parasitics, and from run 5d on they are the sign-off figures on
+the routed layout. Overflow is the global-route overflow in gcells and DRC
+the router's violations at the end of detailed routing.
 
 The runs are listed below.
 
@@ -27,6 +33,11 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 3    3dc9330, case 0     both      placement  0 (-342)          0            27.7, 42.7  n/m       n/m  6,773     44,212  scan_en held in func mode
 4    50c6248             hag_bank  placement  0 (0)             0            27.7        n/m       n/m  1,653     11,839  test-pin nets repaired
 4    50c6248             top       placement  0 (-342)          0            42.7        n/m       n/m  6,773     44,212  33 port slew misses left
+5a   c23fee8, see text   hag_bank  CTS        -98               -1.2         -13.6       n/m       n/m  n/m       n/m     SRAM clock on far leaves
+5b   c23fee8, see text   hag_bank  CTS        -259              -31.0        -433        n/m       n/m  n/m       n/m     two leaves drive 24 pins
+5c   c23fee8, see text   hag_bank  route      -42               -0.2         +9.9        542       n/m  n/m       n/m     3 SRAMs to one buffer
+5d   c23fee8             hag_bank  GDS        +9.7              0            +2.1        0         0    2,082     9,732   one buffer per SRAM, 40 ps lead
+6    c23fee8, M5 2.7 um  hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Run A was made on the first top RTL, before its wide registers were gated.

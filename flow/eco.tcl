@@ -1,0 +1,90 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source flow/open_corners.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $dont_use]
+set_propagated_clock [all_clocks]
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+
+# ---------------------------------------------------------------------------
+# Routed timing
+# ---------------------------------------------------------------------------
+
+read_spef -corner SS $build_dir/route.spef
+read_spef -corner FF $build_dir/route.spef
+
+# Shift paths are repaired too, so the test pins are freed for hold
+set test_pins [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_pins
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set_case_analysis 0 $test_pins
+set handle [open $reports/eco.txt w]
+puts $handle "# written by flow/eco.tcl: worst slack in ps on the routed database"
+puts $handle [format "setup_before %8.1f" $setup_before]
+puts $handle [format "hold_before  %8.1f" $hold_before]
+
+# ---------------------------------------------------------------------------
+# Repair and reroute of the touched nets
+# ---------------------------------------------------------------------------
+
+# The repair aims a few ps past zero, since the router moves wires again
+set eco_margin 5
+
+if {$setup_before < 0.0 || $hold_before < 0.0} {
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_margin -max_passes 10
+  unset_case_analysis $test_pins
+  repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
+  set_case_analysis 0 $test_pins
+  detailed_placement
+
+  # Nets on a new, moved or resized cell lose their wires and are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $locations $name] && [dict get $locations $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $handle [format "nets_rerouted %6d" [dict size $touched]]
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $router_iterations \
+    -or_seed 42 \
+    -verbose 1
+}
+close $handle
+
+global_connect
+write_db $build_dir/eco.odb

@@ -12,36 +12,37 @@ and OpenROAD Tcl flow.
 
 The picture is made by `make pictures` from the placement reports.
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz. Clock
-trees, scan stitching, routing, GDS and the full sign-off run are the next
-work. Open misses stand in `signoff/pending`: the bank's starting
-utilization is 32% against 53%, because the row of twelve SRAMs sets its 2:1
-outline and the bank synthesizes to about half of the planned 22,000 cells
-(design review, row 17).
+The design is **not signed off**. The bank partition is routed to GDS and
+its full sign-off run fails only on IR drop and the run record (see the
+table). The top is placed and clock-tree built, and its global route does not
+converge yet, so it has no routed layout, GDS or sign-off run. Open misses
+stand in `signoff/pending`.
 
 ## Status
 
 The table below compares the specification's targets with what has been
-measured. Placement runs are listed in `runs/runs.rst` and were made on
-commit 50c6248; mutant runs are in `runs/bench_mutants.rst`, made on commit
-3dc9330. Placement figures rest on ideal clocks and on the SRAM's
-typical-only timing view, so they are estimates.
+measured. Runs are listed in `runs/runs.rst`, with records of the deciding
+runs beside it. Figures of the bank come from its sign-off run on the
+routed layout of bank run 10 (commit named in `runs/runs.rst`). Paths that
+touch an SRAM rest on its typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload`, mutant run 2 |
-| Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key`, mutant run 2 |
-| Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform`, mutant run 2 |
-| Bench, coverage, mutants, both levels | pass | pass (mutants 27 and 28 of 30) | mutant run 2 |
-| Setup at SS, bank, at placement (ideal clocks) | WNS about -50 ps or better | 0 ps | placement run 4 |
-| Setup at SS, top, at placement (ideal clocks) | WNS about -50 ps or better | 0 ps | placement run 4 |
-| SLVT share of cells | at most 28% | 13.4% bank, 14.5% top | placement run 4 |
-| Starting utilization, bank | 53% | **32.4% (open)** | placement run 4 |
-| Starting utilization, top (flat) | 52% | 51.7% | placement run 4 |
+| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload` |
+| Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key` |
+| Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform` |
+| Bench, coverage, mutants, both levels | pass | pass | `signoff run`, bank run 10 and `make bench-top` |
+| Bank setup at SS, routed, func and shift | 0 ps or better | BANK_SETUP | bank run 10 |
+| Bank hold at FF, routed | 0 ps or better | BANK_HOLD | bank run 10 |
+| Bank DRC, LVS, equivalence, crossings, routing | pass | BANK_DECKS | bank run 10 |
+| Bank static IR drop per rail | at most 0.5% | **BANK_IR (open)** | bank run 10 |
+| Bank starting utilization | 53% | **32.4% (open)** | placement run 4 |
+| SLVT share of cells | at most 28% | BANK_SLVT bank, 14.5% top (placed) | bank run 10, placement run 4 |
+| Bank scan chains, shift simulation | every chain | 4 of 4 pass | `make scan-sim`, bank run 10 |
+| Bank flat timing, both modes, SS, TT, FF | no negative slack | BANK_FLAT | `make flat-sta`, bank run 10 |
+| Top starting utilization (flat) | 52% | 51.7% | placement run 4 |
 | Plain channel between partitions | at most 12 um | 9.8 um | placement run 4 |
-| Cells of the top's own logic, synthesized | at most 48,000 (1.5 x 32,000) | 41,423 (buffers included) | placement run 4 |
-| Cells of a bank, synthesized | at most 66,000 (1.5 x 44,000) | 10,809 | placement run 4 |
-| Hold at FF, setup and hold after routing, IR drop, DRC, LVS | sign-off | not run yet | |
+| Top routed timing, IR drop, DRC, LVS | sign-off | **not reached: global route does not converge** | top run 10 |
 
 ## Use
 
@@ -59,11 +60,35 @@ command, which is the project's sign-off.
 | `make ci-flow` | Bank synthesis through global placement with the CI checks |
 | `make ci-floorplan`, `make bank-check`, `make top-check` | Floorplan and scan target check of a placed level |
 | `make pictures` | Layout pictures for `runs/` |
-| `make bank-place`, `make top-place` | Each level through detailed placement |
+| `make bank-views` | The bank to GDS, with its LEF and one Liberty view for each corner |
+| `make top-views` | The top to GDS on the bank's views |
+| `make signoff` | Both levels from the checkout to GDS, `signoff run` on each, and the own checks below |
+| `make scan-sim` | Scan shift simulation through every chain of each level's routed netlist |
+| `make flat-sta`, `make clock-report` | Flat timing across the hierarchy, and clock insertion delay and skew, in OpenSTA |
+| `make scan-sim-case`, `make flat-sta-case`, `make clock-report-case` | Each own check seen failing on its case in `tests/cases` |
 | `make early-bank`, `make early-top` | `signoff run --early` on each level |
 
 `make test` ends with a line `ci: N passed, N failed`. Build products go to
 `build/`, and a stage reruns when the content of its inputs changes.
+
+### Own checks
+
+The sign-off command does not trace scan chains or time across the
+hierarchy, so three short checks of the project's own cover them.
+`tests/scan/run.py` traces each scan output back to its scan input in the
+routed netlist, compares the flops found with the flow's chain list
+(`reports/scan_chains.txt`), and shifts a random pattern through every chain
+in Icarus with `scan_en` and `test_mode` high. Each output must repeat its
+input after as many clocks as the chain has flops, inverted for an odd
+count, since the ASAP7 scan flops have only QN. Only the logic that reaches
+a scan output in shift mode is simulated. `scripts/flat_sta.tcl` links every
+level's routed netlist, reads the top's SPEF and then each bank copy's with
+`read_spef -path`, and times each mode and corner in a session of its own.
+`scripts/clock_report.tcl` reports the insertion delay and skew at the
+registers and the arrival at the SRAM and partition clock pins. Each check
+fails when an input is missing or cannot be read. The floorplan and scan
+target check (`scripts/check_floorplan.tcl`) and the four-state run complete
+the set.
 
 ## Layout of the repository
 
@@ -71,11 +96,11 @@ command, which is the project's sign-off.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file, and the SRAM model |
 | `tb/` | Self-checking top-level testbench (twelve runs) |
-| `tests/` | Model tests, four-state run, test cases |
+| `tests/` | Model tests, four-state run, scan shift simulation, test cases |
 | `model/` | Python reference model (`python3 -m model` prints the rank and queue tables) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the stream pin order |
-| `scripts/` | Floorplan and scan target check, CI driver |
+| `scripts/` | Floorplan and scan target check, flat timing, clock report, bump sources, CI driver |
 | `signoff/` | Sign-off configurations and the specification's locked limits |
 | `designs/` | Design descriptions of both levels for sign-off |
 | `doc/` | Specification, interface, design review |
