@@ -25,8 +25,23 @@ foreach {layer adjustment} $layer_adjustments {
 # ---------------------------------------------------------------------------
 
 set reports $build_dir/reports
+
+# The router gives up after this many rounds and reports what is left, so
+# that a congested run ends with its congestion map
+set congestion_iterations 30
+file delete -force $reports/route_congestion.rpt
 pin_access
-global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations $congestion_iterations \
+  -allow_congestion -verbose
+
+# Overflowing gcells, from the router's congestion report, which it writes
+# only when gcells overflow
+set overflow 0
+if {[file exists $reports/route_congestion.rpt]} {
+  set handle [open $reports/route_congestion.rpt]
+  set overflow [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
 
 # Setup and hold were repaired after the clock tree. Repair here would need
 # the incremental global route, which ran for over ten minutes on a bank
@@ -52,3 +67,8 @@ report_design_area >> $reports/route_global_summary.txt
 global_connect
 write_guides $build_dir/route.guide
 write_db $build_dir/route_global.odb
+
+# Detailed routing starts only from a global route without overflow
+if {$overflow > 0} {
+  error "global route: $overflow gcells overflow, see $reports/route_congestion.rpt"
+}
