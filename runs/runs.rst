@@ -38,6 +38,11 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 5c   c23fee8, see text   hag_bank  route      -42               -0.2         +9.9        542       n/m  n/m       n/m     3 SRAMs to one buffer
 5d   c23fee8             hag_bank  GDS        +9.7              0            +2.1        0         0    2,082     9,732   one buffer per SRAM, 40 ps lead
 6    c23fee8, M5 2.7 um  hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
+7    79c3696, weight .5  hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
+8    79c3696, M5 2.7 um  hag_bank  GDS        -33               -0.1         -16         0         1    n/m       n/m     IR 0.68%, SRAM feed far
+9    b55b1f3, no ECO     hag_bank  route      -38               -0.2         +4.4        0         3    n/m       n/m     routed setup needs ECO
+10   b55b1f3             hag_bank  GDS        +0.04             0            +5.2        0         0    2,057     n/m     ECO: 34 nets, sign-off run
+10   2328d6e             top       CTS        n/m               n/m          n/m         n/m       n/m  n/m       n/m     bank clocks within 23 ps
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Run A was made on the first top RTL, before its wide registers were gated.

@@ -120,7 +120,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  if {[string match TAPCELL* $name]} {
+  # Taps, fill and decap are no logic and stay out of the counts
+  if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
     continue
   }
   incr cells

@@ -13,8 +13,8 @@ and OpenROAD Tcl flow.
 The picture is made by `make pictures` from the placement reports.
 
 The design is **not signed off**. The bank partition is routed to GDS and
-its full sign-off run fails only on IR drop and the run record (see the
-table). The top is placed and clock-tree built, and its global route does not
+its full sign-off run fails on IR drop and on 21 slew misses that the
+routed ECO left (see the table). The top is placed and clock-tree built, and its global route does not
 converge yet, so it has no routed layout, GDS or sign-off run. Open misses
 stand in `signoff/pending`.
 
@@ -23,7 +23,7 @@ stand in `signoff/pending`.
 The table below compares the specification's targets with what has been
 measured. Runs are listed in `runs/runs.rst`, with records of the deciding
 runs beside it. Figures of the bank come from its sign-off run on the
-routed layout of bank run 10 (commit named in `runs/runs.rst`). Paths that
+routed layout of bank run 10, made on commit b55b1f3. Paths that
 touch an SRAM rest on its typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -32,14 +32,15 @@ touch an SRAM rest on its typical-only timing view, so they are estimates.
 | Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key` |
 | Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform` |
 | Bench, coverage, mutants, both levels | pass | pass | `signoff run`, bank run 10 and `make bench-top` |
-| Bank setup at SS, routed, func and shift | 0 ps or better | BANK_SETUP | bank run 10 |
-| Bank hold at FF, routed | 0 ps or better | BANK_HOLD | bank run 10 |
-| Bank DRC, LVS, equivalence, crossings, routing | pass | BANK_DECKS | bank run 10 |
-| Bank static IR drop per rail | at most 0.5% | **BANK_IR (open)** | bank run 10 |
+| Bank setup at SS, routed, func and shift | 0 ps or better | +0.04 ps | bank run 10 |
+| Bank hold at FF, routed | 0 ps or better | +5.2 ps | bank run 10 |
+| Bank DRC, LVS, equivalence, crossings, routing | pass | pass (DRC on 36 of 120 windows) | bank run 10 |
+| Bank static IR drop per rail | at most 0.5% | **0.64% VDD, 0.68% VSS (open)** | bank run 10 |
 | Bank starting utilization | 53% | **32.4% (open)** | placement run 4 |
-| SLVT share of cells | at most 28% | BANK_SLVT bank, 14.5% top (placed) | bank run 10, placement run 4 |
+| SLVT share of cells | at most 28% | 10.9% bank (routed), 14.5% top (placed) | bank run 10, placement run 4 |
 | Bank scan chains, shift simulation | every chain | 4 of 4 pass | `make scan-sim`, bank run 10 |
-| Bank flat timing, both modes, SS, TT, FF | no negative slack | BANK_FLAT | `make flat-sta`, bank run 10 |
+| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (run 8 files; not rerun on run 10) | `make flat-sta` |
+| Bank slew at SS | at most 320 ps | **21 pins up to 448 ps (open)** | bank run 10 |
 | Top starting utilization (flat) | 52% | 51.7% | placement run 4 |
 | Plain channel between partitions | at most 12 um | 9.8 um | placement run 4 |
 | Top routed timing, IR drop, DRC, LVS | sign-off | **not reached: global route does not converge** | top run 10 |
