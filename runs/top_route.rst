@@ -39,9 +39,11 @@ congestion rounds for over 80 minutes without converging and was stopped.
 The router disabled the clock nets' non-default rules around the
 distributor's FIFO entries of banks 1 and 3 to relieve congestion. The strip
 holds the top's 44,000 placed cells, the hold buffers and eight bloom SRAMs
-in 48 um of height. The global route of top run 10 is limited to 30 rounds
-and fails on overflow, so that its congestion map can be read. It had not
-ended when this record was written.
+in 48 um of height. The global route of top run 10 asks for at most 30
+congestion rounds and fails on overflow, so that its congestion map can be
+read. Its log still counts extra iterations to 100 and starts them again
+after each set of disabled rules, so the setting did not bound the run,
+which had not ended when this record was written.
 
 Not done yet at the top: routing, GDS, the ECO stage, flat timing across
 the hierarchy and the sign-off run.
