@@ -369,6 +369,16 @@ is walked in rows of 4.32 um, alternately left to right and right to left.
 The flops of every ``hag_sync`` stay out of the chains. Every ASAP7 scan flop
 has only an inverted output, so each stage inverts the shifted bit.
 
+A scan hop has no logic between its two flops, so it fails hold at FF
+wherever the capturing flop is clocked later than the launching one. At the
+top, therefore, each chain is walked again once the clock tree is built. It
+keeps its flops, and the flops are grouped by the leaf clock net that
+drives them. The leaves are taken in falling order of clock arrival, in bins
+of 8 ps, and each bin and each leaf is walked by nearest neighbour. Every
+hop then captures no later than it launches, but for hops between leaves of
+one bin. The chain list that the scan shift simulation reads is written
+again in the new order.
+
 6.4 Clock trees
 ---------------
 
@@ -390,6 +400,13 @@ Partition ``clk``        top's mean register arrival, less 30 ps for the buffer
                          and the partition's own mean register latency, read
                          from the partition's clock report
 =======================  ==========================================================
+
+At the top, the tree builder sizes the branch behind each clock gate on its
+own, and the median arrivals of the gated registers spread over about 60 ps
+at SS. Each gate whose registers' median arrival is more than 10 ps earlier than
+that of the gate at the ninetieth percentile gets one clock buffer ahead of
+its clock pin per round, for at most six rounds. The bank's gates are left
+as built.
 
 The SRAM lead is useful skew. It turns most of the SRAM's 50 ps input hold
 into slack, so that few hold buffers are needed in the pin channels, and it

@@ -56,10 +56,127 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_ndr \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Gated branches balanced
+# ---------------------------------------------------------------------------
+
+# The tree builder sizes each gated branch on its own, and at the top their
+# registers' median arrivals spread over 60 ps at SS. A register behind an
+# early gate then captures data from one behind a late gate too soon, which
+# cost about 4,000 hold buffers in the distributor's FIFOs. Each early gate
+# gets clock buffers ahead of its clock pin, one per round, until its
+# registers' median arrival is within a buffer's delay of the late gates'.
+
+# Clock pins below a net, through clock buffers, as STA names
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+          lappend pending $output_net
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc median_arrival {sinks} {
+  set arrivals {}
+  foreach name $sinks {
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set gate_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated_pin [$inst findITerm GCLK]
+    if {$gated_pin eq "NULL" || [$gated_pin getNet] eq "NULL"} {
+      puts "cts: clock gate [$inst getName] ([[$inst getMaster] getName]) has no gated clock net"
+      continue
+    }
+    set gated_net [$gated_pin getNet]
+    set sinks [clock_sinks $gated_net]
+    if {[llength $sinks] > 0} {
+      dict set gate_sinks $inst $sinks
+    }
+  }
+}
+
+# Target by clock: the median arrival of the gate at nine tenths of that
+# clock's gates, taken once from the tree as built
+set gate_clock [dict create]
+set clock_medians [dict create]
+dict for {inst sinks} $gate_sinks {
+  set clock_name [get_name [lindex [get_property [get_pins "[$inst getName]/CLK"] clocks] 0]]
+  dict set gate_clock $inst $clock_name
+  dict lappend clock_medians $clock_name [median_arrival $sinks]
+}
+set clock_targets [dict create]
+dict for {clock_name medians} $clock_medians {
+  set sorted [lsort -real $medians]
+  dict set clock_targets $clock_name [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+}
+
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set balance_report {}
+set delay_index 0
+for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  set added 0
+  set worst 0.0
+  dict for {inst sinks} $gate_sinks {
+    set target [dict get $clock_targets [dict get $gate_clock $inst]]
+    set deficit [expr {$target - [median_arrival $sinks]}]
+    set worst [expr {max($worst, $deficit)}]
+    if {$deficit <= $gate_balance_tolerance} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set feed_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clkbuf_gate_$delay_index"]
+    set delayed_net [odb::dbNet_create $block "clknet_gate_$delay_index"]
+    $delayed_net setSigType CLOCK
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $feed_net
+    [$buffer findITerm Y] connect $delayed_net
+    $clock_pin connect $delayed_net
+    incr delay_index
+    incr added
+  }
+  lappend balance_report [format "round %d  gates %3d  most behind %6.1f ps  buffers added %3d" \
+    $round [dict size $gate_sinks] $worst $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {clock_name target} $clock_targets {
+  lappend balance_report [format "clock %-8s target %6.1f ps" $clock_name $target]
+}
+set handle [open $build_dir/reports/cts_gate_balance.txt w]
+puts $handle [join $balance_report \n]
+close $handle
 
 # ---------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -247,6 +364,202 @@ puts $handle [join $hang_report \n]
 close $handle
 detailed_placement
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Scan chains ordered by clock arrival
+# ---------------------------------------------------------------------------
+
+# A scan hop has no logic between its flops, so a hop whose capture flop is
+# clocked later than its launch flop fails hold at FF. At the top such hops
+# took most of 10,000 hold buffers. Each chain keeps its flops and is walked
+# again by leaf clock net: leaves in falling order of arrival, in bins of
+# scan_arrival_bin ps, each bin and each leaf by nearest neighbour.
+
+proc inst_xy {inst} {
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Nearest-neighbour walk over {x y item} entries from a start point
+proc nearest_walk {entries start_x start_y} {
+  set walk {}
+  set x $start_x
+  set y $start_y
+  while {[llength $entries]} {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach entry $entries {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set entry [lindex $entries $best]
+    set entries [lreplace $entries $best $best]
+    lassign $entry x y item
+    lappend walk $item
+  }
+  return $walk
+}
+
+# Hops that capture later than they launch by more than 5 ps, and the
+# chain's length in um, in the order of the chain list read
+proc chain_figures {members arrivals} {
+  set late 0
+  set length 0.0
+  set previous ""
+  foreach inst $members {
+    if {$previous ne ""} {
+      if {[dict get $arrivals $inst] > [dict get $arrivals $previous] + 5.0} {
+        incr late
+      }
+      lassign [inst_xy $inst] x y
+      lassign [inst_xy $previous] px py
+      set length [expr {$length + abs($x - $px) + abs($y - $py)}]
+    }
+    set previous $inst
+  }
+  return [list $late $length]
+}
+
+if {$scan_reorder} {
+  set handle [open $build_dir/reports/scan_chains.txt]
+  set chain_lines [split [read $handle] \n]
+  close $handle
+  set chain_order {}
+  set chain_members [dict create]
+  foreach line $chain_lines {
+    if {[regexp {^chain (\d+) (\S+) (\S+) \d+$} $line -> number in_name out_name]} {
+      lappend chain_order [list $number $in_name $out_name]
+      dict set chain_members $number {}
+    } elseif {[string match "  *" $line]} {
+      set inst [$block findInst [string trim $line]]
+      if {$inst eq "NULL"} {
+        error "cts: scan flop [string trim $line] is not in the database"
+      }
+      dict lappend chain_members $number $inst
+    }
+  }
+
+  set order_report {}
+  set new_report [list "# written by flow/cts.tcl: chain, ports, length, then the flops from scan_in to scan_out"]
+  foreach chain $chain_order {
+    lassign $chain number in_name out_name
+    set members [dict get $chain_members $number]
+
+    set arrivals [dict create]
+    set leaves [dict create]
+    foreach inst $members {
+      set clock_pin [$inst findITerm CLK]
+      dict set arrivals $inst [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+      dict lappend leaves [[$clock_pin getNet] getName] $inst
+    }
+    set latest -1e30
+    dict for {inst arrival} $arrivals {
+      set latest [expr {max($latest, $arrival)}]
+    }
+
+    # Leaves by bin, each with its mean arrival and centre
+    set bins [dict create]
+    dict for {leaf insts} $leaves {
+      set total 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $insts {
+        set total [expr {$total + [dict get $arrivals $inst]}]
+        lassign [inst_xy $inst] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $insts]
+      set bin [expr {int(($latest - $total / $count) / $scan_arrival_bin)}]
+      dict lappend bins $bin [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $leaf]
+    }
+
+    lassign [inst_xy [lindex $members 0]] x y
+    set ordered {}
+    foreach bin [lsort -integer [dict keys $bins]] {
+      foreach leaf [nearest_walk [dict get $bins $bin] $x $y] {
+        set entries {}
+        foreach inst [dict get $leaves $leaf] {
+          lappend entries [list {*}[inst_xy $inst] $inst]
+        }
+        foreach inst [nearest_walk $entries $x $y] {
+          lappend ordered $inst
+          lassign [inst_xy $inst] x y
+        }
+      }
+    }
+
+    # Rewiring: the first SI goes to the scan input port's buffer, and the
+    # buffer that drives the scan output port takes the new last QN
+    set input_net [[$block findBTerm $in_name] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set input_net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set tail_pin ""
+    foreach iterm [[[$block findBTerm $out_name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tail_pin [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$tail_pin eq "" || $tail_pin eq "NULL"} {
+      error "cts: no buffer drives $out_name"
+    }
+    set previous $input_net
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail_pin disconnect
+    $tail_pin connect $previous
+
+    lassign [chain_figures $members $arrivals] late_before length_before
+    lassign [chain_figures $ordered $arrivals] late_after length_after
+    lappend order_report [format "chain %-3d flops %5d  late hops %5d -> %5d  length %8.0f -> %8.0f um" \
+      $number [llength $ordered] $late_before $late_after $length_before $length_after]
+    lappend new_report "chain $number $in_name $out_name [llength $ordered]"
+    foreach inst $ordered {
+      lappend new_report "  [$inst getName]"
+    }
+  }
+  # Buffers that served only the old scan hops are removed
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      if {$output_net eq "NULL" || [$output_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      if {[llength [$output_net getITerms]] == 1 && [llength [$output_net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  lappend order_report "buffers left without loads and removed: $removed"
+
+  set handle [open $build_dir/reports/cts_scan_order.txt w]
+  puts $handle [join $order_report \n]
+  close $handle
+  set handle [open $build_dir/reports/scan_chains.txt w]
+  puts $handle [join $new_report \n]
+  close $handle
+}
 
 # ---------------------------------------------------------------------------
 # Timing repair against the tree

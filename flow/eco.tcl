@@ -29,10 +29,12 @@ unset_case_analysis $test_pins
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 $test_pins
+set slew_before [sta::max_slew_violation_count]
 set handle [open $reports/eco.txt w]
 puts $handle "# written by flow/eco.tcl: worst slack in ps on the routed database"
 puts $handle [format "setup_before %8.1f" $setup_before]
 puts $handle [format "hold_before  %8.1f" $hold_before]
+puts $handle [format "slew_before  %6d" $slew_before]
 
 # ---------------------------------------------------------------------------
 # Repair and reroute of the touched nets
@@ -41,13 +43,14 @@ puts $handle [format "hold_before  %8.1f" $hold_before]
 # The repair aims a few ps past zero, since the router moves wires again
 set eco_margin 5
 
-if {$setup_before < 0.0 || $hold_before < 0.0} {
+if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
   set locations [dict create]
   foreach inst [$block getInsts] {
     dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin $eco_margin -max_passes 10
   unset_case_analysis $test_pins
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5

@@ -168,6 +168,14 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
+# Double spacing on half the tree's levels in the bank. The top's global
+# route dropped these rules one net at a time and restarted its overflow
+# rounds after each (GRT-0273), so it never ended: the top has none.
+switch $design {
+  hag_bank  { set clock_ndr half }
+  huqin_hag { set clock_ndr none }
+}
+
 # One buffer for the two clock pins of each SRAM (25 fF each) or for one
 # partition's clock pin, with its delay at SS in ps
 set macro_clock_buffer     BUFx12f_ASAP7_75t_L
@@ -184,8 +192,30 @@ set sram_clock_lead        40.0
 # allows for at each partition's clock pin
 set bank_clock_report build/hag_bank/reports/clock_latency.txt
 
-# Hold is repaired at FF with margin for flat timing across the hierarchy
-set hold_margin 12
+# Delay ahead of early clock gates: at most one buffer a round, for gates
+# more than the tolerance (ps) behind the late ones. The bank met hold after
+# its own tree as built, so only the top's gates are balanced.
+set gate_balance_tolerance 10.0
+
+# Scan chains walked again after the tree, by falling clock arrival in bins
+# of this many ps. The bank's chains met hold as first stitched.
+set scan_arrival_bin 8.0
+
+# Hold is repaired at FF after the tree. The bank keeps margin for flat
+# timing across the hierarchy, where its hold reads 4 to 6 ps worse than
+# alone. The top keeps less, since the routed ECO repairs hold again.
+switch $design {
+  hag_bank {
+    set gate_balance_rounds 0
+    set scan_reorder        0
+    set hold_margin         12
+  }
+  huqin_hag {
+    set gate_balance_rounds 6
+    set scan_reorder        1
+    set hold_margin         8
+  }
+}
 
 # ============================================================================
 # Routing
@@ -195,7 +225,6 @@ set hold_margin 12
 # capacity than the layers above
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 set router_iterations 64
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 set rcx_rules $platform/rcx_patterns.rules
 set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
