@@ -43,6 +43,14 @@ if {[file exists $reports/route_congestion.rpt]} {
   close $handle
 }
 
+# A congested route is kept for its congestion map, and the stage stops
+# before the parasitics, which a route with overflow does not give
+if {$overflow > 0} {
+  write_guides $build_dir/route.guide
+  write_db $build_dir/route_global.odb
+  error "global route: $overflow gcells overflow, see $reports/route_congestion.rpt"
+}
+
 # Setup and hold were repaired after the clock tree. Repair here would need
 # the incremental global route, which ran for over ten minutes on a bank
 # whose full global route takes 17 s, so this stage only reports.
@@ -68,7 +76,3 @@ global_connect
 write_guides $build_dir/route.guide
 write_db $build_dir/route_global.odb
 
-# Detailed routing starts only from a global route without overflow
-if {$overflow > 0} {
-  error "global route: $overflow gcells overflow, see $reports/route_congestion.rpt"
-}

@@ -146,10 +146,11 @@ switch $design {
     set place_density 0.66
   }
   huqin_hag {
-    # The strip alone holds the top's cells at about 62%
+    # The strip alone holds the top's cells at about 58%, and a target near
+    # that spreads them evenly over it
     set signal_layers {M2 M7}
     set clock_layers  {M4 M7}
-    set place_density 0.74
+    set place_density 0.64
   }
 }
 # Fanout trees rather than chains on scan_en and the reset
@@ -192,9 +193,9 @@ set sram_clock_lead        40.0
 # allows for at each partition's clock pin
 set bank_clock_report build/hag_bank/reports/clock_latency.txt
 
-# Delay ahead of early clock gates: at most one buffer a round, for gates
-# more than the tolerance (ps) behind the late ones. The bank met hold after
-# its own tree as built, so only the top's gates are balanced.
+# Delay ahead of early clock gates: one buffer a round for each gate that
+# switches more than the tolerance (ps) ahead of the late ones. The bank met
+# hold after its own tree as built, so only the top's gates are balanced.
 set gate_balance_tolerance 10.0
 
 # Scan chains walked again after the tree, by falling clock arrival in bins

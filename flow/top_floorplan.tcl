@@ -183,12 +183,37 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-set x [expr {($die_width - [llength $stream_pins] * $pin_pitch_ns) / 2.0}]
+# A stream net runs north over a partition on M7 alone, so no pin may sit
+# under one of the top's M7 strap pairs, whose edges are taken from the
+# power grid's settings. A pin that would is moved east past the pair.
+set m7_first [expr {$core_margin + 1.0 - $m7_strap_width / 2.0}]
+set m7_pair  [expr {2.0 * $m7_strap_width + 0.128}]
+set m7_keep  0.080
+proc stream_slot {x} {
+  global m7_first m7_pair m7_keep m7_strap_pitch
+  set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+  set offset [expr {fmod($x - $m7_first + $m7_keep, $m7_strap_pitch)}]
+  if {$offset < 0.0} {
+    set offset [expr {$offset + $m7_strap_pitch}]
+  }
+  if {$offset < $m7_pair + 2.0 * $m7_keep} {
+    set x [expr {$x + $m7_pair + 2.0 * $m7_keep - $offset}]
+    set x [expr {0.016 + ceil(($x - 0.016) / 0.064 - 1e-6) * 0.064}]
+  }
+  return $x
+}
+
+# The span with pairs skipped sets the start, so that the field is centred
+set x 0.0
+foreach name $stream_pins {
+  set x [expr {[stream_slot $x] + $pin_pitch_ns}]
+}
+set x [expr {($die_width - $x) / 2.0}]
 foreach name $stream_pins {
   if {[$block findBTerm $name] eq "NULL"} {
     error "stream order: no port $name"
   }
-  set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+  set x [stream_slot $x]
   place_pin -pin_name $name -layer $pin_layer_ns -location [list $x [expr {$pin_length / 2.0}]] \
     -pin_size [list 0.032 $pin_length] -force_to_die_boundary
   set x [expr {$x + $pin_pitch_ns}]

@@ -42,7 +42,9 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 8    79c3696, M5 2.7 um  hag_bank  GDS        -33               -0.1         -16         0         1    n/m       n/m     IR 0.68%, SRAM feed far
 9    b55b1f3, no ECO     hag_bank  route      -38               -0.2         +4.4        0         3    n/m       n/m     routed setup needs ECO
 10   b55b1f3             hag_bank  GDS        +0.04             0            +5.2        0         0    2,057     n/m     ECO: 34 nets, sign-off run
-10   2328d6e             top       CTS        n/m               n/m          n/m         n/m       n/m  n/m       n/m     bank clocks within 23 ps
+10   2328d6e             top       CTS        -10.2             -0.05        +4.3        n/m       n/m  n/m       n/m     bank clocks within 23 ps
+11   18079e5, 6 threads  hag_bank  GDS        -29.3             -0.08        +1.7        0         0    2,061     10,797  ECO repairs slew, not setup
+11   18079e5             top       route      -2.6              -0.005       +2.6        157,224   n/m  n/m       n/m     overflow over the banks
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Run A was made on the first top RTL, before its wide registers were gated.

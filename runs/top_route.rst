@@ -47,3 +47,72 @@ which had not ended when this record was written.
 
 Not done yet at the top: routing, GDS, the ECO stage, flat timing across
 the hierarchy and the sign-off run.
+
+3. Hold buffers on scan hops (top run 11)
+=========================================
+
+Before run 11 the hold misses of top run 10 were sorted by endpoint, on its
+clock-tree database with the hold buffers removed. All of the 400 worst
+``clk`` endpoints at FF were scan inputs (SI), which have no logic behind
+them, so every hop whose capture flop is clocked later than its launch flop
+missed. The distributor held 3,899 of the buffered endpoints. Its FIFO
+entries each have a clock gate, and the gated branches' median arrivals at
+SS spread from 373 to 430 ps, so a chain stitched by location alone crossed
+branches early and late at random.
+
+Run 11 walks each chain again after the tree (specification section 6.3)
+and balances the gated branches (section 6.4). From ``cts_scan_order.txt``
+and ``cts_gate_balance.txt``::
+
+    chain 16  flops  3330  late hops   727 ->    24  length     4996 ->    12598 um
+    chain 17  flops  3330  late hops   813 ->    35  length     5207 ->    13855 um
+    chain 18  flops  3331  late hops   439 ->    15  length     5543 ->     7426 um
+    round 1  gates  54  most behind   50.9 ps  buffers added  45
+    round 2  gates  54  most behind   19.4 ps  buffers added   3
+
+The chains grew by 18 mm of wire. Balancing alone, tried first on the run 10
+tree, did not reduce the hold misses, since the scan hops dominated them.
+
+=============  ===========  ===========
+Figure         Run 10       Run 11
+=============  ===========  ===========
+Hold endpoints 7,234        1,296
+Hold buffers   10,469       1,609
+WNS at SS      -10.2 ps     -2.6 ps
+Hold at FF     +4.3 ps      +2.6 ps
+=============  ===========  ===========
+
+The run 11 tree was also built without non-default rules. On the run 10
+database the global router had dropped them one clock net at a time and
+restarted its overflow rounds after each (GRT-0273), which is why that route
+never ended. Without them the round limit of 30 holds.
+
+4. Global route overflow over the partitions (top run 11)
+=========================================================
+
+Run 11's global route ended after its 30 rounds, in 63 minutes, with
+overflow on every layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              410524        349637           85.17%             8 /  1 / 70088
+    M3              609349        519929           85.33%             1 /  7 / 54217
+    M6              370590        221327           59.72%            15 /  1 / 13067
+    Total          2708824       1798605           66.40%            36 / 20 / 157224
+
+The congestion report lists 20,000 gcells. Of their overflow, 88% lies over
+the partitions in gcells with no capacity at all, stream nets among them::
+
+    violation type: Horizontal congestion
+        srcs: net:s_axis_tdata[40] net:s_axis_tdata[90]
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (9.1200, 25.0800) - (9.6900, 25.6500) on Layer -
+
+Two causes were found. The bank's abstract, written with occupied layers
+bloated, blocked all of M6 over each partition, although the bank has only
+its supply straps there, so the top had no horizontal layer over a
+partition. And stream pins placed under the top's M7 strap pairs had no
+vertical track north, so their nets ran over the partitions in gcells of
+no capacity. Run 12 drops the abstract's M6 obstruction, keeping the straps
+as pin shapes, moves any stream pin that would sit under an M7 strap pair
+east past it, and places the strip at a target density of 0.64 instead of
+0.74.
