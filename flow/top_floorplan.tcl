@@ -85,14 +85,16 @@ puts [format "floorplan: top cells %.1f um2, flat %.1f um2, utilization %.2f%%" 
 # Partitions
 # ============================================================================
 
-# Two rows with the strip between them, each bank flush with a core corner
-# and the channel between them in the middle. Banks 0 and 1 are mirrored so
-# that their pin edges face north, banks 2 and 3 face south. Origins are kept on a
-# 0.432 um grid, the common multiple of the site and the M4 and M5 pitches,
-# so that every copy has its pins on the top's tracks.
+# Two rows with the strip between them, each row centred on the core with
+# the channel between its banks in the middle, and each bank flush with the
+# core's north or south edge. Banks 0 and 1 are mirrored so that their pin
+# edges face north, banks 2 and 3 face south. Origins are kept on a 0.432 um
+# grid, the common multiple of the site and the M4 and M5 pitches, so that
+# every copy has its pins on the top's tracks.
 set grid 0.432
-set west_x  [expr {ceil($core_margin / $grid - 1e-6) * $grid}]
-set east_x  [expr {floor(($core_right - $bank_width) / $grid + 1e-6) * $grid}]
+set core_middle [expr {($core_margin + $core_right) / 2.0}]
+set west_x  [expr {floor(($core_middle - $bank_gap / 2.0 - $bank_width) / $grid + 1e-6) * $grid}]
+set east_x  [expr {ceil(($core_middle + $bank_gap / 2.0) / $grid - 1e-6) * $grid}]
 set south_y [expr {ceil($core_margin / $grid - 1e-6) * $grid}]
 set north_y [expr {floor(($core_top - $bank_height) / $grid + 1e-6) * $grid}]
 set bank_places [dict create \

@@ -116,3 +116,33 @@ no capacity. Run 12 drops the abstract's M6 obstruction, keeping the straps
 as pin shapes, moves any stream pin that would sit under an M7 strap pair
 east past it, and places the strip at a target density of 0.64 instead of
 0.74.
+
+5. The strip at the bloom SRAMs (top run 12)
+============================================
+
+Run 12 kept the 48 um strip of the specification's 52% starting
+utilization, with M6 open over the partitions and the stream pins clear of
+the M7 straps. After the tree it met setup at SS (WNS 0) and hold at FF
+(+3.3 ps) with 1,961 hold buffers. Its global route was still in its
+congestion rounds after 24 of the 30, about five minutes each, and was
+stopped. A global route of the same database limited to three rounds, made
+beside it for its congestion map, ended with::
+
+    M2              410389        204076           49.73%             6 /  0 / 5112
+    M4              469612        292445           62.27%             8 /  0 / 15949
+    M6              572027        288402           50.42%             7 /  0 / 20250
+    Total          3638147       1392747           38.28%            25 / 17 / 41731
+
+The overflow is now nearly all horizontal, and 95% of it lies between
+x = 80 and 160 um, where the four bloom SRAMs of banks 0 and 2 stand in the
+strip. The SRAMs are 33.6 um tall in a 48 um strip and leave 7 um of rows
+above and below them, through which every net between the west and east
+halves of the strip must pass (distributor heads, the output stream and the
+bloom inputs lead the report's nets). Over the partitions M6 is the only
+horizontal layer, and the bank's supply straps every 2.7 um leave it 0 to
+3 tracks a gcell.
+
+Run 13 therefore lowers the top's starting utilization to 44%, which gives
+a 3:2 die of 320.8 x 213.8 um and a 68 um strip, and keeps each row of
+partitions centred with its 9 um channel. The specification's 52% is missed
+and stands in ``signoff/pending``.

@@ -88,7 +88,8 @@ set core  [$block getCoreArea]
 expect {[lindex $signal_layers 1] eq $locked_top} "signal layers end at $locked_top (flow: [lindex $signal_layers 1])"
 expect {[lindex $clock_layers 1] eq $locked_top} "clock layers end at $locked_top (flow: [lindex $clock_layers 1])"
 expect {$locked_top eq $spec_top} "locked top layer is $spec_top"
-expect {abs($spec_util - 100.0 * $target_util) < 0.01} "flow utilization target is $spec_util%"
+expect {abs($spec_util - 100.0 * $target_util) < 0.01} "flow utilization target is $spec_util%" \
+  floorplan_utilization_$design
 expect {abs($aspect_ratio - $spec_aspect) < 0.001} "flow aspect ratio is $spec_aspect"
 
 # ============================================================================
