@@ -436,9 +436,13 @@ full-width strip between them, and each partition's pin edge faces the strip.
             +--------------------+----+--------------------+
                south: s_axis and m_axis pins
 
-Both streams enter and leave on the south edge in the pin order of the
+Each row of partitions is centred on the core, with its channel in the
+middle, and the columns of core beside the partitions hold no rows. Both
+streams enter and leave on the south edge in the pin order of the
 stream-fabric neighbor, which the team keeps as a file that the pin placement
-reads. APB, clocks, resets, scan and ``irq`` are on the west edge. The
+reads. A stream pin that would sit under one of the top's M7 strap pairs is
+moved east past it, since its net has no other way north over the
+partition. APB, clocks, resets, scan and ``irq`` are on the west edge. The
 streams run north over banks 0 and 1 on M7 into the strip. No top cell can be
 placed over a partition, so these wires are unbuffered for about 70 um and
 the stream port flops sit at the strip's south edge. Each bank's two bloom
@@ -519,7 +523,16 @@ the placement grid that holds the row (2,530 sites by 245 rows), and it
 reaches 53% when the scan-inserted netlist holds about 2,710 um² of cells
 (about 22,900 cells at the planning average).
 
-The top's outline is set by the partitions in the same way. Two partition
+The top's outline is no longer set this way. At 52% the strip was 48 um
+tall, and the four bloom SRAMs of banks 0 and 2, which stand side by side in
+the middle of it, left 7 um of rows above and below them for every net
+between the west and east halves of the strip. Global routes of that
+outline overflowed there (top runs 11 and 12). The flow therefore sizes the
+top for 44%, which gives a 320.8 x 213.8 um die, a 68 um strip and 17 um of
+rows above and below the SRAMs. The specification's 52% is an open miss.
+The paragraph below gives the planning figures for the 52% outline.
+
+The top's outline at 52% is set by the partitions in the same way. Two partition
 dies and a 12 um channel make it 293.9 um wide, so the smallest 3:2 outline
 is 195.9 um tall and leaves a 55.0 um strip. The flat figure is then 48.6%.
 Without the partitions' core margin (136.6 x 68.3 um dies) the same outline
@@ -532,10 +545,12 @@ about 15%, and that figure does not size the top.
 7.5 Channels and routing layers
 -------------------------------
 
-The plain channels between the partitions of one row are 12 um wide. They
-hold no logic and carry the top's M5 and M6 power straps. Partitions route on
-M1 to M5 and have their power pins on M6 straps. The top routes on M1 to M7
-and uses M6 and M7 over the partitions. M8 and M9 carry power only. The
+The plain channels between the partitions of one row are 9 um wide (12 um
+at most). They hold no logic and carry the top's M5 and M6 power straps.
+Partitions route on M1 to M5 and have their power pins on M6 straps. The top
+routes on M1 to M7 and uses M6 and M7 over the partitions. The partition's
+abstract blocks M1 to M5 whole, and on M6 it holds only the supply straps as
+pin shapes, so the top routes on M6 between them. M8 and M9 carry power only. The
 stream wires over banks 0 and 1 take 1,178 of the 4,404 M7 tracks there.
 
 8. Power and IR drop

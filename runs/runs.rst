@@ -46,6 +46,7 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 11   18079e5, 6 threads  hag_bank  GDS        -29.3             -0.08        +1.7        0         0    2,061     10,797  ECO repairs slew, not setup
 11   18079e5             top       route      -2.6              -0.005       +2.6        157,224   n/m  n/m       n/m     overflow over the banks
 12   a65b13d             top       route      0                 0            +3.3        41,731    n/m  n/m       n/m     strip too low at the SRAMs
+13   df9010d             top       route      -2.3              -0.007       +2.4        1,013     n/m  n/m       n/m     44% outline: M6 over banks
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Run A was made on the first top RTL, before its wide registers were gated.

@@ -146,3 +146,23 @@ Run 13 therefore lowers the top's starting utilization to 44%, which gives
 a 3:2 die of 320.8 x 213.8 um and a 68 um strip, and keeps each row of
 partitions centred with its 9 um channel. The specification's 52% is missed
 and stands in ``signoff/pending``.
+
+6. Global route of the 44% outline (top run 13)
+===============================================
+
+Run 13 placed the top on the 320.8 x 213.8 um die. After the tree it had
+WNS -2.3 ps at SS and hold +2.4 ps at FF with 1,567 hold buffers. Its global
+route ran its 30 rounds in 54 minutes and left 952 gcells over capacity, by
+one or two tracks each::
+
+    M2              688346        264587           38.44%             1 /  0 / 66
+    M4              745156        317243           42.57%             2 /  0 / 121
+    M6              760270        220667           29.02%             2 /  0 / 813
+    Total          5198831       1578277           30.36%             7 /  2 / 1013
+
+All of it lies between x = 100 and 160 um, over banks 0 and 2 and around
+their bloom SRAMs, and 60% of it over the partitions, where M6 keeps 0 to 3
+tracks a gcell (``m_axis_tdata``, the distributor heads and the bloom
+inputs lead the nets). The global router holds back a fifth of every layer
+for pin access, but no cell pin lies over a partition or an SRAM, so run 14
+gives the router all of M6 there and repeats only the global route.

@@ -10,13 +10,14 @@ and OpenROAD Tcl flow.
 
 ![Top placed, banks as abstracts](runs/huqin_hag_place.png)
 
-The picture is made by `make pictures` from the placement reports.
+The picture is the placement report of top run 13 (`build/huqin_hag/reports/place.png`),
+reduced with ImageMagick `convert`.
 
 The design is **not signed off**. The bank partition is routed to GDS and
 its full sign-off run fails on IR drop and on 21 slew misses that the
-routed ECO left (see the table). The top is placed and clock-tree built, and its global route does not
-converge yet, so it has no routed layout, GDS or sign-off run. Open misses
-stand in `signoff/pending`.
+routed ECO left (see the table). The top is placed and clock-tree built on
+a 44% outline, below the specification's 52%, and has no routed layout, GDS
+or sign-off run yet. Open misses stand in `signoff/pending`.
 
 ## Status
 
@@ -37,13 +38,15 @@ touch an SRAM rest on its typical-only timing view, so they are estimates.
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass (DRC on 36 of 120 windows) | bank run 10 |
 | Bank static IR drop per rail | at most 0.5% | **0.64% VDD, 0.68% VSS (open)** | bank run 10 |
 | Bank starting utilization | 53% | **32.4% (open)** | placement run 4 |
-| SLVT share of cells | at most 28% | 10.9% bank (routed), 14.5% top (placed) | bank run 10, placement run 4 |
+| SLVT share of cells | at most 28% | 10.9% bank (routed), 14.5% top (placed) | bank run 10, top run 13 |
 | Bank scan chains, shift simulation | every chain | 4 of 4 pass | `make scan-sim`, bank run 10 |
-| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (run 8 files; not rerun on run 10) | `make flat-sta` |
+| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (setup +0.0 ps at SS, hold +5.2 ps at FF) | `make flat-sta`, bank run 10 |
 | Bank slew at SS | at most 320 ps | **21 pins up to 448 ps (open)** | bank run 10 |
-| Top starting utilization (flat) | 52% | 51.7% | placement run 4 |
-| Plain channel between partitions | at most 12 um | 9.8 um | placement run 4 |
-| Top routed timing, IR drop, DRC, LVS | sign-off | **not reached: global route does not converge** | top run 10 |
+| Top starting utilization (flat) | 52% | **43.9% (open)** | top run 13 |
+| Plain channel between partitions | at most 12 um | 9.0 um | top run 13 |
+| Top timing after the clock tree, placement parasitics | setup and hold met | WNS -2.3 ps at SS, hold +2.4 ps at FF, 1,567 hold buffers | top run 13 |
+| Top global route overflow | none | **1,013 (952 gcells, over banks 0 and 2)** | top run 13 |
+| Top routed timing, IR drop, DRC, LVS | sign-off | **not reached** | |
 
 ## Use
 
