@@ -20,23 +20,6 @@ foreach {layer adjustment} $layer_adjustments {
   }
 }
 
-# No cell pin lies over a partition or an SRAM, so M6 there keeps no spare
-# capacity for pin access. Over the partitions it is the top's only
-# horizontal layer, and the bank's supply straps already take a sixth of it.
-set macro_route_layer M6
-if {[string range $macro_route_layer 1 end] <= $top_level} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment \
-      [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] \
-      -layer $macro_route_layer -adjustment 0.0
-  }
-}
-
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------

@@ -108,3 +108,32 @@ database, then global and detailed routing of the touched nets only. The
 first ECO run extracted parasitics in the same session, which drops the
 router's patches, and detailed routing ended with broken nets. Extraction
 now runs in a session of its own (``flow/extract.tcl``).
+
+4. Slew repair in the routed ECO (bank run 11)
+==============================================
+
+Bank run 10 left 21 slew misses, since its ECO repaired setup and hold
+only. The ECO stage now runs ``repair_design`` first. Bank run 11 rebuilt
+the bank with it, in a folder of its own and at 6 threads, so its placement
+and routing differ from run 10's. Before the ECO it had 15 slew misses,
+setup -45 ps and hold +4.4 ps on the routed database. The ECO added 31
+buffers on 18 nets and rerouted 184 nets. Sign-off then passed the
+electrical check but missed setup::
+
+    fail setup/func/SS: -0.029295 ns (at least 0), c2_bypass$_SDFF_PN0_/QN to g_way[3].u_sum_sram.u_array/wdata_in[56]; 6 of 5704 endpoints miss
+
+The ECO's own repair had ended at +7.1 ps. The nets that ``repair_design``
+creates carry no parasitics in that session, so they are timed with wire
+load models (EST-0027), and the 36 ps between the ECO's figure and
+sign-off's comes from them and from the rerouted nets. The top stays on bank
+run 10, which met setup (+0.04 ps) and still misses slew, and the ECO
+needs a second extraction and repair round for both to pass.
+
+============  ===========  ===========
+Figure        Run 10       Run 11
+============  ===========  ===========
+Setup at SS   +0.04 ps     -29.3 ps
+Hold at FF    +5.2 ps      +1.7 ps
+Slew misses   21           0
+IR drop VDD   0.64%        0.64%
+============  ===========  ===========

@@ -47,7 +47,15 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 11   18079e5             top       route      -2.6              -0.005       +2.6        157,224   n/m  n/m       n/m     overflow over the banks
 12   a65b13d             top       route      0                 0            +3.3        41,731    n/m  n/m       n/m     strip too low at the SRAMs
 13   df9010d             top       route      -2.3              -0.007       +2.4        1,013     n/m  n/m       n/m     44% outline: M6 over banks
+14   f460860             top       route      -2.3              -0.007       +2.4        1,691     n/m  n/m       n/m     no M6 reserve: worse
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
+
+Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
+TNS and hold are after the tree with placement parasitics, and run 14
+repeats only run 13's global route. Overflow is the router's total in
+tracks. Bank run 11 was built in a folder of its own at 6 threads, and the
+top stays on bank run 10. Their records are in ``top_route.rst`` and
+``clock_tree.rst``.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

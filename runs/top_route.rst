@@ -166,3 +166,21 @@ tracks a gcell (``m_axis_tdata``, the distributor heads and the bloom
 inputs lead the nets). The global router holds back a fifth of every layer
 for pin access, but no cell pin lies over a partition or an SRAM, so run 14
 gives the router all of M6 there and repeats only the global route.
+
+7. M6 without reserve over the macros (top run 14)
+==================================================
+
+Run 14 repeated only the global route of run 13, with a region adjustment
+of zero on M6 over every partition and SRAM. The router then reported M6
+resources of 3,629,041 against 760,270 before, more than the layer's
+tracks, and ended worse, in the same place::
+
+    M6             3629041        205516            5.66%             4 /  0 / 1350
+    Total          8067602       1618990           20.07%            11 /  2 / 1691
+
+The gcells that overflow over the partitions still have 0 or 3 tracks: they
+lie on the bank's M6 supply straps, which the adjustment does not free. The
+adjustment was taken out again. The remaining overflow is set by the bank's
+M6 strap pitch (2.7 um since bank run 10, for its IR drop) and by the nets
+that cross over banks 0 and 2 between x = 100 and 160 um, the output stream
+first among them. Both are the next changes to judge at global route.

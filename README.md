@@ -45,7 +45,7 @@ touch an SRAM rest on its typical-only timing view, so they are estimates.
 | Top starting utilization (flat) | 52% | **43.9% (open)** | top run 13 |
 | Plain channel between partitions | at most 12 um | 9.0 um | top run 13 |
 | Top timing after the clock tree, placement parasitics | setup and hold met | WNS -2.3 ps at SS, hold +2.4 ps at FF, 1,567 hold buffers | top run 13 |
-| Top global route overflow | none | **1,013 (952 gcells, over banks 0 and 2)** | top run 13 |
+| Top global route overflow | none | **1,013 (952 gcells, over banks 0 and 2; open)** | top run 13 |
 | Top routed timing, IR drop, DRC, LVS | sign-off | **not reached** | |
 
 ## Use
