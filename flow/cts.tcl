@@ -67,11 +67,11 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 # The tree builder sizes each gated branch on its own, and at the top their
-# registers' median arrivals spread over 60 ps at SS. A register behind an
-# early gate then captures data from one behind a late gate too soon, which
-# cost about 4,000 hold buffers in the distributor's FIFOs. Each early gate
-# gets clock buffers ahead of its clock pin, one per round, until its
-# registers' median arrival is within a buffer's delay of the late gates'.
+# registers' median arrivals spread over 60 ps at SS, which the paths from
+# late to early branches pay in setup (WNS -91 ps against -70 ps balanced,
+# before repair). Each early gate gets clock buffers ahead of its clock pin,
+# one per round, until its registers' median arrival is within a buffer's
+# delay of the late gates'.
 
 # Clock pins below a net, through clock buffers, as STA names
 proc clock_sinks {net} {
