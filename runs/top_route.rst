@@ -178,9 +178,21 @@ tracks, and ended worse, in the same place::
     M6             3629041        205516            5.66%             4 /  0 / 1350
     Total          8067602       1618990           20.07%            11 /  2 / 1691
 
-The gcells that overflow over the partitions still have 0 or 3 tracks: they
-lie on the bank's M6 supply straps, which the adjustment does not free. The
-adjustment was taken out again. The remaining overflow is set by the bank's
-M6 strap pitch (2.7 um since bank run 10, for its IR drop) and by the nets
-that cross over banks 0 and 2 between x = 100 and 160 um, the output stream
-first among them. Both are the next changes to judge at global route.
+The gcells that overflow over the partitions still have 0 or 3 tracks, and
+the adjustment was taken out again.
+
+The bank's M6 strap pitch (2.7 um since bank run 10, for its IR drop) was
+then judged without a bank rebuild. Run 13's top was placed and clock-tree
+built again, outside the flow's build folder, on a copy of the bank abstract
+that keeps every other M6 strap, and routed globally for three rounds. Its
+overflow was 5,702 against run 13's 6,624 after the same three rounds, and
+M6's share did not change (2,507 against 2,542)::
+
+    M6              810129        253000           31.23%             5 /  0 / 2507
+    Total          5248690       1378961           26.27%            19 / 16 / 5702
+
+Three quarters of that overflow lies in the strip, in gcells of 7 tracks,
+which are those over the bloom SRAMs of banks 0 and 2, where M6 is the only
+horizontal layer. The bank's strap pitch therefore stays, and the
+arrangement of those four SRAMs side by side in the middle of the strip is
+the next change to judge at global route.

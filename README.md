@@ -24,7 +24,8 @@ or sign-off run yet. Open misses stand in `signoff/pending`.
 The table below compares the specification's targets with what has been
 measured. Runs are listed in `runs/runs.rst`, with records of the deciding
 runs beside it. Figures of the bank come from its sign-off run on the
-routed layout of bank run 10, made on commit b55b1f3. Paths that
+routed layout of bank run 10, made on commit b55b1f3, and figures of the
+top from top run 13, made on commit df9010d on bank run 10's views. Paths that
 touch an SRAM rest on its typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
@@ -44,7 +45,7 @@ touch an SRAM rest on its typical-only timing view, so they are estimates.
 | Bank slew at SS | at most 320 ps | **21 pins up to 448 ps (open)** | bank run 10 |
 | Top starting utilization (flat) | 52% | **43.9% (open)** | top run 13 |
 | Plain channel between partitions | at most 12 um | 9.0 um | top run 13 |
-| Top timing after the clock tree, placement parasitics | setup and hold met | WNS -2.3 ps at SS, hold +2.4 ps at FF, 1,567 hold buffers | top run 13 |
+| Top timing after the clock tree, placement parasitics | setup and hold met | **WNS -2.3 ps at SS**, hold +2.4 ps at FF, 1,567 hold buffers | top run 13 |
 | Top global route overflow | none | **1,013 (952 gcells, over banks 0 and 2; open)** | top run 13 |
 | Top routed timing, IR drop, DRC, LVS | sign-off | **not reached** | |
 
