@@ -425,14 +425,15 @@ full-width strip between them, and each partition's pin edge faces the strip.
 ::
 
             +--------------------+----+--------------------+
-            |  bank 2 (R0)       |    |  bank 3 (R0)       |
+            |  bank 2 (MY)       |    |  bank 3 (R0)       |
             |  pins on south     | ch |  pins on south     |
     west:   +--------------------+----+--------------------+
-    APB,    |  strip: APB registers (west), hash,           |
-    clocks, |  distributor, bloom SRAMs by bank, egress     |
-    resets, +--------------------+----+--------------------+
-    scan,   |  bank 0 (MX)       |    |  bank 1 (MX)       |
-    irq     |  pins on north     | ch |  pins on north     |
+    APB,    |  strip: bloom SRAMs of banks 0 and 2 (west),  |
+    clocks, |  hash, distributor, egress, APB registers,    |
+    resets, |  bloom SRAMs of banks 1 and 3 (east)          |
+    scan,   +--------------------+----+--------------------+
+    irq     |  bank 0 (R180)     |    |  bank 1 (MX)       |
+            |  pins on north     | ch |  pins on north     |
             +--------------------+----+--------------------+
                south: s_axis and m_axis pins
 
@@ -448,6 +449,18 @@ placed over a partition, so these wires are unbuffered for about 70 um and
 the stream port flops sit at the strip's south edge. Each bank's two bloom
 SRAMs are placed in the strip opposite that bank's pin field, because the
 spilled rows and flushed groups that use them leave the bank there.
+
+The partition's pin field for the bloom arrays lies near its east end. Banks
+1 and 3 keep that orientation, so their bloom SRAMs stand at the strip's east
+end. Banks 0 and 2 are also mirrored about the y axis (R180 and MY), so that
+their bloom pin fields, and with them their SRAMs, lie at the strip's west
+end, and the key pin fields of all four banks meet at the middle channel.
+With all four banks in one orientation (top runs 11 to 14), the bloom SRAMs
+of banks 0 and 2 stood in the middle of the strip, where 34 um of the 68 um
+strip height were left for the traffic between the strip's halves, and
+global routing overflowed there (see the top routing record). A mirrored
+bank's origin lies on the M5 track grid, so that its pins, at its origin
+plus its width less their own offset, stay on the top's tracks.
 
 7.2 Partition
 -------------

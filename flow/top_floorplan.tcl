@@ -87,20 +87,37 @@ puts [format "floorplan: top cells %.1f um2, flat %.1f um2, utilization %.2f%%" 
 
 # Two rows with the strip between them, each row centred on the core with
 # the channel between its banks in the middle, and each bank flush with the
-# core's north or south edge. Banks 0 and 1 are mirrored so that their pin
-# edges face north, banks 2 and 3 face south. Origins are kept on a 0.432 um
-# grid, the common multiple of the site and the M4 and M5 pitches, so that
-# every copy has its pins on the top's tracks.
+# core's north or south edge. Every pin edge faces the strip: banks 0 and 1
+# are flipped about the x axis (pins north), banks 2 and 3 keep R0 (pins
+# south). Banks 0 and 2 on the west are also mirrored about the y axis, so
+# that their bloom pin fields, and with them their bloom SRAMs, lie at the
+# west end of the strip as those of banks 1 and 3 lie at its east end. The
+# middle of the strip then keeps its full height for the traffic between
+# its halves (top run 13 overflowed where that traffic passed a column of
+# SRAMs there). Origins of unmirrored banks are kept on a 0.432 um grid,
+# the common multiple of the site and the M4 and M5 pitches; a mirrored
+# bank's pins lie at its origin plus its width less their own offset, so
+# its origin is moved onto the M5 track grid instead. Either way every copy
+# has its pins on the top's tracks.
 set grid 0.432
+set m5_pitch  0.048
+set m5_offset 0.012
+proc mirrored_origin {x width} {
+  global m5_pitch m5_offset
+  # Pins at local offset + k * pitch land at x + width - offset - k * pitch
+  set shift [expr {fmod($width - 2.0 * $m5_offset, $m5_pitch)}]
+  return [expr {round(($x + $shift) / $m5_pitch) * $m5_pitch - $shift}]
+}
 set core_middle [expr {($core_margin + $core_right) / 2.0}]
 set west_x  [expr {floor(($core_middle - $bank_gap / 2.0 - $bank_width) / $grid + 1e-6) * $grid}]
+set west_x  [mirrored_origin $west_x $bank_width]
 set east_x  [expr {ceil(($core_middle + $bank_gap / 2.0) / $grid - 1e-6) * $grid}]
 set south_y [expr {ceil($core_margin / $grid - 1e-6) * $grid}]
 set north_y [expr {floor(($core_top - $bank_height) / $grid + 1e-6) * $grid}]
 set bank_places [dict create \
-  0 [list $west_x $south_y MX] \
+  0 [list $west_x $south_y R180] \
   1 [list $east_x $south_y MX] \
-  2 [list $west_x $north_y R0] \
+  2 [list $west_x $north_y MY] \
   3 [list $east_x $north_y R0]]
 foreach bank $banks {
   regexp {(\d+)} [$bank getName] -> index
@@ -122,9 +139,9 @@ puts [format "floorplan: partition channel %.3f um, strip %.3f to %.3f um" $chan
 
 # Each bank's pair stands in the strip in front of that bank's out_bloom
 # pins, where its spilled keys and flushed groups leave. Banks 0 and 2 share
-# a column of the die, so bank 0's pair goes west of the field and bank 2's
-# east of it, and likewise banks 1 and 3. A column that would run past the
-# core edge moves west as a whole.
+# a column of the die, so bank 0's pair goes west of bank 2's, and likewise
+# banks 1 and 3. The column of two pairs is centred on the pin field and
+# kept 2 um inside the core edges.
 set bloom_sum 0.0
 set bloom_pins 0
 foreach mterm [$bank_master getMTerms] {
@@ -147,8 +164,13 @@ foreach sram $srams {
   dict lappend by_bank $index $sram
 }
 dict for {index pair} $by_bank {
-  lassign [dict get $bank_places $index] bank_x
-  set column_left [expr {min($bank_x + $bloom_field - $pair_width - 1.0, $core_right - 2.0 * $pair_width - 2.0)}]
+  lassign [dict get $bank_places $index] bank_x bank_y orient
+  if {$orient in {R180 MY}} {
+    set field_x [expr {$bank_x + $bank_width - $bloom_field}]
+  } else {
+    set field_x [expr {$bank_x + $bloom_field}]
+  }
+  set column_left [expr {max($core_margin + 2.0, min($field_x - $pair_width - 1.0, $core_right - 2.0 * $pair_width - 2.0))}]
   if {$index < 2} {
     set pair_left $column_left
   } else {

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Seen failing on tests/cases/floorplan_turned_sram.tcl, which turns one bank
-# SRAM to R0: the orientation and pin-edge figures then miss.
+# SRAM to R0: the orientation and pin-edge figures then miss. Seen failing on
+# tests/cases/floorplan_turned_bank.tcl, which turns the top's bank 0 so that
+# its pins face the south edge: the partition orientation figure then misses.
 
 source flow/settings.tcl
 suppress_message STA 1212
@@ -337,14 +339,17 @@ switch $design {
       regexp {(\d+)} [$bank getName] -> index
       dict set named $index $bank
     }
+    # A south bank's pins face north when it is flipped about the x axis
+    # (MX, or R180 when also mirrored about the y axis); a north bank keeps
+    # its pins south (R0, or MY when mirrored)
     set oriented 1
     foreach index {0 1} {
-      if {[[dict get $named $index] getOrient] ne "MX"} { set oriented 0 }
+      if {[[dict get $named $index] getOrient] ni {MX R180}} { set oriented 0 }
     }
     foreach index {2 3} {
-      if {[[dict get $named $index] getOrient] ne "R0"} { set oriented 0 }
+      if {[[dict get $named $index] getOrient] ni {R0 MY}} { set oriented 0 }
     }
-    expect {$oriented} "banks 0 and 1 MX on the south, banks 2 and 3 R0 on the north"
+    expect {$oriented} "banks 0 and 1 (MX or R180) on the south and banks 2 and 3 (R0 or MY) on the north, pin edges facing the strip"
     set gap_south [expr {[microns [[[dict get $named 1] getBBox] xMin]] - [microns [[[dict get $named 0] getBBox] xMax]]}]
     set gap_north [expr {[microns [[[dict get $named 3] getBBox] xMin]] - [microns [[[dict get $named 2] getBBox] xMax]]}]
     figure partition_channel_um [format "%.3f %.3f" $gap_south $gap_north]
