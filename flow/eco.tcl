@@ -1,9 +1,18 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : timing repair on the routed database, in two rounds
 # ============================================================================
 
+# Round 1 repairs route.odb on its extracted parasitics and writes eco1.odb.
+# Round 2 repairs eco1.odb on parasitics extracted again and writes eco.odb.
+# The second round is there because the nets that repair_design makes in
+# round 1 are timed with placement estimates in that session (EST-0027):
+# bank run 11's first round predicted +7.1 ps of setup and its sign-off read
+# -29.3 ps. A round that finds nothing to repair writes its input unchanged.
+set round $::env(ECO_ROUND)
+set database [dict get {1 route 2 eco1} $round]
+set output   [dict get {1 eco1 2 eco} $round]
 source flow/open_corners.tcl
-read_db $build_dir/route.odb
+read_db $build_dir/$database.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
@@ -20,8 +29,8 @@ set reports $build_dir/reports
 # Routed timing
 # ---------------------------------------------------------------------------
 
-read_spef -corner SS $build_dir/route.spef
-read_spef -corner FF $build_dir/route.spef
+read_spef -corner SS $build_dir/$database.spef
+read_spef -corner FF $build_dir/$database.spef
 
 # Shift paths are repaired too, so the test pins are freed for hold
 set test_pins [get_ports -quiet {scan_en test_mode}]
@@ -30,8 +39,8 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set_case_analysis 0 $test_pins
 set slew_before [sta::max_slew_violation_count]
-set handle [open $reports/eco.txt w]
-puts $handle "# written by flow/eco.tcl: worst slack in ps on the routed database"
+set handle [open $reports/$output.txt w]
+puts $handle "# written by flow/eco.tcl: worst slack in ps on $database.odb, round $round"
 puts $handle [format "setup_before %8.1f" $setup_before]
 puts $handle [format "hold_before  %8.1f" $hold_before]
 puts $handle [format "slew_before  %6d" $slew_before]
@@ -79,10 +88,10 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
     }
   }
   puts $handle [format "nets_rerouted %6d" [dict size $touched]]
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
   detailed_route \
-    -output_drc $reports/eco_drc.rpt \
+    -output_drc $reports/${output}_drc.rpt \
     -droute_end_iter $router_iterations \
     -or_seed 42 \
     -verbose 1
@@ -90,4 +99,4 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
 close $handle
 
 global_connect
-write_db $build_dir/eco.odb
+write_db $build_dir/$output.odb

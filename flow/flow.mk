@@ -128,11 +128,14 @@ bank-route-detail: bank-route-global
 	$(call stage,$(BANK_DIR)/route.odb,$(BANK_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(bank_env),flow/route_detail.tcl,$(BANK_DIR)/logs/route.log))
 
-# Timing repair on the routed database, then only the touched nets are routed again
+# Timing repair on the routed database, then only the touched nets are routed
+# again; two rounds, each on parasitics extracted from the previous result
 bank-eco: bank-route-detail
 	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/eco.tcl,\
-	  $(call openroad_run,$(bank_env),flow/extract.tcl,$(BANK_DIR)/logs/extract.log) && \
-	  $(call openroad_run,$(bank_env),flow/eco.tcl,$(BANK_DIR)/logs/eco.log))
+	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/extract.tcl,$(BANK_DIR)/logs/extract1.log) && \
+	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/eco.tcl,$(BANK_DIR)/logs/eco1.log) && \
+	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/extract.tcl,$(BANK_DIR)/logs/extract2.log) && \
+	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/eco.tcl,$(BANK_DIR)/logs/eco2.log))
 
 bank-route: bank-eco
 	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
@@ -208,11 +211,14 @@ top-route-detail: top-route-global
 	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(top_env),flow/route_detail.tcl,$(TOP_DIR)/logs/route.log))
 
-# Timing repair on the routed database, then only the touched nets are routed again
+# Timing repair on the routed database, then only the touched nets are routed
+# again; two rounds, each on parasitics extracted from the previous result
 top-eco: top-route-detail
 	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl,\
-	  $(call openroad_run,$(top_env),flow/extract.tcl,$(TOP_DIR)/logs/extract.log) && \
-	  $(call openroad_run,$(top_env),flow/eco.tcl,$(TOP_DIR)/logs/eco.log))
+	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/extract.tcl,$(TOP_DIR)/logs/extract1.log) && \
+	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco.tcl,$(TOP_DIR)/logs/eco1.log) && \
+	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/extract.tcl,$(TOP_DIR)/logs/extract2.log) && \
+	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco.tcl,$(TOP_DIR)/logs/eco2.log))
 
 top-route: top-eco
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
