@@ -540,10 +540,15 @@ The top's outline is no longer set this way. At 52% the strip was 48 um
 tall, and the four bloom SRAMs of banks 0 and 2, which stand side by side in
 the middle of it, left 7 um of rows above and below them for every net
 between the west and east halves of the strip. Global routes of that
-outline overflowed there (top runs 11 and 12). The flow therefore sizes the
-top for 44%, which gives a 320.8 x 213.8 um die, a 68 um strip and 17 um of
-rows above and below the SRAMs. The specification's 52% is an open miss.
-The paragraph below gives the planning figures for the 52% outline.
+outline overflowed there (top runs 11 and 12). At 44% (a 320.8 x 213.8 um
+die and a 68 um strip) and with those SRAMs moved to the strip's west end
+(section 7.1), the global route reached no overflow, but only by routing
+round the strip's full horizontal layers, through the die margins and over
+the partitions; on its parasitics setup missed by 447 ps (top run 15). The
+flow therefore sizes the top for 38%, which gives a 344.7 x 229.8 um die
+(79,191 um²) and an 84 um strip, whose global route needed no detours (top
+run 16). The specification's 52% is an open miss. The paragraph below gives
+the planning figures for the 52% outline.
 
 The top's outline at 52% is set by the partitions in the same way. Two partition
 dies and a 12 um channel make it 293.9 um wide, so the smallest 3:2 outline

@@ -98,8 +98,11 @@ switch $design {
   huqin_hag {
     set aspect_ratio   1.5
     # The specification's 52% left a 48 um strip, and its global route
-    # overflowed at the bloom SRAMs in the middle of it (top runs 11 and 12)
-    set target_util    0.44
+    # overflowed at the bloom SRAMs in the middle of it (top runs 11 and 12).
+    # At 44% the 68 um strip routed only round its full horizontal layers
+    # (top run 15: 940 mm of wire, -447 ps on global-route parasitics); at
+    # 38% the 84 um strip routed straight (top run 16: 829 mm, -45 ps).
+    set target_util    0.38
     set sram_halo      1.080
     set max_channel    12.000
     set bank_gap       8.640

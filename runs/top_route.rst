@@ -196,3 +196,72 @@ which are those over the bloom SRAMs of banks 0 and 2, where M6 is the only
 horizontal layer. The bank's strap pitch therefore stays, and the
 arrangement of those four SRAMs side by side in the middle of the strip is
 the next change to judge at global route.
+
+8. Banks 0 and 2 mirrored (top run 15)
+======================================
+
+Run 15 (commit 6c5db4b) mirrors banks 0 and 2 about the y axis, so that
+their bloom pin fields and their four bloom SRAMs stand at the strip's west
+end, and the middle of the strip keeps its full 68 um for the traffic
+between its halves (specification section 7.1). Only the floorplan changed.
+After the tree it had WNS -1.1 ps at SS, hold +3.8 ps at FF and 2,006 hold
+buffers. Three global-route rounds on a copy of its clock-tree database
+left a total overflow of 793, against 6,624 for run 13 after three rounds,
+and the full stage ended after its 30 rounds (22.6 minutes) with none::
+
+    M2              687904        237445           34.52%             0 /  0 /  0
+    M4              744619        298979           40.15%             0 /  0 /  0
+    M6              760310        206546           27.17%             0 /  0 /  0
+    M7             1291456        197137           15.26%             0 /  0 /  0
+    Total          5195787       1404558           27.03%             0 /  0 /  0
+
+The route is 940,160 um long, against a placement wire length (HPWL) of
+619,122 um, and its timing on global-route parasitics is far from the
+tree's: WNS -446.6 ps and TNS -50.7 ns at SS, hold -321.4 ps at FF, and
+slews up to 1,187 ps. Placement parasitics on the same database give back
+WNS -1.1 ps. The difference is detours. The net ``head_bloom[55]`` joins two
+pins 103 um apart along the top of the strip, and its guides run 251 um: up
+M7 over bank 2, along the 2.16 um margin north of it and down the channel.
+The clock net ``clknet_1_1__leaf_u_ingress.skid_clk`` has 385 um of M7 in
+its 588 um, and the stream input flops behind it are clocked 320 ps late.
+Counted from the guides, 2,570 nets cross the strip at x = 130 um on M2,
+M4 and M6, and about 100 more cross in each die margin, while M6 over the
+partitions carries 5 to 10 wires in each 10 um of height: its gcells there
+keep 0 or 3 tracks beside the bank's M6 strap pairs. Of the nets crossing
+at x = 130 um, 1,570 are unnamed logic nets and 571 are repair-buffer nets,
+most of them in the distributor FIFOs and the bloom inputs. The strip's
+horizontal layers are therefore full along most of its length, and zero
+overflow was reached by routing round them.
+
+Run 15 was still routed in detail, to see what the routed ECO makes of
+such a route. Detailed routing ended with no violation after 24 minutes at
+8 threads. On the extracted route, repair_design found 704 slew and 4
+capacitance misses and inserted 428 buffers; setup then missed by 273 ps at
+370 endpoints, and repair_timing left -43.8 ps at 9. Hold missed at 1,772
+endpoints, most of them behind the detoured clock nets, and hold repair
+stopped at its buffer limit (RSZ-0060) after 2,620 buffers with -272 ps
+left. Run 15 was given up there.
+
+9. The 38% outline (top run 16)
+===============================
+
+Run 16 sizes the top for 38% flat starting utilization (37.94%), which
+gives a 344.7 x 229.8 um die and an 84.2 um strip, with banks 0 and 2
+mirrored as in run 15. It was built in a separate checkout and build
+folder at 5 threads, on bank run 10's views, while run 15 was routed. The
+placer keeps the strip's cells in the middle of the strip at its density
+target of 0.55. After the tree setup was met at SS (worst 0.0 ps), hold
++6.1 ps at FF, with 2,634 hold buffers. The global route needed no
+congestion rounds and took 2 minutes 44 seconds::
+
+    M2              973214        222127           22.82%             0 /  0 /  0
+    M4             1029760        278272           27.02%             0 /  0 /  0
+    M6              956627        183641           19.20%             0 /  0 /  0
+    M7             1491833        146946             9.85%             0 /  0 /  0
+    Total          6801493       1251246           18.40%             0 /  0 /  0
+
+The route is 829,184 um long against run 15's 940,160 um, and on its
+parasitics setup misses by 44.6 ps (TNS -0.41 ns) on a bloom index path
+into bank 2's distributor head, hold by 18.2 ps inside a bloom filter, and
+290 pins exceed the 320 ps slew limit, on nets that repair_design in the
+routed ECO buffers.
