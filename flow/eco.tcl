@@ -81,6 +81,50 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
       }
     }
   }
+  # An SRAM whose pins meet a touched net gets all its pin nets routed again.
+  # Top run 16's first ECO route stopped after its first pass with DRT-1231
+  # (no access point) on an SRAM write-data pin beside new hold buffers,
+  # while its neighbours kept their old wires at the pin edge.
+  set sram_nets 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_name} {
+      continue
+    }
+    set pin_nets {}
+    set hit 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      lappend pin_nets $net
+      if {[dict exists $touched [$net getName]]} {
+        set hit 1
+      }
+    }
+    if {$hit} {
+      foreach net $pin_nets {
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr sram_nets
+        }
+      }
+    }
+  }
+  puts $handle [format "sram_nets_added %6d" $sram_nets]
+
+  # At the top every signal wire is routed again from the global route's
+  # guides. Its incremental route stopped twice with DRT-1231 on the same
+  # SRAM write-data pin (top run 16), even with all of that SRAM's pin nets
+  # cleared, while the full detailed route of the same cells had passed.
+  set reroute_all [dict get {hag_bank 0 huqin_hag 1} $design]
+  if {$reroute_all} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -90,11 +134,18 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
   puts $handle [format "nets_rerouted %6d" [dict size $touched]]
   global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
-  detailed_route \
-    -output_drc $reports/${output}_drc.rpt \
-    -droute_end_iter $router_iterations \
-    -or_seed 42 \
-    -verbose 1
+  # A router error leaves the repaired database for a look at its cause
+  if {[catch {
+    detailed_route \
+      -output_drc $reports/${output}_drc.rpt \
+      -droute_end_iter $router_iterations \
+      -or_seed 42 \
+      -verbose 1
+  } message]} {
+    close $handle
+    write_db $build_dir/${output}_failed.odb
+    error "detailed route of the ECO: $message"
+  }
 }
 close $handle
 

@@ -48,11 +48,20 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 12   a65b13d             top       route      0                 0            +3.3        41,731    n/m  n/m       n/m     strip too low at the SRAMs
 13   df9010d             top       route      -2.3              -0.007       +2.4        1,013     n/m  n/m       n/m     44% outline: M6 over banks
 14   f460860             top       route      -2.3              -0.007       +2.4        1,691     n/m  n/m       n/m     no M6 reserve: worse
+12   b091614, 6 threads  hag_bank  GDS        +5.4              0            +4.1        0         n/m  n/m       n/m     two ECO rounds: setup met
+15   6c5db4b             top       route      -273              -34.7        -272        0         0    n/m       n/m     44%: detours, ECO stopped
+16   3a61203             top       GR         -44.6             -0.41        -18.2       0         n/m  n/m       n/m     38%: routes straight
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
 TNS and hold are after the tree with placement parasitics, and run 14
-repeats only run 13's global route. Overflow is the router's total in
+repeats only run 13's global route. Top run 15's figures are from its
+routed ECO's first round on extracted parasitics, after repair_design, and
+its hold repair stopped at the buffer limit. Top run 16's row gives its
+global route on global-route parasitics; its routed results are in
+``top_route.rst``. Bank run 12 is bank run 11's routed database taken
+through the two-round ECO in a folder of its own; its figures are from the
+timing group of signoff run. Top runs 15 and 16 use bank run 10's views. Overflow is the router's total in
 tracks. Bank run 11 was built in a folder of its own at 6 threads, and the
 top stays on bank run 10. Their records are in ``top_route.rst`` and
 ``clock_tree.rst``.
