@@ -137,3 +137,26 @@ Hold at FF    +5.2 ps      +1.7 ps
 Slew misses   21           0
 IR drop VDD   0.64%        0.64%
 ============  ===========  ===========
+
+5. Both levels routed from one checkout (bank run 13, top run 17)
+==================================================================
+
+``make clock-report`` was run on the routed netlists and extracted
+parasitics of bank run 13 and top run 17. The figures below are the
+script's own lines, in ps.
+
+=========  ======  ================  ===============  ==========
+Level      Corner  Core skew         SRAM clock pins  Misses
+=========  ======  ================  ===============  ==========
+hag_bank   SS      212.2 setup       208.8 to 330.2   0
+hag_bank   FF      138.5 setup       121.3 to 199.8   0
+huqin_hag  SS      93.3              350.6 to 498.1   0
+huqin_hag  TT      73.9              261.0 to 380.2   1
+huqin_hag  FF      63.3              211.5 to 316.0   0
+=========  ======  ================  ===============  ==========
+
+At TT the top's tree reaches 28 clock pins of ``u_bloom0.stage1_q`` with a
+slew of 70.2 ps against 60 ps, which the clocks group of signoff run also
+reports. At TT the core clock reaches the top's registers 279.2 to 346.1 ps
+after the port and the four banks' registers 272.3 to 336.1 ps after it.
+The earliest bank register is 6.9 ps ahead of the earliest top register.

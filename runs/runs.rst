@@ -51,6 +51,8 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 12   b091614, 6 threads  hag_bank  GDS        +5.4              0            +4.1        0         n/m  n/m       n/m     two ECO rounds: setup met
 15   6c5db4b             top       route      -273              -34.7        -272        0         0    n/m       n/m     44%: detours, ECO stopped
 16   3a61203             top       GR         -44.6             -0.41        -18.2       0         n/m  n/m       n/m     38%: routes straight
+13   f621949, 6 threads  hag_bank  GDS        +3.2              0            +5.2        0         0    2,062     n/m     SIGNOFF OPEN: IR drop only
+17   f621949             top       GDS        -8.3              -0.047       -7.3        0         0    7,876     49,710  routes; IR drop 11.9%
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -61,7 +63,11 @@ its hold repair stopped at the buffer limit. Top run 16's row gives its
 global route on global-route parasitics; its routed results are in
 ``top_route.rst``. Bank run 12 is bank run 11's routed database taken
 through the two-round ECO in a folder of its own; its figures are from the
-timing group of signoff run. Top runs 15 and 16 use bank run 10's views. Overflow is the router's total in
+timing group of signoff run. Top runs 15 and 16 use bank run 10's views. Bank run 13 and top run 17 are the
+first runs of both levels from one checkout, ``make bank-views`` at 6 threads
+and then ``make top-views`` at 8 threads, with the top on bank run 13's
+views. Their figures are from signoff run, setup at SS and hold at FF, and
+the area is the standard-cell area of the level's own cells. Overflow is the router's total in
 tracks. Bank run 11 was built in a folder of its own at 6 threads, and the
 top stays on bank run 10. Their records are in ``top_route.rst`` and
 ``clock_tree.rst``.
@@ -72,3 +78,22 @@ it with case analysis in the function-mode SDC. Run 4 frees the test pins
 for the electrical repair only. Records of the deciding runs are in
 ``placement.rst``. The trial global routes were made outside these runs and
 are reported there.
+
+Outlines at RTL freeze
+======================
+
+The outlines of both levels at RTL freeze are given below, from the
+floorplan check on the routed databases of bank run 13 and top run 17
+(``make final-check-bank final-check-top``). Utilization is the starting
+utilization by the specification's definitions, measured at the floorplan.
+
+=========  ==================  ==================  ============  ===========
+Level      Die um              Die area um2        Utilization   Target
+=========  ==================  ==================  ============  ===========
+hag_bank   140.940 x 70.470    9,932               32.4%         53%
+huqin_hag  344.655 x 229.770   79,191              37.95%        52%
+=========  ==================  ==================  ============  ===========
+
+The bank's outline is set by its row of twelve SRAMs, and the top's by the
+38% target of the flow's settings (``top_route.rst``, section 9). Both
+utilization figures are open misses.

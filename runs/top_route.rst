@@ -265,3 +265,41 @@ parasitics setup misses by 44.6 ps (TNS -0.41 ns) on a bloom index path
 into bank 2's distributor head, hold by 18.2 ps inside a bloom filter, and
 290 pins exceed the 320 ps slew limit, on nets that repair_design in the
 routed ECO buffers.
+
+10. Both levels from one checkout (top run 17)
+==============================================
+
+Run 17 builds the top on bank run 13, made from the same commit, with the
+settings of run 16. Placement and the tree gave setup 0.0 ps at SS and hold
++6.1 ps at FF with 2,636 hold buffers. The global route again needed no
+congestion rounds (828,081 um, no overflow), and on its parasitics setup
+missed by 41.2 ps and hold by 34.7 ps. Detailed routing ended with no
+violation after 22 minutes at 8 threads.
+
+Both ECO rounds rerouted every signal wire (51,111 and 51,220 nets), and
+each detailed route ended with no violation in about 21 minutes:
+
+=====  ===========  ==========  ============  ============  ================
+Round  Slew pins    Hold ps     Setup         Hold buffers  Setup after, ps
+=====  ===========  ==========  ============  ============  ================
+1      610          -26.2       137 endpoints 316           +5.0
+2      235          -3.6        53 endpoints  85            +5.3
+=====  ===========  ==========  ============  ============  ================
+
+The ECO's ``setup_before`` line reads about -4,060 ps in both rounds. It is
+measured with the test pins' case analysis removed, so it times the shift
+paths at the 1 ns core period, and it is not a func figure.
+
+Signoff run on the routed top (all groups but drc, which ran apart) gives:
+
+    fail setup/func/SS: -0.008272 ns (at least 0), u_hash.out_bank[7]$_DFF_P_/QN to u_distributor.g_bank[0].u_fifo.g_entry[5].u_clock_gate.u_icg/ENA; 10 of 22034 endpoints miss, by 0.04713 ns in all
+    fail hold/func/FF: -0.007282 ns (at least 0), s_axis_tdata[237] to u_ingress.skid_data_q[237]$_DFF_P_/D; 17 of 22032 endpoints miss, by 0.06229 ns in all
+    fail output_setup/shift/SS: -0.60409 ns (at least 0), rst_n to s_axis_tready; 2 of 654 endpoints miss, by 1.1 ns in all
+    fail slew/func/SS: 156 pins over; worst wire5884/A 0.5711 ns (at most 0.32)
+    fail drop/VDD: 11.922 % (at most 2.5), 83.5 mV at u_bank2 (97.266, 192.273)
+
+The routed ECO therefore leaves 13 ps of setup and hold that its own
+extraction did not show, and 156 slew pins that repair_design did not
+reach. Routing, LVS, equivalence, crossings, power, bench, gate-level
+simulation, coverage and mutants passed. The IR drop at the top, 11.9% on
+VDD, has not been analysed yet. All misses stand in ``signoff/pending``.

@@ -8,46 +8,64 @@ bank partitions, and returns groups, marked final or partial, and spilled rows
 on one 512-bit output stream. It is built in ASAP7 with the team's own Yosys
 and OpenROAD Tcl flow.
 
-![Top placed, banks as abstracts](runs/huqin_hag_place.png)
+![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the placement report of top run 13 (`build/huqin_hag/reports/place.png`),
-reduced with ImageMagick `convert`.
+The picture is the final layout report of top run 17 (`build/huqin_hag/reports/final.png`),
+reduced with ImageMagick `convert` (`make pictures`).
 
-The design is **not signed off**. The bank partition is routed to GDS and
-its full sign-off run fails on IR drop and on 21 slew misses that the
-routed ECO left (see the table). The top is placed and clock-tree built on
-a 44% outline, below the specification's 52%, and has no routed layout, GDS
-or sign-off run yet. Open misses stand in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS from one
+checkout. The bank's whole sign-off run ends SIGNOFF OPEN, with static IR
+drop its only miss. The top's run fails on 8 ps of setup and 7 ps of hold,
+on 156 slew pins, on a reset-to-ready path in shift mode, and on 11.9% IR
+drop, and its outline is at 38% against the specification's 52% (see the
+table). Open misses stand in `signoff/pending`.
+
+RTL freeze is declared at commit f621949. Its RTL is the RTL of bank run 13
+and top run 17, and from here on an RTL change needs a reason from a report,
+a review or a failing test. The outlines at the freeze are given below.
+
+| Level | Die width um | Die height um | Die area um2 | Starting utilization |
+|---|---|---|---|---|
+| `hag_bank` | 140.940 | 70.470 | 9,932 | 32.4% |
+| `huqin_hag` | 344.655 | 229.770 | 79,191 | 37.95% |
 
 ## Status
 
 The table below compares the specification's targets with what has been
 measured. Runs are listed in `runs/runs.rst`, with records of the deciding
-runs beside it. Figures of the bank come from its sign-off run on the
-routed layout of bank run 10, made on commit b55b1f3, and figures of the
-top from top run 13, made on commit df9010d on bank run 10's views. Paths that
-touch an SRAM rest on its typical-only timing view, so they are estimates.
+runs beside it. Figures of the bank come from its whole sign-off run on bank
+run 13, and figures of the top from its sign-off run on top run 17, built on
+bank run 13's views. Both runs were made on commit f621949. Paths that touch
+an SRAM rest on its typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload` |
 | Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key` |
 | Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform` |
-| Bench, coverage, mutants, both levels | pass | pass | `signoff run`, bank run 10 and `make bench-top` |
-| Bank setup at SS, routed, func and shift | 0 ps or better | +0.04 ps | bank run 10 |
-| Bank hold at FF, routed | 0 ps or better | +5.2 ps | bank run 10 |
-| Bank DRC, LVS, equivalence, crossings, routing | pass | pass (DRC on 36 of 120 windows) | bank run 10 |
-| Bank static IR drop per rail | at most 0.5% | **0.64% VDD, 0.68% VSS (open)** | bank run 10 |
-| Bank starting utilization | 53% | **32.4% (open)** | placement run 4 |
-| SLVT share of cells | at most 28% | 10.9% bank (routed), 14.5% top (placed) | bank run 10, top run 13 |
-| Bank scan chains, shift simulation | every chain | 4 of 4 pass | `make scan-sim`, bank run 10 |
-| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (setup +0.0 ps at SS, hold +5.2 ps at FF) | `make flat-sta`, bank run 10 |
-| Bank slew at SS | at most 320 ps | **21 pins up to 448 ps (open)** | bank run 10 |
-| Top starting utilization (flat) | 52% | **43.9% (open)** | top run 13 |
-| Plain channel between partitions | at most 12 um | 9.0 um | top run 13 |
-| Top timing after the clock tree, placement parasitics | setup and hold met | **WNS -2.3 ps at SS**, hold +2.4 ps at FF, 1,567 hold buffers | top run 13 |
-| Top global route overflow | none | **1,013 (952 gcells, over banks 0 and 2; open)** | top run 13 |
-| Top routed timing, IR drop, DRC, LVS | sign-off | **not reached** | |
+| Bench, gate-level simulation, coverage, mutants, both levels | pass | pass (bank lines 100%, branches 98.5%) | `signoff run`, bank run 13, top run 17 |
+| Bank setup at SS, routed, func and shift | 0 ps or better | +3.2 ps | bank run 13 |
+| Bank hold at FF, routed | 0 ps or better | +5.2 ps | bank run 13 |
+| Bank slew, capacitance, fanout | Liberty and SDC limits | pass | bank run 13 |
+| Bank DRC, LVS, equivalence, crossings, routing | pass | pass (DRC on 36 of 120 windows) | bank run 13 |
+| Bank static IR drop per rail | at most 0.5% | **0.64% VDD, 0.68% VSS (open)** | bank run 13 |
+| Bank starting utilization | 53% | **32.4% (open)** | bank run 13 |
+| SLVT share of cells, routed | at most 28% | 10.8% bank, 13.6% top | bank run 13, top run 17 |
+| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top | `make scan-sim`, bank run 13, top run 17 |
+| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (setup +3.2 ps at SS, hold +5.2 ps at FF) | `make flat-sta`, bank run 13 |
+| Top starting utilization (flat) | 52% | **37.95% (open)** | top run 17 |
+| Plain channel between partitions | at most 12 um | 9.0 um | top run 17 |
+| Top global route overflow | none | none | top run 17 |
+| Top setup at SS, routed, func | 0 ps or better | **-8.3 ps, 10 endpoints (open)** | top run 17 |
+| Top hold, routed | 0 ps or better | **-7.3 ps at FF, 17 stream inputs (open)** | top run 17 |
+| Top shift-mode output budget, `rst_n` to `s_axis_tready` | 0 ps or better | **-604 ps at SS (open)** | top run 17 |
+| Top slew at SS | at most 320 ps | **156 pins up to 571 ps (open)** | top run 17 |
+| Top clock-pin slew at TT | at most 60 ps | **70.2 ps on 28 pins (open)** | top run 17 |
+| Top static IR drop per rail | at most 2.5% | **11.9% VDD, 11.7% VSS (open)** | top run 17 |
+| Top LVS, equivalence, crossings, routing | pass | pass | top run 17 |
+| Top DRC | pass | pass (161 of 805 windows) | `signoff run --only drc`, top run 17 |
+| Top flat timing across the hierarchy | no negative slack | **setup -8.3 ps at SS, hold -14.8 ps at SS (open)** | `make flat-sta`, top run 17 |
+| Top core clock skew | recorded | 93.3 ps at SS, 63.3 ps at FF | `make clock-report`, top run 17 |
 
 ## Use
 
