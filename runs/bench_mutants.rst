@@ -70,7 +70,9 @@ hag_bank   ``hag_adder.sv:32`` ``propagate_level[149]`` of  Level 1, bit 21 of t
 3. Not checked
 ==============
 
-Gate-level simulation and the mutant draw of other seeds were not run. Two
+The mutant draw of other seeds was not run. Gate-level simulation of the
+synthesized and final netlists passed at both levels in signoff run on bank
+run 13 and top run 17, and the draw of that run left the survivors above. Two
 of the bench's own self-checks ("a group is expected partial" and "no key has
 zero bloom indexes") have never been seen to fail. COUNT wrapping at 2^32 is
 checked only through the adder's own exhaustive and random tests, which were

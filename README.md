@@ -43,7 +43,7 @@ an SRAM rest on its typical-only timing view, so they are estimates.
 | Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload` |
 | Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key` |
 | Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform` |
-| Bench, gate-level simulation, coverage, mutants, both levels | pass | pass (bank lines 100%, branches 98.5%) | `signoff run`, bank run 13, top run 17 |
+| Bench, gate-level simulation, coverage, mutants, both levels | pass | pass (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top) | `signoff run`, bank run 13, top run 17 |
 | Bank setup at SS, routed, func and shift | 0 ps or better | +3.2 ps | bank run 13 |
 | Bank hold at FF, routed | 0 ps or better | +5.2 ps | bank run 13 |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass | bank run 13 |
