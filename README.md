@@ -61,7 +61,7 @@ an SRAM rest on its typical-only timing view, so they are estimates.
 | Top shift-mode output budget, `rst_n` to `s_axis_tready` | 0 ps or better | **-604 ps at SS (open)** | top run 17 |
 | Top slew at SS | at most 320 ps | **156 pins up to 571 ps (open)** | top run 17 |
 | Top clock-pin slew at TT | at most 60 ps | **70.2 ps on 28 pins (open)** | top run 17 |
-| Top static IR drop per rail | at most 2.5% | **11.9% VDD, 11.7% VSS (open)** | top run 17 |
+| Top static IR drop per rail | at most 2.5% | **11.9% VDD, 10.9% VSS (open)** | top run 17, `signoff run --only ir` |
 | Top LVS, equivalence, crossings, routing | pass | pass | top run 17 |
 | Top DRC | pass | pass (161 of 805 windows) | `signoff run --only drc`, top run 17 |
 | Top flat timing across the hierarchy | no negative slack | **setup -8.3 ps at SS, hold -14.8 ps at SS (open)** | `make flat-sta`, top run 17 |
