@@ -15,8 +15,8 @@ reduced with ImageMagick `convert` (`make pictures`).
 
 The design is **not signed off**. Both levels are routed to GDS from one
 checkout. The bank's whole sign-off run ends SIGNOFF OPEN, with static IR
-drop its only miss. The top's run fails on 8 ps of setup and 7 ps of hold,
-on 156 slew pins, on a reset-to-ready path in shift mode, and on 11.9% IR
+drop its only miss. The top's sign-off runs leave open 8 ps of setup and
+7 ps of hold, 156 slew pins, a reset-to-ready path in shift mode and 11.9% IR
 drop, and its outline is at 38% against the specification's 52% (see the
 table). Open misses stand in `signoff/pending`.
 
@@ -34,8 +34,9 @@ a review or a failing test. The outlines at the freeze are given below.
 The table below compares the specification's targets with what has been
 measured. Runs are listed in `runs/runs.rst`, with records of the deciding
 runs beside it. Figures of the bank come from its whole sign-off run on bank
-run 13, and figures of the top from its sign-off run on top run 17, built on
-bank run 13's views. Both runs were made on commit f621949. Paths that touch
+run 13, and figures of the top from its sign-off runs on top run 17, built on
+bank run 13's views (every group but drc in one run, drc in another, and ir
+again after the bump sources were regenerated). Both runs were made on commit f621949. Paths that touch
 an SRAM rest on its typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
