@@ -19,6 +19,37 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 0.513
+
+# Two more M5 pairs in each pin channel. The SRAM clock buffers stand in the
+# channels' top rows, where one strap pair fed each rail through a single
+# via stack, and bank run 13 read 0.64% of drop there.
+set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set pin_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_name} {
+    continue
+  }
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 - MX { lappend pin_edges [list [ord::dbu_to_microns [$box xMin]] left] }
+    MY - R180 { lappend pin_edges [list [ord::dbu_to_microns [$box xMax]] right] }
+  }
+}
+set pin_edges [lsort -real -index 0 $pin_edges]
+set channels 0
+foreach edge [lrange $pin_edges 0 end-1] next [lrange $pin_edges 1 end] {
+  if {[lindex $edge 1] ne "right" || [lindex $next 1] ne "left"} {
+    continue
+  }
+  set middle [expr {([lindex $edge 0] + [lindex $next 0]) / 2.0 - $core_x0}]
+  foreach shift $channel_strap_shifts {
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 \
+      -pitch $m5_strap_pitch -number_of_straps 1 -offset [expr {$middle + $shift}]
+  }
+  incr channels
+}
+puts "channel straps in $channels pin channels"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -49,9 +49,6 @@ puts $handle [format "slew_before  %6d" $slew_before]
 # Repair and reroute of the touched nets
 # ---------------------------------------------------------------------------
 
-# The repair aims a few ps past zero, since the router moves wires again
-set eco_margin 5
-
 if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
   set locations [dict create]
   foreach inst [$block getInsts] {
@@ -64,6 +61,11 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
   unset_case_analysis $test_pins
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
   set_case_analysis 0 $test_pins
+
+  # The top's own repairs at its stream ports and over the banks
+  if {$design eq "huqin_hag"} {
+    source flow/eco_top.tcl
+  }
   detailed_placement
 
   # Nets on a new, moved or resized cell lose their wires and are routed again

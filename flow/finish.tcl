@@ -33,6 +33,7 @@ write_verilog $build_dir/final.v
 # ---------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules
+source flow/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef

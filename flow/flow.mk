@@ -19,6 +19,7 @@ BANK_RTL   ?= $(COMMON_RTL) $(sort $(wildcard rtl/hag_bank*.sv rtl/hag_adder.sv)
 TOP_RTL    ?= $(COMMON_RTL) $(sort $(filter-out $(COMMON_RTL),$(wildcard rtl/*.sv)))
 
 SETTINGS    := flow/settings.tcl
+TOP_SETTINGS := $(SETTINGS) flow/settings_top.tcl
 OPEN_SCRIPT := flow/open.tcl
 OPEN_CORNERS := flow/open_corners.tcl
 KLAYOUT     ?= klayout
@@ -131,14 +132,14 @@ bank-route-detail: bank-route-global
 # Timing repair on the routed database, then only the touched nets are routed
 # again; two rounds, each on parasitics extracted from the previous result
 bank-eco: bank-route-detail
-	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/eco.tcl,\
+	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl,\
 	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/extract.tcl,$(BANK_DIR)/logs/extract1.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/eco.tcl,$(BANK_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/extract.tcl,$(BANK_DIR)/logs/extract2.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/eco.tcl,$(BANK_DIR)/logs/eco2.log))
 
 bank-route: bank-eco
-	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
+	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl flow/cut_resistance.tcl,\
 	  $(call openroad_run,$(bank_env),flow/finish.tcl,$(BANK_DIR)/logs/finish.log))
 
 bank-gds: bank-route
@@ -176,52 +177,52 @@ ci-floorplan: bank-place-global
 # ---------------------------------------------------------------------------
 
 top-synth: top-kit
-	$(call stage,$(TOP_DIR)/synth.v,$(TOP_RTL) $(SETTINGS) flow/synth.tcl,\
+	$(call stage,$(TOP_DIR)/synth.v,$(TOP_RTL) $(TOP_SETTINGS) flow/synth.tcl,\
 	  env $(top_env) $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 || { tail -30 $(TOP_DIR)/logs/synth.log; exit 1; })
 
 top-floorplan: top-synth bank-abstract
-	$(call stage,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/synth.v.sha256 $(BANK_DIR)/views/hag_bank.lef.sha256 $(BANK_DIR)/views/hag_bank_SS.lib.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/pins/stream_order.txt flow/scan_swap.tcl flow/top_floorplan.tcl,\
+	$(call stage,$(TOP_DIR)/floorplan.odb,$(TOP_DIR)/synth.v.sha256 $(BANK_DIR)/views/hag_bank.lef.sha256 $(BANK_DIR)/views/hag_bank_SS.lib.sha256 $(TOP_SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/pins/stream_order.txt flow/scan_swap.tcl flow/top_floorplan.tcl,\
 	  $(call openroad_run,$(top_env),flow/top_floorplan.tcl,$(TOP_DIR)/logs/floorplan.log))
 
 top-pdn: top-floorplan
-	$(call stage,$(TOP_DIR)/pdn.odb,$(TOP_DIR)/floorplan.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) flow/top_pdn.tcl,\
+	$(call stage,$(TOP_DIR)/pdn.odb,$(TOP_DIR)/floorplan.odb.sha256 $(TOP_SETTINGS) $(OPEN_SCRIPT) flow/top_pdn.tcl,\
 	  $(call openroad_run,$(top_env),flow/top_pdn.tcl,$(TOP_DIR)/logs/pdn.log))
 
 top-place-global: top-pdn
-	$(call stage,$(TOP_DIR)/place_global.odb,$(TOP_DIR)/pdn.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place_global.tcl,\
+	$(call stage,$(TOP_DIR)/place_global.odb,$(TOP_DIR)/pdn.odb.sha256 $(TOP_SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place_global.tcl,\
 	  $(call openroad_run,$(top_env),flow/place_global.tcl,$(TOP_DIR)/logs/place_global.log))
 
 top-place: top-place-global
-	$(call stage,$(TOP_DIR)/place.odb,$(TOP_DIR)/place_global.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place.tcl,\
+	$(call stage,$(TOP_DIR)/place.odb,$(TOP_DIR)/place_global.odb.sha256 $(TOP_SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/place.tcl,\
 	  $(call openroad_run,$(top_env),flow/place.tcl,$(TOP_DIR)/logs/place.log))
 
 top-scan: top-place
-	$(call stage,$(TOP_DIR)/scan.odb,$(TOP_DIR)/place.odb.sha256 $(SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/scan_stitch.tcl,\
+	$(call stage,$(TOP_DIR)/scan.odb,$(TOP_DIR)/place.odb.sha256 $(TOP_SETTINGS) $(OPEN_SCRIPT) constraints/huqin_hag_func.sdc flow/scan_stitch.tcl,\
 	  $(call openroad_run,$(top_env),flow/scan_stitch.tcl,$(TOP_DIR)/logs/scan.log))
 
 top-cts: top-scan
-	$(call stage,$(TOP_DIR)/cts.odb,$(TOP_DIR)/scan.odb.sha256 $(BANK_DIR)/views/hag_bank_FF.lib.sha256 $(BANK_DIR)/reports/clock_latency.txt $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/cts.tcl,\
+	$(call stage,$(TOP_DIR)/cts.odb,$(TOP_DIR)/scan.odb.sha256 $(BANK_DIR)/views/hag_bank_FF.lib.sha256 $(BANK_DIR)/reports/clock_latency.txt $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/cts.tcl,\
 	  $(call openroad_run,$(top_env),flow/cts.tcl,$(TOP_DIR)/logs/cts.log))
 
 top-route-global: top-cts
-	$(call stage,$(TOP_DIR)/route_global.odb,$(TOP_DIR)/cts.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_global.tcl,\
+	$(call stage,$(TOP_DIR)/route_global.odb,$(TOP_DIR)/cts.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_global.tcl,\
 	  $(call openroad_run,$(top_env),flow/route_global.tcl,$(TOP_DIR)/logs/route_global.log))
 
 top-route-detail: top-route-global
-	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
+	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(top_env),flow/route_detail.tcl,$(TOP_DIR)/logs/route.log))
 
 # Timing repair on the routed database, then only the touched nets are routed
 # again; two rounds, each on parasitics extracted from the previous result
 top-eco: top-route-detail
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl,\
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl flow/eco_top.tcl,\
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/extract.tcl,$(TOP_DIR)/logs/extract1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco.tcl,$(TOP_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/extract.tcl,$(TOP_DIR)/logs/extract2.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco.tcl,$(TOP_DIR)/logs/eco2.log))
 
 top-route: top-eco
-	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
+	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl flow/cut_resistance.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
 top-gds: top-route bank-gds

@@ -62,9 +62,6 @@ set abc_load_ff  3.9
 
 # Blocks kept as black boxes at this level
 set black_boxes [list $sram_name]
-if {$design eq "huqin_hag"} {
-  lappend black_boxes hag_bank
-}
 
 # ============================================================================
 # Constraints
@@ -85,37 +82,13 @@ set sram_height    33.600
 set core_margin    2.160
 set min_channel    6.000
 
-switch $design {
-  hag_bank {
-    set aspect_ratio   2.0
-    set target_util    0.53
-    # SRAM row cut: 1.08 um keeps the pins reachable and the rows legal
-    set sram_halo      1.080
-    set pin_layer      M5
-    set pin_pitch      0.192
-    set pin_length     0.600
-  }
-  huqin_hag {
-    set aspect_ratio   1.5
-    # The specification's 52% left a 48 um strip, and its global route
-    # overflowed at the bloom SRAMs in the middle of it (top runs 11 and 12).
-    # At 44% the 68 um strip routed only round its full horizontal layers
-    # (top run 15: 940 mm of wire, -447 ps on global-route parasitics); at
-    # 38% the 84 um strip routed straight (top run 16: 829 mm, -45 ps).
-    set target_util    0.38
-    set sram_halo      1.080
-    set max_channel    12.000
-    set bank_gap       8.640
-    # Rows left on either side of the bloom SRAMs for the strip's logic
-    set strip_margin   8.000
-    set pin_layer_ns   M7
-    set pin_layer_we   M6
-    set pin_pitch_ns   0.192
-    set pin_pitch_we   0.256
-    set pin_length     0.600
-    set stream_order   flow/pins/stream_order.txt
-  }
-}
+set aspect_ratio   2.0
+set target_util    0.53
+# SRAM row cut: 1.08 um keeps the pins reachable and the rows legal
+set sram_halo      1.080
+set pin_layer      M5
+set pin_pitch      0.192
+set pin_length     0.600
 
 # ============================================================================
 # Power grid
@@ -123,41 +96,25 @@ switch $design {
 
 set rail_width      0.018
 set m5_strap_width  0.120
-set m5_strap_pitch  5.400
 set m6_strap_width  0.288
-set m6_strap_pitch  5.400
-set m7_strap_width  0.544
-set m7_strap_pitch  10.800
-set m8_strap_width  1.600
-set m8_strap_pitch  21.600
 
 # A bank draws about 80 mW, four times the plan's estimate, so its own grid
 # halves the M5 and M6 pitch. No cell is then more than 1.35 um of M1 rail
 # from a strap, and the top meets twice as many M6 pins.
-if {$design eq "hag_bank"} {
-  set m5_strap_pitch 2.700
-  set m6_strap_pitch 2.700
-}
+set m5_strap_pitch  2.700
+set m6_strap_pitch  2.700
+
+# Offsets of the extra M5 pairs from each pin channel's middle, in um
+set channel_strap_shifts {-1.367 0.833}
 
 # ============================================================================
 # Placement
 # ============================================================================
 
 set threads $::env(FLOW_THREADS)
-switch $design {
-  hag_bank {
-    set signal_layers {M2 M5}
-    set clock_layers  {M4 M5}
-    set place_density 0.66
-  }
-  huqin_hag {
-    # A target a little above the strip's mean density spreads the cells
-    # evenly over it
-    set signal_layers {M2 M7}
-    set clock_layers  {M4 M7}
-    set place_density 0.55
-  }
-}
+set signal_layers {M2 M5}
+set clock_layers  {M4 M5}
+set place_density 0.66
 # Fanout trees rather than chains on scan_en and the reset
 set max_fanout      24
 # One site either side of adders and flip-flops, kept for the kit-update ECO
@@ -174,13 +131,8 @@ set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set clock_cluster_size     20
 set clock_cluster_diameter 40
 
-# Double spacing on half the tree's levels in the bank. The top's global
-# route dropped these rules one net at a time and restarted its overflow
-# rounds after each (GRT-0273), so it never ended: the top has none.
-switch $design {
-  hag_bank  { set clock_ndr half }
-  huqin_hag { set clock_ndr none }
-}
+# Double spacing on half the tree's levels
+set clock_ndr half
 
 # One buffer for the two clock pins of each SRAM (25 fF each) or for one
 # partition's clock pin, with its delay at SS in ps
@@ -209,19 +161,10 @@ set scan_arrival_bin 8.0
 
 # Hold is repaired at FF after the tree. The bank keeps margin for flat
 # timing across the hierarchy, where its hold reads 4 to 6 ps worse than
-# alone. The top keeps less, since the routed ECO repairs hold again.
-switch $design {
-  hag_bank {
-    set gate_balance_rounds 0
-    set scan_reorder        0
-    set hold_margin         12
-  }
-  huqin_hag {
-    set gate_balance_rounds 6
-    set scan_reorder        1
-    set hold_margin         8
-  }
-}
+# alone.
+set gate_balance_rounds 0
+set scan_reorder        0
+set hold_margin         12
 
 # ============================================================================
 # Routing
@@ -236,3 +179,17 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
   $platform/gds/asap7sc7p5t_28_R_220121a.gds \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+# The routed ECO aims this many ps past zero, since the router moves wires
+# again
+set eco_margin 5
+
+# ============================================================================
+# Top
+# ============================================================================
+
+# The top's own settings override the bank's, so that a change there leaves
+# every bank stage current
+if {$design eq "huqin_hag"} {
+  source flow/settings_top.tcl
+}

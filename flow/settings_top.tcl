@@ -1,0 +1,71 @@
+# ============================================================================
+# settings_top.tcl : flow settings of the top over the bank's
+# ============================================================================
+
+lappend black_boxes hag_bank
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set aspect_ratio   1.5
+# The specification's 52% left a 48 um strip, and its global route
+# overflowed at the bloom SRAMs in the middle of it (top runs 11 and 12).
+# At 44% the 68 um strip routed only round its full horizontal layers
+# (top run 15: 940 mm of wire, -447 ps on global-route parasitics); at
+# 38% the 84 um strip routed straight (top run 16: 829 mm, -45 ps).
+set target_util    0.38
+set sram_halo      1.080
+set max_channel    12.000
+set bank_gap       8.640
+# Rows left on either side of the bloom SRAMs for the strip's logic
+set strip_margin   8.000
+set pin_layer_ns   M7
+set pin_layer_we   M6
+set pin_pitch_ns   0.192
+set pin_pitch_we   0.256
+set pin_length     0.600
+set stream_order   flow/pins/stream_order.txt
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set m5_strap_pitch  5.400
+set m6_strap_pitch  5.400
+set m7_strap_width  0.544
+set m7_strap_pitch  10.800
+set m8_strap_width  1.600
+set m8_strap_pitch  21.600
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# A target a little above the strip's mean density spreads the cells
+# evenly over it
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+set place_density 0.55
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The top's global route dropped the tree's non-default rules one net at a
+# time and restarted its overflow rounds after each (GRT-0273), so it never
+# ended: the top has none
+set clock_ndr none
+
+# Less hold margin than the bank's, since the routed ECO repairs hold again
+set gate_balance_rounds 6
+set scan_reorder        1
+set hold_margin         8
+
+# ============================================================================
+# Routed ECO
+# ============================================================================
+
+# Sign-off read setup and hold 13 ps worse than the routed ECO's own
+# extraction at top run 17, so the top aims further past zero
+set eco_margin 10
