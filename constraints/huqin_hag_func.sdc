@@ -105,7 +105,8 @@ set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
 
 # An assertion of rst_n must drop s_axis_tready and m_axis_tvalid within one
-# core cycle, whatever edge it falls near
+# core cycle, whatever edge it falls near. The pin drives the gate at each
+# port directly, so the path runs through no flop.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
 # Elsewhere rst_n reaches only the synchronizer, whose release comes two
 # cycles late, and in test mode the flops through its bypass, while the tester

@@ -104,9 +104,10 @@ set_output_delay {*}$apb_outside  -min 0    $apb_scan_out
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
 
-# An assertion of rst_n must drop s_axis_tready and m_axis_tvalid within one
-# core cycle, whatever edge it falls near
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
+# The streams carry no transfer in shift mode, and the tester holds rst_n for
+# many shift cycles, so its assertion must reach s_axis_tready and
+# m_axis_tvalid within one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {s_axis_tready m_axis_tvalid}]
 # Elsewhere rst_n reaches only the synchronizer, whose release comes two
 # cycles late, and in test mode the flops through its bypass, while the tester
 # holds the pin for many shift cycles

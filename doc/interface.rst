@@ -98,8 +98,8 @@ Within a row slot, bits 63:0 are the key and bits 127:64 the value. A row is
 present when the lowest keep bit of its slot, ``s_axis_tkeep[16r]``, is set.
 The other keep bits are not read. Slots may be empty in any pattern.
 
-``s_axis_tready`` is driven by a register, gated by the asynchronously
-asserted core reset, and is low during the
+``s_axis_tready`` is driven by a register, gated by the ``rst_n`` pin, and
+falls within one ``clk`` period of an assertion of ``rst_n``. It is low during the
 initialization walk, from the beat with ``s_axis_tlast`` until the pass has
 ended (section 5), and while ``rst_n`` is low. It also falls when a bank
 FIFO cannot take all rows of the next beat that go to it.

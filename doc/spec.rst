@@ -332,9 +332,9 @@ Each reset is asserted asynchronously and released through a
 reset, because no ASAP7 scan flop has an asynchronous reset. The following
 rules make that safe.
 
-* ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are gated by the
-  asynchronously asserted reset of their domain, so no transfer completes at
-  the edge that resets the logic behind it.
+* ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are gated by their
+  domain's reset pin itself, ahead of its synchronizer, so no transfer
+  completes at the edge that resets the logic behind it.
 * Every clock-gate enable is ORed with its domain's reset, so gated flops see
   the reset.
 * Each bank takes the core reset from its own register in the top, placed
@@ -621,6 +621,15 @@ OCV, 5%                         4           11
 Setup of the port flop          40                      40
 Slack                           406         337         over 5,000
 ==============================  ==========  ==========  ==========
+
+An assertion of ``rst_n`` must bring ``s_axis_tready`` and ``m_axis_tvalid``
+low within one core period, 1 ns, of which the output budget takes 400 ps.
+The remaining 600 ps cover the path from the pin on the west edge to the gate
+at each port on the south edge, about 285 um, which runs from the pin
+directly and through no flop. In shift mode the streams carry no transfer
+and the tester holds ``rst_n`` for many shift cycles, so the bound there is
+one shift period, 10 ns. ``apb_rst_n`` reaches ``apb_pready`` within one
+``apb_clk`` period, 10 ns, in both modes.
 
 9.2 Bank stage C2 and the hash stage
 ------------------------------------

@@ -5,6 +5,7 @@
 module hag_apb_regs (
   input  logic        apb_clk,
   input  logic        apb_rst_n,
+  input  logic        apb_pin_rst_n,
   input  logic        scan_en,
 
   input  logic [11:0] apb_paddr,
@@ -140,9 +141,9 @@ module hag_apb_regs (
     end
   end
 
-  // pready falls with the asynchronous assertion of the reset, so no
-  // transfer completes at the edge that resets the registers behind it.
-  assign apb_pready  = response_q & apb_rst_n;
+  // pready is ANDed with the reset pin itself, so no transfer completes at
+  // the edge that resets the registers behind it
+  assign apb_pready  = response_q & apb_pin_rst_n;
   assign apb_prdata  = prdata_q;
   assign apb_pslverr = pslverr_q;
 

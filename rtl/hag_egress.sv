@@ -7,6 +7,7 @@ module hag_egress
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   pin_rst_n,
   input  logic                   scan_en,
 
   input  logic [BANKS-1:0]       rec_valid,
@@ -227,9 +228,9 @@ module hag_egress
     end
   end
 
-  // The valid flop is ANDed with the synchronized reset for the same reason
-  // as s_axis_tready.
-  assign m_axis_tvalid = out_valid_q & rst_n;
+  // The valid flop is ANDed with the reset pin for the same reason as
+  // s_axis_tready
+  assign m_axis_tvalid = out_valid_q & pin_rst_n;
   assign m_axis_tdata  = out_q.data;
   assign m_axis_tuser  = out_q.user;
   assign m_axis_tlast  = out_last_q;

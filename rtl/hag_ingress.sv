@@ -5,6 +5,7 @@
 module hag_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
 
   input  logic [511:0] s_axis_tdata,
@@ -47,9 +48,11 @@ module hag_ingress (
   logic         closed_next;
 
   // Handshake
-  // The ready flop is ANDed with the synchronized reset, which falls
-  // asynchronously, so no beat is taken at the edge that resets the buffer.
-  assign s_axis_tready = ready_q & rst_n;
+  // The ready flop is ANDed with the reset pin itself, so ready falls within
+  // a cycle of the assertion and no beat is taken at the edge that resets the
+  // buffer. The synchronized reset would add its flops' clear-to-output delay
+  // and the reset tree to that path.
+  assign s_axis_tready = ready_q & pin_rst_n;
   assign accept        = s_axis_tvalid & ready_q;
   assign present       = {s_axis_tkeep[48], s_axis_tkeep[32], s_axis_tkeep[16], s_axis_tkeep[0]};
 

@@ -97,6 +97,7 @@ module huqin_hag
   hag_ingress u_ingress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .pin_rst_n     (rst_n),
     .scan_en       (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
@@ -447,6 +448,7 @@ module huqin_hag
   hag_egress u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .pin_rst_n     (rst_n),
     .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_group     (rec_group),
@@ -532,6 +534,7 @@ module huqin_hag
   hag_apb_regs u_apb_regs (
     .apb_clk           (apb_clk),
     .apb_rst_n         (apb_sync_rst_n),
+    .apb_pin_rst_n     (apb_rst_n),
     .scan_en           (scan_en),
     .apb_paddr         (apb_paddr),
     .apb_psel          (apb_psel),
