@@ -104,8 +104,10 @@ set m6_strap_width  0.288
 set m5_strap_pitch  2.700
 set m6_strap_pitch  2.700
 
-# Offsets of the extra M5 pairs from each pin channel's middle, in um
-set channel_strap_shifts {-1.367 0.833}
+# Copies of each pin channel's M5 pair, from this far above the SRAM row's
+# bottom edge (um) to its top
+set channel_strap_copies 2
+set channel_strap_reach  16.800
 
 # ============================================================================
 # Placement
