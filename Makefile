@@ -119,3 +119,5 @@ clock-report-case:
 	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL clock_report .*reaches no register clock pin'
 
 include flow/flow.mk
+include flow/kit.mk
+include flow/handoff.mk
