@@ -121,3 +121,4 @@ clock-report-case:
 include flow/flow.mk
 include flow/kit.mk
 include flow/handoff.mk
+include tests/bench.mk

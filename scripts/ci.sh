@@ -41,6 +41,7 @@ start bench_bank     make --no-print-directory bench-bank
 start bench_top      make --no-print-directory bench-top
 start flow_bank      make --no-print-directory ci-flow FLOW_THREADS=6
 start top_synth      make --no-print-directory top-synth
+start bench_cases    make --no-print-directory bench-cases
 
 finish model_test
 finish fourstate
@@ -56,6 +57,7 @@ finish early_bank
 finish floorplan
 finish bench_bank
 finish bench_top
+finish bench_cases
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -2,6 +2,11 @@
 // hag_tb_pkg.sv : reference hash, key solver and pass record
 // ============================================================================
 
+// A bench case may take h2 with another polynomial
+`ifndef HAG_TB_H2_POLY
+`define HAG_TB_H2_POLY 32'hEDB88320
+`endif
+
 package hag_tb_pkg;
 
   import hag_pkg::*;
@@ -12,7 +17,7 @@ package hag_tb_pkg;
 
   localparam int          KEY_ROTATION = 13;
   localparam logic [31:0] POLY_CRC32C  = 32'h82F63B78;
-  localparam logic [31:0] POLY_CRC32   = 32'hEDB88320;
+  localparam logic [31:0] POLY_CRC32   = `HAG_TB_H2_POLY;
   localparam logic [31:0] LEVEL_SEED [4] = '{32'hFFFFFFFF, 32'h9E3779B9, 32'h7F4A7C15, 32'hF39CC060};
 
   // --------------------------------------------------------------------------

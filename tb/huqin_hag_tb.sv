@@ -2,6 +2,15 @@
 // huqin_hag_tb.sv : self-checking testbench of huqin_hag
 // ============================================================================
 
+// A bench case may put a wrapper of its own in place of the design, or add
+// keys that share a bloom pair to every re-streamed pass
+`ifndef HAG_TB_DUT
+`define HAG_TB_DUT huqin_hag
+`endif
+`ifndef HAG_TB_SHARED_BLOOM_KEYS
+`define HAG_TB_SHARED_BLOOM_KEYS 0
+`endif
+
 module huqin_hag_tb;
 
   timeunit 1ns;
@@ -86,7 +95,7 @@ module huqin_hag_tb;
     if (apb_reset_ns < 30.0) begin
       apb_reset_ns = 30.0;
     end
-    watchdog_ns = 200000.0 * clk_period;
+    watchdog_ns = ((test_name == "count_carry") ? 1500000.0 : 200000.0) * clk_period;
     configured  = 1'b1;
   end
 
@@ -152,7 +161,7 @@ module huqin_hag_tb;
   logic [19:0]  scan_in = '0;
   logic [19:0]  scan_out;
 
-  huqin_hag dut (
+  `HAG_TB_DUT dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .apb_clk       (apb_clk),
@@ -759,6 +768,94 @@ module huqin_hag_tb;
       if (!rst_n && m_axis_tvalid) begin
         fail("m_axis_tvalid did not fall with rst_n");
       end
+    end
+  end
+
+  // ==========================================================================
+  // Reset to ready
+  // ==========================================================================
+
+  // Each assertion of rst_n must bring s_axis_tready and m_axis_tvalid low
+  // within one clk period, and no handshake may complete at a clk edge while
+  // rst_n is low.
+  real    gate_reset_time = -1.0;
+  real    gate_edge_time = -1.0;
+  bit     gate_edge_input = '0;
+  bit     gate_edge_output = '0;
+  real    ready_fall_time = -1.0;
+  real    valid_fall_time = -1.0;
+  int     gate_resets = '0;
+  int     gate_mid_input = '0;
+  int     gate_mid_output = '0;
+  int     gate_mid_both = '0;
+  string  gate_phases = "";
+  real    gate_delay_max = 0.0;
+
+  always @(negedge s_axis_tready) begin
+    ready_fall_time = $realtime;
+  end
+
+  always @(negedge m_axis_tvalid) begin
+    valid_fall_time = $realtime;
+  end
+
+  // A handshake at an edge in the same time step as the fall of rst_n saw
+  // rst_n high, so only later edges are judged.
+  always @(posedge clk) begin : reset_handshakes
+    if (!rst_n && $realtime != gate_reset_time) begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        fail($sformatf("reset to ready: s_axis transfer at a clk edge while rst_n is low (rst_n fell at %0.3f ns)",
+                       gate_reset_time));
+      end
+      if (m_axis_tvalid && m_axis_tready) begin
+        fail($sformatf("reset to ready: m_axis transfer at a clk edge while rst_n is low (rst_n fell at %0.3f ns)",
+                       gate_reset_time));
+      end
+    end
+    gate_edge_time   = $realtime;
+    gate_edge_input  = s_axis_tvalid && s_axis_tready;
+    gate_edge_output = m_axis_tvalid && m_axis_tready;
+  end
+
+  always @(negedge rst_n) begin : reset_gating
+    real fall;
+    real phase;
+    real delay;
+    bit  mid_input;
+    bit  mid_output;
+
+    fall            = $realtime;
+    gate_reset_time = fall;
+    phase           = (gate_edge_time < 0.0) ? 0.0 : (fall - gate_edge_time) / clk_period;
+    mid_input       = gate_edge_input && s_axis_tvalid;
+    mid_output      = gate_edge_output && m_axis_tready;
+    #(clk_period);
+
+    // rst_n released within one period is not judged
+    if (!rst_n) begin
+      if (s_axis_tready) begin
+        fail($sformatf("reset to ready: s_axis_tready still high %0.3f ns after rst_n fell at %0.3f ns, limit one clk period",
+                       $realtime - fall, fall));
+      end
+      if (m_axis_tvalid) begin
+        fail($sformatf("reset to ready: m_axis_tvalid still high %0.3f ns after rst_n fell at %0.3f ns, limit one clk period",
+                       $realtime - fall, fall));
+      end
+      delay = 0.0;
+      if (ready_fall_time > fall) begin
+        delay = ready_fall_time - fall;
+      end
+      if (valid_fall_time - fall > delay) begin
+        delay = valid_fall_time - fall;
+      end
+      gate_resets++;
+      gate_mid_input  += int'(mid_input);
+      gate_mid_output += int'(mid_output);
+      gate_mid_both   += int'(mid_input && mid_output);
+      if (mid_input && mid_output) begin
+        gate_phases = {gate_phases, $sformatf(" %0.2f", phase)};
+      end
+      gate_delay_max = (delay > gate_delay_max) ? delay : gate_delay_max;
     end
   end
 
@@ -2338,9 +2435,19 @@ module huqin_hag_tb;
   // One pass of the given keys, twice each, with no freeze, so that every
   // group must be marked final
   task automatic queue_final_pass(input logic [63:0] keys[$], input string where);
-    row_t rows[$];
-    bit   bad_mark;
+    row_t        rows[$];
+    logic [63:0] shared[$];
+    bit          bad_mark;
 
+    if (`HAG_TB_SHARED_BLOOM_KEYS > 0) begin
+      shared.push_back(key_in_bank(0, 0));
+      while (shared.size() < `HAG_TB_SHARED_BLOOM_KEYS) begin
+        shared.push_back(key_sharing(shared[0], BANK_MASK | BUCKET_MASK | PART_MASK | BLOOM0_MASK | BLOOM1_MASK, shared));
+      end
+      foreach (shared[i]) begin
+        keys.push_back(shared[i]);
+      end
+    end
     for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
       foreach (keys[i]) begin
         add_row(rows, keys[i]);
@@ -2349,9 +2456,12 @@ module huqin_hag_tb;
     shuffle_rows(rows);
     queue_rows(rows, 1, 4, 0, 0, 1'b1, 1'b0);
     wait_input_sent();
-    if (passes.size() == 0 || passes[0].groups.size() != keys.size()) begin
-      fail($sformatf("bench: %s does not hold %0d groups", where, keys.size()));
+    if (passes.size() == 0) begin
+      fail($sformatf("bench: %s is not in flight", where));
     end else begin
+      if (passes[0].groups.size() != keys.size()) begin
+        fail($sformatf("bench: %s holds %0d groups, expected %0d", where, passes[0].groups.size(), keys.size()));
+      end
       bad_mark = 1'b0;
       foreach (passes[0].groups[key]) begin
         bad_mark = bad_mark || !passes[0].groups[key].final_mark;
@@ -2484,8 +2594,15 @@ module huqin_hag_tb;
       end else begin
         wait_cycles($urandom_range(600, 200));
       end
-      @(posedge clk);
-      #(phases[i] * clk_period);
+
+      // Outside the flush, rst_n falls in mid-transfer: both streams handed
+      // over a beat at the last edge and still hold valid and ready high
+      do begin
+        @(posedge clk);
+        #0.001;
+      end while (i != 3 && !(gate_edge_input && gate_edge_output && s_axis_tvalid && s_axis_tready &&
+                             m_axis_tvalid && m_axis_tready));
+      #(phases[i] * clk_period - 0.001);
       core_reset_pulse(core_reset_ns);
       if (i == 0 || i == 3) begin
         beat_queue.delete();
@@ -2821,6 +2938,39 @@ module huqin_hag_tb;
   endtask
 
   // ==========================================================================
+  // Test: COUNT past 2^20 rows of one key in each bank
+  // ==========================================================================
+
+  // Too long for the sign-off runs, so it is run on its own
+  localparam int COUNT_CARRY_ROWS = (1 << 20) + 64;
+
+  task automatic test_count_carry();
+    logic [63:0] keys[$];
+    row_t        slot_rows[4];
+
+    ready_mode = READY_ALWAYS;
+    for (int b = 0; b < BANKS; b++) begin
+      keys.push_back(key_in_bank(b, 0));
+    end
+
+    // One beat per cycle, one key of each bank per beat, queued as it drains
+    for (int i = 0; i < COUNT_CARRY_ROWS; i++) begin
+      while (beat_queue.size() >= 64) begin
+        @(posedge clk);
+      end
+      for (int r = 0; r < 4; r++) begin
+        slot_rows[r].key   = keys[r];
+        slot_rows[r].value = random64();
+      end
+      beat_queue.push_back(build_beat(slot_rows, 4'hF, i == COUNT_CARRY_ROWS - 1, 0));
+    end
+    wait_passes_done();
+    $display("count carry: %0d rows of each of %0d keys, %0d group records checked", COUNT_CARRY_ROWS, keys.size(),
+             total_groups_checked);
+    check_idle("after the COUNT pass");
+  endtask
+
+  // ==========================================================================
   // Test: random mixed traffic
   // ==========================================================================
 
@@ -2894,11 +3044,13 @@ module huqin_hag_tb;
 
   // Each test has its own process, which keeps each generated coroutine small
   bit    bench_ready = 1'b0;
-  string known_tests[12] = '{"workload", "same_key", "uniform", "spill", "flush_backpressure", "passes",
-                             "restream", "apb", "core_reset", "apb_reset", "both_resets", "random"};
+  string known_tests[13] = '{"workload", "same_key", "uniform", "spill", "flush_backpressure", "passes",
+                             "restream", "apb", "core_reset", "apb_reset", "both_resets", "random", "count_carry"};
 
   function automatic void end_test();
     $display("walk: s_axis_tready rose at most %0d clk edges after rst_n release", walk_cycles_max);
+    $display("reset to ready: %0d assertions of rst_n judged, %0d with s_axis and %0d with m_axis in mid-transfer, %0d with both (at clk cycle phases%s), outputs low at most %0.3f ns after the fall",
+             gate_resets, gate_mid_input, gate_mid_output, gate_mid_both, gate_phases, gate_delay_max);
     finish_run();
   endfunction
 
@@ -2930,5 +3082,6 @@ module huqin_hag_tb;
   initial begin wait (bench_ready); if (test_name == "apb_reset")          begin test_apb_reset();          end_test(); end end
   initial begin wait (bench_ready); if (test_name == "both_resets")        begin test_both_resets();        end_test(); end end
   initial begin wait (bench_ready); if (test_name == "random")             begin test_random();             end_test(); end end
+  initial begin wait (bench_ready); if (test_name == "count_carry")        begin test_count_carry();        end_test(); end end
 
 endmodule
