@@ -571,6 +571,118 @@ abstract blocks M1 to M5 whole, and on M6 it holds only the supply straps as
 pin shapes, so the top routes on M6 between them. M8 and M9 carry power only. The
 stream wires over banks 0 and 1 take 1,178 of the 4,404 M7 tracks there.
 
+
+7.6 Outline bound of the top
+----------------------------
+
+Two partition dies side by side and the 9 um channel between them (8.95 um
+on the track grid) need 290.9 um of core width. With the 2.16 um core
+margin the smallest 3:2 die is then 295.2 x 196.8 um (58,100 um²), its core
+is 290.9 x 192.5 um, and the strip between the partition rows is 51.5 um
+tall (53.0 um when the outline is drawn round the partitions alone). The
+flat area of 29,114 um² (top run 17) fills that core to 52.0%, so the
+partitions set the outline at the specification's 52% point, and no smaller
+3:2 outline holds them.
+
+That strip is too low for the traffic between its west and east halves.
+Its horizontal supply is given below. The reserve is the global router's
+layer adjustment, and the supply takes off the M1 and M2 rails and the
+top's M6 straps. The figures after reserve come from the router's resource
+totals over the area where each layer is free, and M6's share over the
+partitions is estimated.
+
+=====  ========  =============  ========  ==========================
+Layer  Pitch um  Tracks per um  Reserve   Tracks per um after both
+=====  ========  =============  ========  ==========================
+M2     0.039     25.6           30%       about 15
+M4     0.048     20.8           20%       about 16
+M6     0.064     15.6           20%       10 to 11
+All                                       about 41
+=====  ========  =============  ========  ==========================
+
+The demand is the number of wires that cross the strip's densest west-east
+cut, just west of the partition channel, counted from the global-route
+guides as gcell edges crossed on M2, M4 and M6. It is about 2,600 wires
+(2,604 in top run 17 with an 84.2 um strip, 2,591 and 2,604 in the outline
+trials with a 76.4 um strip and the bloom SRAMs beside the partitions or at
+the strip's ends). It is set by the logic between the strip's halves and
+changes neither with the strip's height nor with the SRAMs' position. The
+table below sets it against the supply of each strip that was built.
+
+==========  =====================  ======  =====  ==============================
+Strip um    Runs                   Supply  Use    Global route
+==========  =====================  ======  =====  ==============================
+48          top 11 and 12          1,970   132%   overflow
+51.5        smallest 3:2 outline   2,110   123%   not built
+68          top 13 to 15           2,790   93%    no overflow only by detours,
+                                                  setup -447 ps (run 15)
+76.4        outline trials A, B    3,130   83%    no overflow after 6 to 11
+                                                  rounds, setup -52 and -72 ps
+84.2        top 16 and 17          3,450   75%    straight, setup -45 ps
+==========  =====================  ======  =====  ==============================
+
+Runs 11 and 12 met the 48 um strip with the four bloom SRAMs of banks 0 and
+2 side by side in its middle. Only 14 um of rows were left above and below
+the SRAMs there, about 920 tracks with M6 over the SRAMs, so the cut at the
+SRAMs was asked for about 2.8 times its supply (on run 17's demand). Run
+12's global route ended its first three rounds with 41,731 tracks of
+overflow, 95% of it between x = 80 and 160 um. Run 11 also had no M6 over
+the partitions and overflowed by 157,224.
+
+A route whose setup on global-route parasitics matches top run 16 keeps the
+cut at about 75% of its supply. The strip must then be at least 2,600 /
+(0.75 x 41) = 84.5 um tall, which gives the 344.7 x 229.8 um die
+(79,191 um², 38%). The 52% outline would hold such a route only if the cut
+carried at most 0.75 x 41 x 51.5 = 1,580 wires, about 61% of the present
+demand, and that needs a change of the logic between the strip's halves,
+not of the floorplan.
+
+7.7 Outline bound of the partition
+----------------------------------
+
+Each SRAM has 210 signal pins on its pin edge, and its 64 write-mask pins
+share one net. A pair of one type shares the read and write addresses, the
+write data, the read enable and the clock, and its channel carries the nets
+of both pin edges. The counts on the synthesized netlist of bank run 13 are
+given below. After the routed ECO a channel carries 218 to 262 nets,
+because repair buffers split the shared nets.
+
+=======  ===============  ================  ================
+Pair     Nets per SRAM    Shared in a pair  Nets per channel
+=======  ===============  ================  ================
+Key      146              81                211
+SUM      146              81                211
+COUNT    142              77                207
+=======  ===============  ================  ================
+
+The channel's vertical layers are M3 (0.036 um pitch, 27.8 tracks per um)
+and M5 (0.048 um pitch, 20.8 tracks per um). A VDD and VSS pair of M5
+straps (0.12 um each, 0.072 um apart) takes 7 tracks, so the pairs every
+2.7 um leave M5 18.2 tracks per um. The router holds back 25% of M3 and
+20% of M5, so a channel w um wide offers U(w) = 0.75 x 27.8 w + 0.8 x
+18.2 w = 35.4 w tracks at its mouth. U(w) reaches the 211 nets of a key or
+SUM channel at w = 5.96 um, which is the flow's 6.0 um minimum. The two
+strap copies in each channel (section 8) stand only over the upper half of
+the SRAM row, where about half of the channel's nets are left, because at
+full length they would take 14 tracks at the mouth and leave 203 for 211
+nets (bank run 14's global route overflowed there).
+
+The row is 6 x (2 x 8.36 + w) um long. The core is twice its height plus
+4.32 um wide, in whole rows of 0.27 um, and the die adds the 2.16 um margin
+on each side. At about 10,800 cells (10,797 cells and 1,652.8 um² at the
+floorplan of bank run 13) and 3,928.6 um² of SRAMs and halos, the smallest
+2:1 outline is the following.
+
+=======  =========  ===============  ===============  ==========  ===========
+Channel  Row um     Core um          Die um           Area um²    Utilization
+=======  =========  ===============  ===============  ==========  ===========
+6.0      136.32     136.62 x 66.15   140.94 x 70.47   9,932       32.4%
+=======  =========  ===============  ===============  ==========  ===========
+
+The row, and not the cells, sets the partition's outline. At 140.94 x
+70.47 um the 53% target needs 2,708 um² of cells, about 17,700 cells at the
+measured 0.153 um² a cell, against the 10,800 that the function needs.
+
 8. Power and IR drop
 ====================
 

@@ -13,7 +13,10 @@ set aspect_ratio   1.5
 # overflowed at the bloom SRAMs in the middle of it (top runs 11 and 12).
 # At 44% the 68 um strip routed only round its full horizontal layers
 # (top run 15: 940 mm of wire, -447 ps on global-route parasitics); at
-# 38% the 84 um strip routed straight (top run 16: 829 mm, -45 ps).
+# 38% the 84 um strip routed straight (top run 16: 829 mm, -45 ps). At
+# 41% the 76 um strip routed without overflow, but setup on global-route
+# parasitics fell to -52 ps with the bloom SRAMs in the strip and to -72 ps
+# with them beside the partitions (outline trials B and A).
 set target_util    0.38
 set sram_halo      1.080
 set max_channel    12.000
