@@ -662,7 +662,7 @@ straps (0.12 um each, 0.072 um apart) takes 7 tracks, so the pairs every
 20% of M5, so a channel w um wide offers U(w) = 0.75 x 27.8 w + 0.8 x
 18.2 w = 35.4 w tracks at its mouth. U(w) reaches the 211 nets of a key or
 SUM channel at w = 5.96 um, which is the flow's 6.0 um minimum. The two
-strap copies in each channel (section 8) stand only over the upper half of
+strap copies in each channel (section 8.2) stand only over the upper half of
 the SRAM row, where about half of the channel's nets are left, because at
 full length they would take 14 tracks at the mouth and leave 203 for 211
 nets (bank run 14's global route overflowed there).
@@ -687,25 +687,127 @@ measured 0.153 um² a cell, against the 10,800 that the function needs.
 ====================
 
 VDD and VSS form one domain. The static IR-drop limit of 3% per rail is
-split between the levels, because the drops add. The split below follows the
-current that each level carries. Figures rest on 0.8 mW per SRAM and an
-estimate of about 8 mW for a partition's standard cells at the workload's
-activity, so they are estimates.
+split between the levels, because the drops add, as 0.5% in each partition
+(3.5 mV at 0.7 V, fed at its M6 pins) and 2.5% at the top (17.5 mV, fed at
+bumps on M9). The plan estimated a partition at about 25 mA, 0.8 mW for
+each SRAM and about 8 mW of cells. Sign-off's power figures below replace
+that estimate.
 
-=========  ======  ========  ============  ==========================================
-Level      Share   At 0.7 V  Current       Expected drop
-=========  ======  ========  ============  ==========================================
-Partition  0.5%    3.5 mV    about 25 mA   about 2 mV, fed at its M6 pins
-Top        2.5%    17.5 mV   about 120 mA  measured at sign-off, fed at bumps on M9
-=========  ======  ========  ============  ==========================================
+8.1 Power at the workload
+-------------------------
 
-A partition draws 9.6 mW in its SRAMs and about 8 mW in its cells, which is
-about 25 mA. The top carries the four partitions, its eight bloom SRAMs
-(9 mA) and its own cells, about 120 mA, through the M8 and M9 mesh and the via
-stacks to each partition's M6 pins. The partition's grid uses M1 and M2 rails
-and M5 straps over the SRAMs' M4 power pins. The partition's share covers its
-expected 2 mV with room to spare, and the rest goes to the top, which carries
-about five times the current of one partition.
+Power is taken by sign-off on the routed netlist with the activity of the
+bench's workload test (seed 1, the whole 15,220 ns run at 1.0 GHz), in
+function mode at TT with extracted parasitics. Glitches are not counted.
+Each SRAM counts with its typical Liberty power at that activity, 5.5 mW,
+to which sign-off adds the specification's 0.8 mW per SRAM. These figures
+rest on the typical-only SRAM view and are estimates. The parts are given
+below (partition: bank run 13, top: top run 17).
+
+===================  ===================  ============================
+Part                 Partition            Top
+===================  ===================  ============================
+Clock network        1.57 mW              8.35 mW
+Sequential           1.90 mW              10.45 mW
+Combinational        2.31 mW              9.32 mW
+SRAMs                75.86 mW (12)        50.49 mW (8 bloom SRAMs)
+Partitions                                326.53 mW (4 x 81.63 mW)
+Total                81.63 mW             405.13 mW
+===================  ===================  ============================
+
+The cells draw 5.8 mW, close to the plan's estimate, and the SRAMs' own
+Liberty power sets the partition at 81.6 mW. The currents at 0.7 V are
+given below. Each rail carries the same current.
+
+==============================  ================
+Load                            Current a rail
+==============================  ================
+Partition, in all               116.6 mA
+Partition, SRAMs                108.4 mA
+Partition, cells                8.3 mA
+Top, bloom SRAMs                72.1 mA
+Top, own cells                  40.2 mA
+Top grid, in all                578.8 mA
+Bump, mean of 48 a rail         12.1 mA
+==============================  ================
+
+8.2 Partition grid
+------------------
+
+The partition's grid has M1 and M2 rails, M5 straps every 2.7 um, M5 straps
+over the SRAMs' M4 supply pins every 2.16 um, and M6 straps every 2.7 um
+that are its power pins. The core grid's M5 straps stop at the SRAM row, so
+the rows in a pin channel are fed only by the one or two M5 pairs that fall
+inside it. The SRAM clock buffers stand in the channels' top rows, and there
+one pair gave 0.64% of drop (bank run 13). Each channel's first pair is
+therefore copied twice, with its via stacks, into the channel's free tracks
+over the upper half of the SRAM row, each copy as far from the other pairs as
+the channel allows. The copies stop 16.8 um above the row's bottom edge,
+because the channel's mouth has no tracks to spare (section 7.7).
+
+8.3 Top grid and bumps
+----------------------
+
+The top's share is 17.5 mV a rail. The grid is sized for about 12 mV at
+sign-off, so that about 5 mV remain for the final layout and activity.
+Sign-off feeds each rail at points on the M9 straps under each pad, and it
+joins a partition's supply to the middle of each of its 25 M6 pin straps of
+that rail, so a partition's 116.6 mA enters the top grid on its vertical
+centre line rather than along the straps. The grid is given below, in um,
+with the pitch of one rail's straps. The feed pair stands on each
+partition's vertical centre line.
+
+=======  ==========  =====  =======  =================  ======  =========================================
+Layer    Direction   Width  Spacing  Pitch              Share   Vias to the layer below
+=======  ==========  =====  =======  =================  ======  =========================================
+M9       vertical    2.000  1.000    6.0                33%     V8 at each M8 crossing, cut pitch 0.114
+M8       horizontal  2.000  1.000    6.0                33%     V7 default arrays at each M7 crossing
+M7       vertical    0.544  0.128    10.8               5.0%    V6 at each M6 crossing, cut pitch 0.078
+M7 feed  vertical    0.544  0.128    one a partition    0.35%   as M7
+=======  ==========  =====  =======  =================  ======  =========================================
+
+The partition's M6 pin straps are 0.288 um wide, 1.32 ohm a micron. With
+the regular M7 pairs alone, a strap middle lies 3.8 and 7.0 um from a V6
+array (28 cuts, 0.29 ohm), about 3.4 ohm a pin, and 25 pins in parallel
+give 0.14 ohm, or 16 mV at 116.6 mA. A feed pair on each centre line puts a
+V6 array 0.336 um from every middle, 0.73 ohm a pin, which is 3.4 mV when
+the pins share evenly. The pins nearest a bump take up to 11 mA, about
+8 mV. Part of that margin comes from the way sign-off loads a partition on
+its centre line. Spread along the straps, as the partition draws it, the
+current would meet the regular M7 pairs sooner.
+
+M8 and M9 carry power only and take the deck's widest strap, 2.0 um, at its
+wide-metal spacing of 1.0 um. Each rail then covers a third of each layer,
+and at 0.401 ohm a square the mesh is about 1.2 ohm a square in each
+direction. A pad of radius r_p feeding an area of radius r_c drops about
+I R_s / (2 pi) ln(r_c / r_p). A checkerboard of pitch p gives each rail one
+pad per 2p² of die. At p = 30 um over a partition (11.7 uA/um², 21 mA a pad,
+r_c = 23.9 um, r_p = 7 um) this is 4.9 mV, and at 50 um (58 mA,
+r_c = 39.9 um, r_p = 12.5 um) 13 mV. Both are upper bounds for the
+partitions, whose current sign-off brings in under a bump column.
+
+Bumps stand on a 30 um checkerboard, 48 pads a rail, with a column on each
+partition's centre line (the lines are 149.89 um apart, five pitches within
+0.11 um). Pads are 14 um, the largest that keeps the outer columns at 7.27
+and 337.27 um inside the die. The M9 pairs are centred on the columns, so
+that every pad covers two straps of its rail, and each pad is a source at
+seven points 2 um apart along each of those straps. The worst path read by
+sign-off with this grid on the top run 17 layout (the grid rebuilt on a copy
+of its database, signal wiring unchanged) is given below, as an estimate
+until a routed run confirms it.
+
+=================================  ============  ============
+Element                            VDD           VSS
+=================================  ============  ============
+M6 from the strap middle, and V6   7.89 mV       6.90 mV
+M7 and V7                          1.55 mV       1.29 mV
+M8, V8 and M9                      0.94 mV       0.79 mV
+Total                              10.4 mV       8.98 mV
+=================================  ============  ============
+
+The top's own cells read at worst 8.6 mV, 6.1 mV of it in the strip's rails
+below the M5 straps. The regular M7 pairs take 10% of M7 and the feed pairs
+2.4 um of the die's width. The stream pins keep clear of both.
 
 9. Timing budgets
 =================

@@ -38,8 +38,15 @@ set m5_strap_pitch  5.400
 set m6_strap_pitch  5.400
 set m7_strap_width  0.544
 set m7_strap_pitch  10.800
-set m8_strap_width  1.600
-set m8_strap_pitch  21.600
+
+# M8 and M9 mesh and the M7 feed pair on each partition's centre line, sized
+# in the specification's power section
+set mesh_width      2.000
+set mesh_spacing    1.000
+set mesh_pitch      6.000
+set mesh_offset     2.000
+set feed_width      0.544
+set feed_spacing    0.128
 
 # ============================================================================
 # Placement

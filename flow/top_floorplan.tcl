@@ -208,13 +208,20 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # A stream net runs north over a partition on M7 alone, so no pin may sit
-# under one of the top's M7 strap pairs, whose edges are taken from the
-# power grid's settings. A pin that would is moved east past the pair.
+# under one of the top's M7 strap pairs or feed pairs, whose edges are taken
+# from the power grid's settings. A pin that would is moved east past the
+# pair.
 set m7_first [expr {$core_margin + 1.0 - $m7_strap_width / 2.0}]
 set m7_pair  [expr {2.0 * $m7_strap_width + 0.128}]
 set m7_keep  0.080
+set feed_pairs {}
+foreach bank $banks {
+  lappend feed_pairs [expr {([[$bank getBBox] xMin] + [[$bank getBBox] xMax]) / 2000.0}]
+}
+set feed_pairs [lsort -real -unique $feed_pairs]
+set feed_half  [expr {$feed_width + $feed_spacing / 2.0 + $m7_keep}]
 proc stream_slot {x} {
-  global m7_first m7_pair m7_keep m7_strap_pitch
+  global m7_first m7_pair m7_keep m7_strap_pitch feed_pairs feed_half
   set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
   set offset [expr {fmod($x - $m7_first + $m7_keep, $m7_strap_pitch)}]
   if {$offset < 0.0} {
@@ -223,6 +230,12 @@ proc stream_slot {x} {
   if {$offset < $m7_pair + 2.0 * $m7_keep} {
     set x [expr {$x + $m7_pair + 2.0 * $m7_keep - $offset}]
     set x [expr {0.016 + ceil(($x - 0.016) / 0.064 - 1e-6) * 0.064}]
+  }
+  foreach centre $feed_pairs {
+    if {$x > $centre - $feed_half && $x < $centre + $feed_half} {
+      set x [expr {0.016 + ceil(($centre + $feed_half - 0.016) / 0.064 - 1e-6) * 0.064}]
+      return [stream_slot $x]
+    }
   }
   return $x
 }
