@@ -67,6 +67,13 @@ set place_density 0.55
 # ended: the top has none
 set clock_ndr none
 
+# Smaller leaf clusters and no BUFx8 at the leaves. At top run 17 two leaf
+# nets broke the 60 ps clock-pin slew at TT: a BUFx12f whose 64.9 um of wire
+# ran round a bloom SRAM column, and a BUFx8 with 24 loads on 124.6 um.
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     12
+set clock_cluster_diameter 20
+
 # Less hold margin than the bank's, since the routed ECO repairs hold again
 set gate_balance_rounds 6
 set scan_reorder        1
@@ -76,6 +83,8 @@ set hold_margin         8
 # Routed ECO
 # ============================================================================
 
-# Sign-off read setup and hold 13 ps worse than the routed ECO's own
-# extraction at top run 17, so the top aims further past zero
+# Sign-off read setup and hold 13 ps worse than the routed ECO's session at
+# top run 17 on the same parasitics, because the ECO's second round timed
+# its new nets on placement estimates and the port budgets were set before
+# the SPEF was read, so the top aims further past zero
 set eco_margin 10
