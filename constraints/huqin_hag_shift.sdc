@@ -100,9 +100,13 @@ set_output_delay {*}$apb_outside  -min 0    $apb_scan_out
 # Resets
 # ============================================================================
 
-# Each reset is asserted asynchronously and released through hag_reset_sync
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$apb_outside  0 [get_ports apb_rst_n]
+# Each reset is asserted asynchronously and released through hag_reset_sync.
+# Its bounds count from the pin's own edge, so the input delay takes the
+# clock edge itself rather than the registers' mean clock arrival, which
+# would add the tree's 500 ps to the 1 ns from rst_n to the stream ports
+# (top run 18 after the tree).
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
 
 # The streams carry no transfer in shift mode, and the tester holds rst_n for
 # many shift cycles, so its assertion must reach s_axis_tready and
