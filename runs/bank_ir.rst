@@ -78,3 +78,30 @@ Two copies over the upper half, spread (run 15)      0.28%      0.24%      no ov
 ===================================================  =========  =========  ==================
 
 The routed figures of bank run 15 are in section 5.
+
+5. Bank run 15
+==============
+
+Bank run 15 (``make bank-views FLOW_THREADS=6`` on commit 477a55a) was
+routed with the strap copies, and its global route had no overflow. The whole sign-off
+run (``signoff run signoff/hag_bank.toml -j 4``) passes the ir check::
+
+    Worstcase IR drop: 1.98e-03 V
+    Percentage drop  : 0.28 %        (VDD)
+    Worstcase IR drop: 1.68e-03 V
+    Percentage drop  : 0.24 %        (VSS)
+
+The worst node is still a clock buffer in a channel's top row
+(``clkbuf_macro_6``, 0.698016 V), so that is where any further margin
+would come from. The same run misses setup by 0.39 ps on one endpoint of
+the bypass loop, which is listed in ``signoff/pending`` and is not related
+to the grid.
+
+The figures before and after are listed below.
+
+===========  ==============  ==============
+Rail         Bank run 13     Bank run 15
+===========  ==============  ==============
+VDD          4.51 mV, 0.64%  1.98 mV, 0.28%
+VSS          4.77 mV, 0.68%  1.68 mV, 0.24%
+===========  ==============  ==============

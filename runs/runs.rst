@@ -53,6 +53,10 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 16   3a61203             top       GR         -44.6             -0.41        -18.2       0         n/m  n/m       n/m     38%: routes straight
 13   f621949, 6 threads  hag_bank  GDS        +3.2              0            +5.2        0         0    2,062     n/m     SIGNOFF OPEN: IR drop only
 17   f621949             top       GDS        -8.3              -0.047       -7.3        0         0    7,876     49,710  routes; IR drop 11.9%
+14   bb2a48c, 6 threads  hag_bank  route      n/m               n/m          n/m         24        n/m  n/m       n/m     full-length channel straps
+A    1dd535c, see text   top       GR         -71.6             -1.86        -43.0       0         n/m  n/m       n/m     side SRAM columns: no gain
+B    1dd535c, see text   top       GR         -52.1             -1.18        -7.1        0         n/m  n/m       n/m     76 um strip: setup worse
+15   477a55a, 6 threads  hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -71,6 +75,11 @@ the area is the standard-cell area of the level's own cells. Overflow is the rou
 tracks. Bank run 11 was built in a folder of its own at 6 threads, and the
 top stays on bank run 10. Their records are in ``top_route.rst`` and
 ``clock_tree.rst``.
+
+Bank run 14 stopped in global route (overflow at the pin channels' mouths)
+and bank run 15 is its fix. Their record is ``bank_ir.rst``. Outline trials
+A and B are top global routes on a 40.8% outline, with bank run 13's views,
+in a checkout of their own at 5 threads (``top_outline.rst``).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced
