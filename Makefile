@@ -122,3 +122,4 @@ include flow/flow.mk
 include flow/kit.mk
 include flow/handoff.mk
 include tests/bench.mk
+include flow/eco.mk

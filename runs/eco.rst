@@ -13,9 +13,9 @@ The kit update bans every SLVT sequential cell, every full adder and every
 majority cell, and raises wire capacitance per unit length by 10% on M2 and
 M3 and by 5% on M4 and M5 (specification section 10). The ECO scripts
 (``eco/hag_bank_eco.tcl`` with ``eco/eco_common.tcl``) were run through
-``make eco-bank-round1`` and the following targets of ``flow/eco.mk`` with
-2 threads, the frozen input pointed at the copy (``ECO_FROZEN_BANK``) and
-the output in a scratch folder (``ECO_ROOT``).
+``make eco-bank-round1`` of ``flow/eco.mk`` with 2 threads, the frozen input
+pointed at the copy (``ECO_FROZEN_BANK``) and the output in a scratch folder
+(``ECO_ROOT``).
 
 The kit-update copies and the banned-cell checks were not yet in the
 repository, so scratch stand-ins took their place. The stand-in rules scale
@@ -58,33 +58,108 @@ The same check stops the ECO on a recipe with a plain sum in place of SN
 2. Timing of the frozen bank on the updated rules
 =================================================
 
-The frozen database extracted with the stand-in rules and timed in the ECO
-session reads 17.5 ps of setup worse at SS than bank run 13's sign-off on
-the kit's rules. The ECO session times the func SDC as read (func) and with
-the test pins free (free), as the frozen flow's ECO does::
+The frozen database was timed on the stand-in rules twice: in the ECO
+session (func SDC as read, and with the test pins free as the frozen flow's
+ECO repairs them), and by ``signoff run signoff/hag_bank_eco.toml --only
+timing,routing -j 2`` with the frozen copy named as the ECO result through
+``-D``. Both read the same worst setup slack::
 
     before func SS setup wns     -14.3 tns      -74.8
-    before func FF hold  wns       4.9 tns        0.0
     before free SS setup wns     -73.5 tns     -280.6
+    FAIL  slack        35 of 36 items passed, 141 s
+        fail setup/func/SS: -0.014283 ns (at least 0), c2_bypass$_SDFF_PN0_/QN to g_way[3].u_sum_sram.u_array/wdata_in[55]; 7 of 5704 endpoints miss, by 0.06797 ns in all
+
+The same run passed routing (7 of 7 items, among them the check that the
+database's layers, vias and cells are those of the configuration's
+platform LEF), parasitics, electrical, corners, clocks, sdc, constrained and
+exceptions. The table below compares it with bank run 13's sign-off on the
+kit's rules. The ECO column stays empty because the trial did not reach a
+routed result (section 3).
+
+=============================  ====================  ====================  ==========
+Figure                         Run 13, kit rules     Run 13, update rules  After ECO
+=============================  ====================  ====================  ==========
+Setup slack, func, SS          +3.2 ps               -14.3 ps (7 ends)     not reached
+Setup slack, func, TT          +157.2 ps             +148.6 ps             not reached
+Setup slack, func, FF          +237.4 ps             +230.3 ps             not reached
+Hold slack, func, SS           +22.5 ps              +22.4 ps              not reached
+Hold slack, func, FF           +5.2 ps               +5.8 ps               not reached
+Slew and capacitance misses    0                     0                     not reached
+Wire capacitance               20.25 pF              21.84 pF              not reached
+Wire length M2                 22,107 um             22,107 um             not reached
+Wire length M3                 44,606 um             44,606 um             not reached
+Wire length M4                 36,106 um             36,106 um             not reached
+Wire length M5                 11,137 um             11,137 um             not reached
+=============================  ====================  ====================  ==========
+
+The update adds 7.9% of wire capacitance and costs 17.5 ps of setup at SS.
+Specification section 10 asks the frozen design for 40 ps of setup margin
+at SS on the paths it names, and bank run 13 kept 3.2 ps. The worst path
+runs from ``c2_bypass`` to an SRAM write-data pin.
 
 3. Round 1
 ==========
 
-After the 108 replacements, repair_design found 5 slew misses and put in 7
-buffers. Setup repair resized 48 cells (23 larger, 25 of another flavor)
-and swapped pins on 4, and hold repair added one buffer. Detailed placement
-moved 128 cells by at most 6.6 um: the 108 new AO222x2, the 8 new buffers
-and the 12 start cells that grew. Start cells that kept their width were
-locked.
+Round 1 replaced the 108 majority cells, then repaired on the frozen
+database's parasitics (the new nets on wire-load estimates). Figures from
+its log::
 
-The incremental route of round 1 stopped in its third pass with DRT-1231 on
-a pin that no edit touched, first with the router's default access points
-and again after the cells that grew were left in place::
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+    [INFO RSZ-0051] Resized 48 instances: 23 up, 0 up match, 0 down, 25 VT
+    [INFO RSZ-0043] Swapped pins on 4 instances.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
 
-    [INFO DRT-0199]   Number of violations = 2391.
-    [INFO DRT-0199]   Number of violations = 261.
+Setup repair ended at +7.9 ps on that estimate. The round's cell changes
+are given in the table below. The 12 start cells that grew were moved by
+detailed placement, and start cells that kept their width were locked, so
+[frozen] placement would name those 12 besides the 108 replaced cells.
+
+==========================  ======
+Change                      Cells
+==========================  ======
+Removed (replaced)          108
+Added (AO222x2)             108
+Added (buffers)             8
+Resized, larger             23
+Resized, other flavor       25
+Moved (new or grown)        128
+==========================  ======
+
+The incremental route of round 1 stopped in its third pass, on a pin that
+no edit touched, in each of three runs: with the router's default access
+points before and after same-width cells were locked, and with at least 5
+access points a pin::
+
+    [INFO DRT-0199]   Number of violations = 2375.
+    [INFO DRT-0199]   Number of violations = 298.
     [ERROR DRT-1231] Pin c2_bloom\[7\]$_DFF_P_/D does not have access point
 
-The router raises it when none of a pin's access points lies in a worker's
-box although the pin does, so the ECO's route now asks for at least 5
-access points a pin, and 8 on a second attempt.
+The router raises DRT-1231 when none of a pin's access points lies in a
+worker's box although the pin does. The flop, its D net and its neighbours
+are at the places of bank run 13, so the cause lies either in the frozen
+database after fill or in the rerouted set, which the SRAM rule widens when
+an edit touches an SRAM pin net. The round's count of rerouted nets was
+lost with the error, since the report was not flushed before the route (it
+is now). A fourth run, with at least 8
+access points a pin, was stopped at the time limit before its third pass.
+Each run took 35 to 45 minutes to reach the error at 2 threads.
+
+4. Not reached or not checked
+=============================
+
+Round 2, fill, the final database, its extraction, the GDS and the ECO's
+own checks (banned cells in the final netlist, SRAM positions and pins)
+were not reached. No sign-off run was made on an ECO result, so the
+[frozen] check and its list of replaced cells, DRC, LVS, equivalence, power
+and drop of the ECO are not checked. The top's ECO and the bank's ECO views
+were not run. The stand-in rules and banned list are not the project's kit
+update, so the figures of section 2 must be taken again on its copies.
+
+A next run should first route the frozen database incrementally with no
+edit but the removed fill, which separates the two causes above.
+
+The scripts changed after the trial in ways that leave the bank's steps
+as run: the route's second attempt with more access points was taken out,
+since it did not help at 5, and the top now applies the frozen flow's own
+repair step of the top after its repair.
