@@ -1,13 +1,15 @@
 .. ===========================================================================
-.. eco.rst : kit-update ECO trial on bank run 13
+.. eco.rst : kit-update ECO of the bank, trial and first run
 .. ===========================================================================
 
-==========================================
-Run record: kit-update ECO trial on bank
-==========================================
+===================================
+Run record: kit-update ECO of bank
+===================================
 
-**This is a trial on a copy of bank run 13's routed database. It is not the
-signed-off database, and no figure below is a sign-off figure of the ECO.**
+Sections 1 to 4 record a trial on a copy of bank run 13's routed database,
+with stand-ins for the kit-update copies. Section 5 records the first ECO
+run on bank run 15, the bank's best routed database, with the project's own
+kit-update copies and its sign-off run. Neither database is signed off.
 
 The kit update bans every SLVT sequential cell, every full adder and every
 majority cell, and raises wire capacitance per unit length by 10% on M2 and
@@ -163,3 +165,64 @@ The scripts changed after the trial in ways that leave the bank's steps
 as run: the route's second attempt with more access points was taken out,
 since it did not help at 5, and the top now applies the frozen flow's own
 repair step of the top after its repair.
+
+5. ECO of bank run 15
+=====================
+
+``make eco-bank FLOW_THREADS=6`` (commit c38c4c4) ran both rounds on bank
+run 15's routed database with the copies of ``make kit-update`` and the 58
+banned masters of ``make banned-list``. Every signal net was routed again
+from the global route's guides, after the trial's DRT-1231 stops, and both
+detailed routes ended with no violation. ``signoff run
+signoff/hag_bank_eco.toml -j 3`` then ran every group.
+
+The database held 108 MAJx2 cells (51 SLVT, 49 RVT, 8 LVT) and no SLVT
+sequential cell or full adder. Each was rebuilt as an AO222x2 at its place
+with the recipe that the truth-table check passes. The figures before and
+after are listed below. "Before" is bank run 15 as frozen, timed on the
+updated rules in the ECO's first session. "After" is sign-off on the ECO's
+result.
+
+==========================  ==================  ==================
+Figure                      Before              After
+==========================  ==================  ==================
+Banned cells                108 MAJx2           0
+Cells added                                     119
+Cells removed                                   108
+Cells resized                                   38
+Setup at SS, func           -18.0 ps, TNS -57   -32.7 ps, 7 endpoints
+Hold at FF, func            +3.7 ps             +5.4 ps
+Hold at SS, func            +21.4 ps            +23.7 ps
+Slew violations at SS       0                   0
+Static IR drop (worst)      0.28%               0.28%
+Wire length, M2 um          21,883              23,013
+Wire length, M3 um          44,860              44,884
+Wire length, M4 um          36,240              35,368
+Wire length, M5 um          10,757              10,988
+==========================  ==================  ==================
+
+The "before" wire lengths are sign-off's on bank run 15. The second round
+began at -8.4 ps in its own session and the reroute of every net left
+-32.7 ps, so the round's repair does not survive the reroute. Sign-off's
+lines::
+
+    FAIL  frozen       5 of 6 items passed
+        fail placement: 9 changes: _09853_ (was 103.356 28.62 R0, is 103.302 28.62 R0), ...
+    FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.032687 ns (at least 0), c2_read_select[1]$_SDFF_PN0_/QN to
+             g_way[3].u_sum_sram.u_array/wdata_in[60]; 7 of 5704 endpoints miss
+
+Bench, gate-level simulation, coverage, mutants, equivalence, LVS, DRC (36
+of 120 windows), routing, crossings, clocks, electrical and ir pass. The
+[frozen] check finds 9 cells moved that are not in its list of replaced
+cells, start cells that grew in the repair and were moved by detailed
+placement. The ECO's own SRAM check fails on 5 of the 12 SRAMs, whose
+write-data pins now sit on nets of the repair's buffers::
+
+    FAIL sram g_way\[3\].u_sum_sram.u_array 3 pins on other nets (wdata_in[28] ...
+    FAIL check_sram_match: 5 of 12 SRAMs differ
+
+The ECO must therefore keep its buffers off the SRAMs' pin nets, and its
+repair must hold its slack through the reroute. The top's ECO, the bank's
+ECO views and the ECO's hand-off half were not run.
+

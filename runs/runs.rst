@@ -57,6 +57,7 @@ A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m
 A    1dd535c, see text   top       GR         -71.6             -1.86        -43.0       0         n/m  n/m       n/m     side SRAM columns: no gain
 B    1dd535c, see text   top       GR         -52.1             -1.18        -7.1        0         n/m  n/m       n/m     76 um strip: setup worse
 15   477a55a, 6 threads  hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
+18   e1a1eb2, 68efed6    top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -80,6 +81,13 @@ Bank run 14 stopped in global route (overflow at the pin channels' mouths)
 and bank run 15 is its fix. Their record is ``bank_ir.rst``. Outline trials
 A and B are top global routes on a 40.8% outline, with bank run 13's views,
 in a checkout of their own at 5 threads (``top_outline.rst``).
+
+Top run 18 (``make top-views FLOW_THREADS=8`` on bank run 15's views) ran
+its stages to detailed route on commit e1a1eb2 and its routed ECO and
+final stage on commit 68efed6, whose reset input delays it and sign-off
+read. Its figures are from signoff run (every group but drc), setup at SS
+and hold at FF in function mode. Its record is in ``top_timing.rst`` and
+``top_ir.rst``.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

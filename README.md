@@ -10,19 +10,27 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 17 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 18 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (`make pictures`).
 
-The design is **not signed off**. Both levels are routed to GDS from one
-checkout. The bank's whole sign-off run ends SIGNOFF OPEN, with static IR
-drop its only miss. The top's sign-off runs leave open 8 ps of setup and
-7 ps of hold, 156 slew pins, a reset-to-ready path in shift mode and 11.9% IR
-drop, and its outline is at 38% against the specification's 52% (see the
-table). Open misses stand in `signoff/pending`.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels are routed to GDS from one checkout: bank run 15 (commit 477a55a)
+and top run 18 on its views (commit e1a1eb2, with the reset input delays of
+commit 68efed6 read by its routed ECO and by sign-off). The bank misses setup
+by 0.39 ps on one endpoint. The top now meets its IR-drop share (1.49%
+against 2.5%), its reset-to-port bound in both modes and its exception
+checks, and leaves open setup, hold, the output budget of `m_axis_tkeep`,
+28 slew pins, clock-pin slew and port-register skew. Neither outline meets
+the specification's starting utilization or die-area goal; the
+specification derives the bound that limits each. The kit-update ECO has
+been run on the bank only. Every open item stands in `signoff/pending`
+with its figure and cause.
 
-RTL freeze is declared at commit f621949. Its RTL is the RTL of bank run 13
-and top run 17, and from here on an RTL change needs a reason from a report,
-a review or a failing test. The outlines at the freeze are given below.
+RTL freeze was declared at commit f621949. Since then the RTL has changed
+once, for a reason from a sign-off report: the exceptions check found that
+the 1 ns bound from `rst_n` to the stream ports matched no path, so
+`s_axis_tready`, `m_axis_tvalid` and `apb_pready` are now gated by the reset
+pins themselves (commit f06d061). The outlines are unchanged.
 
 | Level | Die width um | Die height um | Die area um2 | Starting utilization |
 |---|---|---|---|---|
@@ -32,41 +40,46 @@ a review or a failing test. The outlines at the freeze are given below.
 ## Status
 
 The table below compares the specification's targets with what has been
-measured. Runs are listed in `runs/runs.rst`, with records of the deciding
-runs beside it. Figures of the bank come from its whole sign-off run on bank
-run 13, and figures of the top from its sign-off runs on top run 17, built on
-bank run 13's views (every group but drc in one run, drc in another, and ir
-again after the bump sources were regenerated). Both runs were made on commit f621949. Paths that touch
-an SRAM rest on its typical-only timing view, so they are estimates.
+measured. The frozen design's figures come from the whole sign-off run on
+bank run 15 and from the sign-off runs on top run 18 (every group but drc
+in one run, drc in another). The ECO column gives the kit-update ECO of
+bank run 15 (`make eco-bank`, then `signoff run signoff/hag_bank_eco.toml`);
+the top's ECO has not been run. Runs are listed in `runs/runs.rst`, with
+records of the deciding runs beside it. Paths that touch an SRAM, and every
+power and IR figure, rest on the SRAM's typical-only view, so they are
+estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Frozen design | ECO (bank) |
 |---|---|---|---|
-| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 | bench `workload` |
-| Rows per 1,000 cycles, one key | at least 990 | 1,000 | bench `same_key` |
-| Rows per 1,000 cycles, uniform keys | recorded | 3,527 | bench `uniform` |
-| Bench, gate-level simulation, coverage, mutants, both levels | pass | pass (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top) | `signoff run`, bank run 13, top run 17 |
-| Bank setup at SS, routed, func and shift | 0 ps or better | +3.2 ps | bank run 13 |
-| Bank hold at FF, routed | 0 ps or better | +5.2 ps | bank run 13 |
-| Bank slew, capacitance, fanout | Liberty and SDC limits | pass | bank run 13 |
-| Bank DRC, LVS, equivalence, crossings, routing | pass | pass (DRC on 36 of 120 windows) | bank run 13 |
-| Bank static IR drop per rail | at most 0.5% | **0.64% VDD, 0.68% VSS (open)** | bank run 13 |
-| Bank starting utilization | 53% | **32.4% (open)** | bank run 13 |
-| SLVT share of cells, routed | at most 28% | 10.8% bank, 13.6% top | bank run 13, top run 17 |
-| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top | `make scan-sim`, bank run 13, top run 17 |
-| Bank flat timing, both modes, SS, TT, FF | no negative slack | pass (setup +3.2 ps at SS, hold +5.2 ps at FF) | `make flat-sta`, bank run 13 |
-| Top starting utilization (flat) | 52% | **37.95% (open)** | top run 17 |
-| Plain channel between partitions | at most 12 um | 9.0 um | top run 17 |
-| Top global route overflow | none | none | top run 17 |
-| Top setup at SS, routed, func | 0 ps or better | **-8.3 ps, 10 endpoints (open)** | top run 17 |
-| Top hold, routed | 0 ps or better | **-7.3 ps at FF, 17 stream inputs (open)** | top run 17 |
-| Top shift-mode output budget, `rst_n` to `s_axis_tready` | 0 ps or better | **-604 ps at SS (open)** | top run 17 |
-| Top slew at SS | at most 320 ps | **156 pins up to 571 ps (open)** | top run 17 |
-| Top clock-pin slew at TT | at most 60 ps | **70.2 ps on 28 pins (open)** | top run 17 |
-| Top static IR drop per rail | at most 2.5% | **11.9% VDD, 10.9% VSS (open)** | top run 17, `signoff run --only ir` |
-| Top LVS, equivalence, crossings, routing | pass | pass | top run 17 |
-| Top DRC | pass | pass (161 of 805 windows) | `signoff run --only drc`, top run 17 |
-| Top flat timing across the hierarchy | no negative slack | **setup -8.3 ps at SS, hold -14.8 ps at SS (open)** | `make flat-sta`, top run 17 |
-| Top core clock skew | recorded | 93.3 ps at SS, 63.3 ps at FF | `make clock-report`, top run 17 |
+| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 (bench `workload`) | same RTL |
+| Rows per 1,000 cycles, one key | at least 990 | 1,000 (bench `same_key`) | same RTL |
+| Rows per 1,000 cycles, uniform keys | recorded | 3,527 (bench `uniform`) | same RTL |
+| Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top) | pass (bench, coverage) |
+| Bank setup at SS, routed | 0 ps or better | **-0.39 ps, 1 endpoint (open)** | **-32.7 ps, 7 endpoints (open)** |
+| Bank hold at FF, routed | 0 ps or better | +3.1 ps | pass |
+| Bank slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
+| Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass (LVS, equivalence, routing) |
+| Bank static IR drop per rail | at most 0.5% | 0.28% VDD, 0.24% VSS | pass |
+| Bank frozen placement but the replaced cells | unchanged | n/a | **9 start cells moved (open)** |
+| Banned cells in the ECO netlist | none | n/a | 0 (108 MAJx2 replaced) |
+| SRAM places and pins as frozen | same | n/a | **5 of 12 SRAMs with repair buffers on pin nets (open)** |
+| Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
+| SLVT share of cells, routed | at most 28% | 10.8% bank, 13.4% top | not measured |
+| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top | not run |
+| Bank flat timing, SS, TT, FF | no negative slack | **setup -0.4 ps at SS (open)**, the rest pass | not run |
+| Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | not run |
+| Plain channel between partitions | at most 12 um | 9.0 um | not run |
+| Top global route overflow | none | none | not run |
+| Top setup at SS, routed, func | 0 ps or better | **-13.8 ps, 6 endpoints (open)** | not run |
+| Top hold, routed | 0 ps or better | **-9.8 ps at FF, 5 scan-input endpoints (open)**; stream inputs pass | not run |
+| Top output budgets | 0 ps or better | **-66.9 ps at SS on `m_axis_tkeep` (open)** | not run |
+| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | not run |
+| Top slew at SS | at most 320 ps | **28 pins up to 358 ps (open)** | not run |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | **111.1 ps on 5 pins; skew 77.8 ps at SS (open)** | not run |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS | not run |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | pass | not run |
+| Top DRC | pass | see `runs/signoff.csv` | not run |
+| Top flat timing across the hierarchy | no negative slack | see `signoff/pending` (`flat_sta_huqin_hag`) | not run |
 
 ## Use
 
@@ -91,6 +104,11 @@ command, which is the project's sign-off.
 | `make flat-sta`, `make clock-report` | Flat timing across the hierarchy, and clock insertion delay and skew, in OpenSTA |
 | `make scan-sim-case`, `make flat-sta-case`, `make clock-report-case` | Each own check seen failing on its case in `tests/cases` |
 | `make early-bank`, `make early-top` | `signoff run --early` on each level |
+| `make bench-count-carry`, `make bench-cases` | The COUNT carry run outside the sign-off bench, and the bench's own checks each seen failing on its case |
+| `make kit-update`, `make banned-list` | Updated copies of the extraction rules, technology LEF and layer estimate, and the banned masters, under `build/kit_update` |
+| `make kit-check-case`, `make banned-check-case`, `make sram-check-case` | The ECO's own checks seen failing on their cases |
+| `make eco-bank`, `make eco-top`, `make eco-signoff` | The kit-update ECO of each level on its frozen routed database, and its sign-off |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC and pin orders of both levels, before and after the ECO |
 
 `make test` ends with a line `ci: N passed, N failed`. Build products go to
 `build/`, and a stage reruns when the content of its inputs changes.
@@ -123,9 +141,10 @@ the set.
 | `tests/` | Model tests, four-state run, scan shift simulation, test cases |
 | `model/` | Python reference model (`python3 -m model` prints the rank and queue tables) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the stream pin order |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the stream pin order, and the make rules of the kit update and hand-off |
+| `eco/` | Kit-update ECO scripts of both levels |
 | `scripts/` | Floorplan and scan target check, flat timing, clock report, bump sources, CI driver |
-| `signoff/` | Sign-off configurations and the specification's locked limits |
+| `signoff/` | Sign-off configurations of both levels and their ECOs, and the specification's locked limits |
 | `designs/` | Design descriptions of both levels for sign-off |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Run table and records of deciding runs |
