@@ -2,9 +2,10 @@
 # Makefile : build, test and sign-off entry points
 # ============================================================================
 
-SHELL   := /bin/bash
-PYTHON  ?= python3
-SIGNOFF ?= signoff
+SHELL         := /bin/bash
+PYTHON        ?= python3
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
 
 # The ASAP7 platform of OpenROAD-flow-scripts, where the machine installs it
 export FLOW_HOME ?= /opt/orfs/flow
@@ -59,13 +60,13 @@ pictures: bank-route top-route
 # Sign-off: every level from the checkout to GDS, the command, own checks
 # ---------------------------------------------------------------------------
 
-signoff: signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top eco-signoff own-checks
 
 signoff-bank: bank-views
-	$(SIGNOFF) run signoff/hag_bank.toml
+	$(SIGNOFF) run signoff/hag_bank.toml -j $(SIGNOFF_CORES) --record
 
 signoff-top: top-views signoff-bank
-	$(SIGNOFF) run signoff/huqin_hag.toml
+	$(SIGNOFF) run signoff/huqin_hag.toml -j $(SIGNOFF_CORES) --record
 
 final-check-bank: bank-route
 	$(call openroad_run,$(bank_env) CHECK_STAGE=final,scripts/check_floorplan.tcl,$(BANK_DIR)/logs/check_floorplan_final.log)

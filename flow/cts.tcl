@@ -59,6 +59,11 @@ clock_tree_synthesis \
   -apply_ndr $clock_ndr \
   -repair_clock_nets
 
+# The top's tree leaves registers on branch nets and wide gated leaves
+if {$design eq "huqin_hag"} {
+  source flow/cts_top.tcl
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -425,6 +430,26 @@ proc chain_figures {members arrivals} {
   return [list $late $length]
 }
 
+# Flop nearest an anchor flop whose arrival is within a bin of a target,
+# or the anchor itself
+proc middle_flop {members arrivals target anchor} {
+  lassign [inst_xy $anchor] ax ay
+  set best $anchor
+  set best_distance 1e30
+  foreach inst $members {
+    if {abs([dict get $arrivals $inst] - $target) > $::scan_arrival_bin} {
+      continue
+    }
+    lassign [inst_xy $inst] x y
+    set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
 if {$scan_reorder} {
   set handle [open $build_dir/reports/scan_chains.txt]
   set chain_lines [split [read $handle] \n]
@@ -492,6 +517,20 @@ if {$scan_reorder} {
           lassign [inst_xy $inst] x y
         }
       }
+    }
+
+    # Both end flops are port registers, held to 50 ps of the port
+    # registers' mean, and the walk would end each chain at its earliest
+    # flop (top run 18: a tail 78 ps early). The ends go to the flops nearest
+    # the old ends that are clocked within a bin of the chain's median. Hold
+    # repair takes the two hops beside them.
+    if {[llength $ordered] > 2} {
+      set sorted [lsort -real [dict values $arrivals]]
+      set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+      set head [middle_flop $ordered $arrivals $median [lindex $ordered 0]]
+      set ordered [lsearch -all -inline -not -exact $ordered $head]
+      set tail [middle_flop $ordered $arrivals $median [lindex $ordered end]]
+      set ordered [list $head {*}[lsearch -all -inline -not -exact $ordered $tail] $tail]
     }
 
     # Rewiring: the first SI goes to the scan input port's buffer, and the

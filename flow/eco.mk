@@ -20,7 +20,7 @@ ECO_BANK_START  := $(if $(filter $(BANK_DIR),$(ECO_FROZEN_BANK)),bank-route)
 ECO_TOP_START   := $(if $(filter $(TOP_DIR),$(ECO_FROZEN_TOP)),top-route)
 
 KIT_UPDATE_FILES := $(KIT_UPDATE_DIR)/asap7_tech_1x_201209.lef $(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/banned_cells.txt
-ECO_SCRIPTS      := $(SETTINGS) flow/cut_resistance.tcl eco/eco_common.tcl
+ECO_SCRIPTS      := $(SETTINGS) eco/eco_common.tcl
 
 eco_bank_env = DESIGN=hag_bank BUILD_DIR=$(ECO_FROZEN_BANK) ECO_DIR=$(ECO_BANK) KIT_UPDATE_DIR=$(KIT_UPDATE_DIR) \
 	FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp RTL_FILES="$(BANK_RTL)"
@@ -116,10 +116,10 @@ eco-top: eco-top-gds eco-top-check
 eco-signoff: eco-signoff-bank eco-signoff-top
 
 eco-signoff-bank: eco-bank eco-bank-views
-	$(SIGNOFF) run signoff/hag_bank_eco.toml
+	$(SIGNOFF) run signoff/hag_bank_eco.toml -j $(SIGNOFF_CORES) --record
 
 eco-signoff-top: eco-top eco-signoff-bank
-	$(SIGNOFF) run signoff/huqin_hag_eco.toml
+	$(SIGNOFF) run signoff/huqin_hag_eco.toml -j $(SIGNOFF_CORES) --record
 
 # The replacement check seen failing on a wrong recipe: the target passes
 # only when the ECO stops on the truth table

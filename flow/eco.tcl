@@ -13,6 +13,11 @@ set database [dict get {1 route 2 eco1} $round]
 set output   [dict get {1 eco1 2 eco} $round]
 source flow/open_corners.tcl
 read_db $build_dir/$database.odb
+
+# The SDC sets the port budgets from the registers' mean clock arrival, so
+# the parasitics are read first
+read_spef -corner SS $build_dir/$database.spef
+read_spef -corner FF $build_dir/$database.spef
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
@@ -28,9 +33,6 @@ set reports $build_dir/reports
 # ---------------------------------------------------------------------------
 # Routed timing
 # ---------------------------------------------------------------------------
-
-read_spef -corner SS $build_dir/$database.spef
-read_spef -corner FF $build_dir/$database.spef
 
 # Shift paths are repaired too, so the test pins are freed for hold
 set test_pins [get_ports -quiet {scan_en test_mode}]
@@ -57,7 +59,7 @@ if {$setup_before < 0.0 || $hold_before < 0.0 || $slew_before > 0} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $eco_margin -max_passes 10
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10
   unset_case_analysis $test_pins
   repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
   set_case_analysis 0 $test_pins

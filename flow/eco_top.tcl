@@ -72,22 +72,28 @@ repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5
 set_case_analysis 0 $test_pins
 
 # ============================================================================
-# Hold at the stream inputs and the bloom skid registers
+# Hold at the port registers and the bloom skid registers
 # ============================================================================
 
-# The port budgets hang on the register that read_sdc took as nearest the
-# mean clock arrival before the SPEF was read, and at top run 17 the stream
-# inputs read 14 ps better at FF here than in sign-off (30 ps better at SS
-# than in flat timing). Flat timing also reads the bank outputs into the
-# bloom skid registers 9 ps worse at FF than the bank's view. Each set gets
-# an allowance in ps on top of the ECO margin.
+# At top run 17 the stream inputs read 14 ps better at FF here than in
+# sign-off, and 30 ps better at SS than in flat timing. At run 18, with only
+# the ingress skid registers given delay, flat timing missed hold at FF by up
+# to 15 ps on the other registers behind the stream and scan inputs. Flat
+# timing also reads the bank outputs into the bloom skid registers 9 ps
+# worse at FF than the bank's view. Each set gets an allowance in ps on top
+# of the ECO margin.
 # repair_timing buffers the port net, whose extracted wire the split drops,
 # so the delay goes in front of the register instead: one BUFx2 for every
 # 12 ps short, as far as the register's setup slack allows at 30 ps each.
 set hold_buffer BUFx2_ASAP7_75t_R
+set port_ends {}
+foreach path_end [sta::find_timing_paths -from [get_ports {s_axis_* m_axis_tready scan_in*}] \
+                    -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_ends [$path_end pin]
+}
 set hold_groups [list \
-  [get_pins -hierarchical {u_ingress.skid_data_q*/D}] 25 \
-  [get_pins -hierarchical {u_bloom*.skid_q*/D}]       10]
+  $port_ends                                    25 \
+  [get_pins -hierarchical {u_bloom*.skid_q*/D}] 10]
 
 set hold_added 0
 foreach {ends allowance} $hold_groups {
@@ -105,7 +111,7 @@ foreach {ends allowance} $hold_groups {
     set setup [sta::time_sta_ui [$setup_path slack]]
     set count [expr {int(ceil(($eco_margin + $allowance - $hold) / 12.0))}]
     set count [expr {min($count, int(($setup - $eco_margin) / 30.0))}]
-    lassign [[sta::sta_to_db_inst [$end instance]] getLocation] x y
+    lassign [[sta::sta_to_db_pin $end] getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -load_pins $end -buffer_cell $hold_buffer -location $location \

@@ -10,8 +10,6 @@ set round $::env(ECO_ROUND)
 set database [dict get {1 route 2 eco1} $round]
 read_db $build_dir/$database.odb
 
-source flow/cut_resistance.tcl
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/$database.spef

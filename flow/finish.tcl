@@ -4,9 +4,6 @@
 
 source flow/open_corners.tcl
 read_db $build_dir/eco.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -33,12 +30,14 @@ write_verilog $build_dir/final.v
 # ---------------------------------------------------------------------------
 
 # ASAP7 has one set of extraction rules
-source flow/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef -corner SS $build_dir/final.spef
 read_spef -corner FF $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 
 set reports $build_dir/reports
 report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt

@@ -132,14 +132,14 @@ bank-route-detail: bank-route-global
 # Timing repair on the routed database, then only the touched nets are routed
 # again; two rounds, each on parasitics extracted from the previous result
 bank-eco: bank-route-detail
-	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl,\
+	$(call stage,$(BANK_DIR)/eco.odb,$(BANK_DIR)/route.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/extract.tcl flow/eco.tcl,\
 	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/extract.tcl,$(BANK_DIR)/logs/extract1.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=1,flow/eco.tcl,$(BANK_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/extract.tcl,$(BANK_DIR)/logs/extract2.log) && \
 	  $(call openroad_run,$(bank_env) ECO_ROUND=2,flow/eco.tcl,$(BANK_DIR)/logs/eco2.log))
 
 bank-route: bank-eco
-	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl flow/cut_resistance.tcl,\
+	$(call stage,$(BANK_DIR)/final.odb,$(BANK_DIR)/eco.odb.sha256 $(SETTINGS) $(OPEN_CORNERS) constraints/hag_bank_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(bank_env),flow/finish.tcl,$(BANK_DIR)/logs/finish.log))
 
 bank-gds: bank-route
@@ -201,7 +201,7 @@ top-scan: top-place
 	  $(call openroad_run,$(top_env),flow/scan_stitch.tcl,$(TOP_DIR)/logs/scan.log))
 
 top-cts: top-scan
-	$(call stage,$(TOP_DIR)/cts.odb,$(TOP_DIR)/scan.odb.sha256 $(BANK_DIR)/views/hag_bank_FF.lib.sha256 $(BANK_DIR)/reports/clock_latency.txt $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/cts.tcl,\
+	$(call stage,$(TOP_DIR)/cts.odb,$(TOP_DIR)/scan.odb.sha256 $(BANK_DIR)/views/hag_bank_FF.lib.sha256 $(BANK_DIR)/reports/clock_latency.txt $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/cts.tcl flow/cts_top.tcl,\
 	  $(call openroad_run,$(top_env),flow/cts.tcl,$(TOP_DIR)/logs/cts.log))
 
 top-route-global: top-cts
@@ -215,14 +215,14 @@ top-route-detail: top-route-global
 # Timing repair on the routed database, then only the touched nets are routed
 # again; two rounds, each on parasitics extracted from the previous result
 top-eco: top-route-detail
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/cut_resistance.tcl flow/eco.tcl flow/eco_top.tcl,\
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl flow/eco_top.tcl,\
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/extract.tcl,$(TOP_DIR)/logs/extract1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco.tcl,$(TOP_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/extract.tcl,$(TOP_DIR)/logs/extract2.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco.tcl,$(TOP_DIR)/logs/eco2.log))
 
 top-route: top-eco
-	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl flow/cut_resistance.tcl,\
+	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
 top-gds: top-route bank-gds

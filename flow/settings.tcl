@@ -183,8 +183,10 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 
 # The routed ECO aims this many ps past zero, since the router moves wires
-# again
-set eco_margin 5
+# again. Setup aims further, because bank run 15's reroute after the second
+# round took its worst path from +8.7 ps to -0.4 ps.
+set eco_margin       5
+set eco_setup_margin 15
 
 # ============================================================================
 # Top

@@ -85,6 +85,7 @@ set hold_margin         8
 
 # Sign-off read setup and hold 13 ps worse than the routed ECO's session at
 # top run 17 on the same parasitics, because the ECO's second round timed
-# its new nets on placement estimates and the port budgets were set before
-# the SPEF was read, so the top aims further past zero
-set eco_margin 10
+# its new nets on placement estimates. Setup aims further still, because
+# every net is routed again after the second round.
+set eco_margin       10
+set eco_setup_margin 20
