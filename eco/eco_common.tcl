@@ -176,6 +176,8 @@ proc open_corners {} {
   }
 }
 
+# The SDC sets the port budgets from the registers' mean clock arrival, so
+# a session reads its parasitics ahead of this
 proc open_timing {} {
   global platform wire_cap_scale signal_layers clock_layers dont_use banned_file sdc_func
   set ::clock_tree_built 1
@@ -357,27 +359,49 @@ proc apply_kit_update {block handle} {
   return [list $swapped $replaced $added]
 }
 
-# Start cells that kept their place and width are locked, so that detailed
-# placement moves only new cells and those that grew. A flavor swap or a
-# resize within one width then leaves the frozen placement as it was.
-proc legalize {block before} {
+# Every start cell is locked, so that detailed placement moves only the
+# replacements and the repair's buffers. A start cell whose footprint
+# changed all the same (the top's slew fix sizes buffers up) would overlap
+# its neighbours if locked, so it is left free and counted.
+proc legalize {block before handle} {
+  set db [ord::get_db]
   set held {}
+  set grown 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
-    lassign [dict get $before $name] location master
-    set width [[[ord::get_db] findMaster $master] getWidth]
-    if {$location eq [$inst getLocation] && $width == [[$inst getMaster] getWidth]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    set old [$db findMaster [lindex [dict get $before $name] 1]]
+    set new [$inst getMaster]
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+      incr grown
+      continue
     }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
+
+  set moved 0
+  foreach inst $held {
+    if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 0]} {
+      incr moved
+    }
+  }
+  puts $handle [format "start_cells_held  %6d" [llength $held]]
+  puts $handle [format "start_cells_grown %6d" $grown]
+  puts $handle [format "start_cells_moved %6d" $moved]
+  flush $handle
+}
+
+# The flavors of a cell share every pin shape, so a flavor swap keeps the
+# cell's wires
+proc flavor_free {master} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master ""]
 }
 
 # Nets on a new, moved or resized cell lose their wires and are routed
@@ -389,8 +413,11 @@ proc touched_nets {block before reroute_all handle} {
   set touched [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] location master
+      if {$location eq [$inst getLocation] && [flavor_free $master] eq [flavor_free [[$inst getMaster] getName]]} {
+        continue
+      }
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -448,6 +475,11 @@ proc reroute {block touched output} {
   }
   global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
+  # Flavor swaps alone keep every wire
+  if {![dict size $touched]} {
+    return
+  }
+
   # A router error leaves the repaired database for a look at its cause
   if {![catch {
     detailed_route \
@@ -462,13 +494,33 @@ proc reroute {block touched output} {
   error "eco: detailed route of $output: $message"
 }
 
-proc repair {margin} {
+# Start cells keep their footprint, so no sizing may choose a cell larger
+# than the one in place, and setup is repaired by flavor swaps alone. New
+# cells come from repair_design and hold repair. Pin swaps are left out,
+# because they change a cell's nets without moving it and touched_nets
+# would not see them. The buffer move is left out too, because on the
+# frozen bank it stops with RSZ-0074 (a global route that reaches 1 of 10
+# pins). Buffers stay off every net on an SRAM pin, so that each pin keeps
+# its frozen net.
+proc repair {handle} {
+  global eco_margin eco_setup_margin sram_name
   set test_pins [get_ports -quiet {scan_en test_mode}]
+  set srams [get_cells -quiet -filter "ref_name == $sram_name" *]
+  set sram_nets [get_nets -quiet -of_objects [get_pins -of_objects $srams]]
+  puts $handle [format "sram_nets_held  %6d" [llength $sram_nets]]
+  set_dont_touch $sram_nets
+  set_opt_config -sizing_area_limit 1.0
+
   repair_design
-  repair_timing -setup -setup_margin $margin -max_passes 10 -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffer_removal -skip_last_gasp
   unset_case_analysis $test_pins
-  repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -skip_buffer_removal
+  repair_timing -hold -hold_margin $eco_margin -max_buffer_percent 5 -skip_buffer_removal
   set_case_analysis 0 $test_pins
+
+  reset_opt_config -sizing_area_limit
+  unset_dont_touch $sram_nets
 }
 
 proc extract_spef {spef} {
@@ -488,9 +540,11 @@ proc extract_spef {spef} {
 # writes nothing else, since extraction drops the router's patches
 #
 # round1: swaps and replacements, then repair on those parasitics, routing
-# of the touched nets, and the result's own extraction after it is written
+# of the touched nets (every signal net where the level asks for it), and
+# the result's own extraction after it is written
 #
-# round2: repair again on the parasitics of round 1
+# round2: repair again on the parasitics of round 1, and routing of the
+# touched nets alone
 #
 # finish: fill, final database, netlist and parasitics, reports
 #
@@ -510,7 +564,6 @@ proc run_step {step reroute_all} {
 
     extract {
       read_db $frozen_dir/final.odb
-      source flow/cut_resistance.tcl
       extract_spef $eco_dir/frozen.spef
     }
 
@@ -524,10 +577,9 @@ proc run_step {step reroute_all} {
       if {$design eq "huqin_hag" && $round == 1} {
         use_bank_views
       }
-      open_timing
-      source flow/cut_resistance.tcl
       read_spef -corner SS $spef
       read_spef -corner FF $spef
+      open_timing
       set block [ord::get_db_block]
       set handle [open $reports/$output.txt w]
       puts $handle "# written by eco/eco_common.tcl: round $round on [file tail $database], ps"
@@ -556,7 +608,7 @@ proc run_step {step reroute_all} {
           puts $handle [format "replaced %6d" $replaced]
         }
         set before [dict remove [placement_snapshot $block] {*}$added]
-        repair $eco_margin
+        repair $handle
 
         # The top's own repairs at its long nets and stream ports, as in the
         # frozen flow's ECO
@@ -564,8 +616,8 @@ proc run_step {step reroute_all} {
           set test_pins [get_ports -quiet {scan_en test_mode}]
           source flow/eco_top.tcl
         }
-        legalize $block $before
-        set touched [touched_nets $block $before $reroute_all $handle]
+        legalize $block $before $handle
+        set touched [touched_nets $block $before [expr {$reroute_all && $round == 1}] $handle]
         reroute $block $touched $output
       } else {
         puts $handle "nothing to repair"
@@ -581,8 +633,6 @@ proc run_step {step reroute_all} {
     finish {
       open_corners
       read_db $eco_dir/eco2.odb
-      open_timing
-      source flow/cut_resistance.tcl
       set block [ord::get_db_block]
 
       # Each threshold flavor has its own implant, so the fill comes in all three
@@ -608,6 +658,7 @@ proc run_step {step reroute_all} {
       extract_spef $eco_dir/final.spef
       read_spef -corner SS $eco_dir/final.spef
       read_spef -corner FF $eco_dir/final.spef
+      open_timing
 
       set handle [open $reports/final.txt w]
       puts $handle "# written by eco/eco_common.tcl: final database, ps"

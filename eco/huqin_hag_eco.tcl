@@ -45,7 +45,8 @@ proc use_bank_views {} {
   puts "eco: 4 bank copies on $lef"
 }
 
-# Every signal wire is routed again from the global route's guides. The
-# frozen top's incremental route stopped twice with DRT-1231 on an SRAM
-# write-data pin, even with all of that SRAM's pin nets cleared.
+# Round 1 routes every signal wire again from the global route's guides,
+# and round 2 only the nets whose pins changed or moved. The frozen top's
+# incremental route stopped twice with DRT-1231 on an SRAM write-data pin,
+# even with all of that SRAM's pin nets cleared.
 run_step $step 1
