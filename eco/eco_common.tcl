@@ -245,10 +245,14 @@ proc timing_figures {handle label} {
   flush $handle
 }
 
+# Setup is judged in function mode only. With the test pins freed, the
+# session times shift paths at the core clock, which no mode does (bank run
+# 16's second round began at +1.3 ps in func and -67 ps so freed, and its
+# needless reroute stopped with DRT-1231 on an untouched pin).
 proc repairs_needed {} {
   set test_pins [get_ports -quiet {scan_en test_mode}]
-  unset_case_analysis $test_pins
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis $test_pins
   set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 $test_pins
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
