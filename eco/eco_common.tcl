@@ -524,7 +524,7 @@ proc repair {handle} {
   set_case_analysis 0 $test_pins
 
   reset_opt_config -sizing_area_limit
-  unset_dont_touch $sram_nets
+  return $sram_nets
 }
 
 proc extract_spef {spef} {
@@ -612,14 +612,18 @@ proc run_step {step reroute_all} {
           puts $handle [format "replaced %6d" $replaced]
         }
         set before [dict remove [placement_snapshot $block] {*}$added]
-        repair $handle
+        set sram_nets [repair $handle]
 
         # The top's own repairs at its long nets and stream ports, as in the
-        # frozen flow's ECO
+        # frozen flow's ECO. The SRAM pin nets stay held through them, and
+        # kit_eco tells eco_top.tcl to buffer a slow net rather than size
+        # its driver, since a start cell that grows can move in legalization.
         if {$design eq "huqin_hag"} {
           set test_pins [get_ports -quiet {scan_en test_mode}]
+          set kit_eco 1
           source flow/eco_top.tcl
         }
+        unset_dont_touch $sram_nets
         legalize $block $before $handle
         set touched [touched_nets $block $before [expr {$reroute_all && $round == 1}] $handle]
         reroute $block $touched $output

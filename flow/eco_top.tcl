@@ -48,7 +48,12 @@ dict for {net_name net} $slew_nets {
     continue
   }
   set inst [$driver getInst]
-  if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+  # The kit-update ECO keeps every start cell's footprint, and nets on an
+  # SRAM pin are held there: such a net is left as it is
+  if {[info exists kit_eco] && [$net isDoNotTouch]} {
+    continue
+  }
+  if {![info exists kit_eco] && [regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
     replace_cell [get_cells [$inst getName]] BUFx12f_ASAP7_75t_$vt
     incr slew_sized
   } else {
