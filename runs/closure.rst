@@ -67,3 +67,66 @@ OPEN with 27 groups passed and the die-area goal open. Flat timing of the
 bank passes in both modes at SS, TT and FF (setup +6.8 ps at SS, hold
 +3.7 ps at FF in func), the clock report passes at every corner, the scan
 shift passes on 4 of 4 chains and the floorplan check passes.
+
+The build folder was later lost with its machine, and the bank was built
+again from synthesis at commit 20592db (``make bank-views
+FLOW_THREADS=6``, every stage run). The routed ECO began at -48.9 ps as
+before, and the whole sign-off run gave the same verdict and the same
+figures to the last digit: setup +6.849 ps at SS, hold +3.896 ps at FF,
+cell area 2,061.7 um2, wire 113,730 um, power 81.634 mW, 15,008 cells
+(12 SRAMs among them) besides 2,075 taps and the fill. The bank's own
+checks on that rebuild: flat timing passes in both modes at SS, TT and FF
+(setup +6.8 ps at SS, hold +3.7 ps at FF in func), the clock report
+passes at SS, TT and FF, the scan shift passes on 4 of 4 chains (594
+flops each), and the floorplan check passes with its utilization row
+open. The top of section 3 stands on these views.
+
+3. Top: the causes of run 18's misses, and the fixes of run 19
+==============================================================
+
+Each miss of top run 18 was traced on its routed database, and each fix
+went into ``flow/`` at commit 60c2167.
+
+* **Output budget of ``m_axis_tkeep``.** The placer left the stream output
+  buffers beside the egress registers, up to 180 um east of their pins. A
+  stream pin below a partition reaches the strip over the partition on M7,
+  where no cell can stand, so the unbuffered wire from the buffer to the
+  pin missed the 400 ps budget by 67 ps. ``flow/place_global.tcl`` now puts
+  each stream port buffer at the strip's edge straight above its pin
+  (1,118 buffers).
+* **Clock-pin slew and port-register skew.** A register that finds no
+  cluster within the tree builder's diameter gets no leaf buffer, and the
+  builder hangs it on the branch net above. There it is clocked one buffer
+  ahead of its neighbours and takes the branch's slew (111 ps at TT at
+  ``u_distributor.g_bank[3].u_fifo.read_ptr_q[0]``, and
+  ``u_bloom2.skid_valid_q`` 78 ps ahead of the mean). The gated trees also
+  had leaves that ran across whole regions (one round a bloom SRAM to
+  three registers 77 um from its buffer). ``flow/cts_top.tcl`` moves each
+  lone register onto the nearest leaf below its branch, and cuts each leaf
+  whose sinks span more than twice the cluster diameter at its widest gap,
+  with a buffer of the same cell for the far part on the same parent net.
+  Its report is ``reports/cts_leaf_repair.txt``.
+* **Hold at the scan inputs.** The routed ECO gave hold delay only to the
+  ingress skid registers behind ``s_axis_tdata``. ``flow/eco_top.tcl`` now
+  finds every register behind ``s_axis_*``, ``m_axis_tready`` and
+  ``scan_in*`` by path search, and puts the delay in front of each one at
+  its own pin, as far as its setup slack allows. The scan chains' first and
+  last flops are also chosen among the flops clocked near each chain's
+  median arrival (``flow/cts.tcl``, top only).
+* **Setup and slew.** The routed ECO read its parasitics after the SDC
+  (section 2), and the slew pins left were made by the reroute after the
+  second round. Both follow from the ECO's changes in section 2.
+
+Run 19 (``make top-views FLOW_THREADS=8`` on bank run 16's views) placed
+the 1,118 port buffers at the strip edge, moved 2 lone registers and split
+15 leaves, reached global route with no overflow and was stopped in its
+routed ECO's detailed route when the machine was shut down; its databases
+and logs were lost with the machine. Its figures as read from its logs
+while it ran: WNS -18.9 ps after placement and -1.4 ps after the tree (on
+placement parasitics), -154.9 ps at global route on its own parasitics,
+and the first ECO round took setup from -101.9 ps to +2.7 ps on extracted
+parasitics. Its worst path at that point ran from
+``u_ctrl.level_active_q`` to ``u_distributor.g_bank[*].row_bloom_q``,
+launched 521.7 ps into the clock through a branch repeater and a slow leaf
+buffer on a 150 um branch, and captured on a gated distributor row clock
+at 382.7 ps.

@@ -58,6 +58,7 @@ A    1dd535c, see text   top       GR         -71.6             -1.86        -43
 B    1dd535c, see text   top       GR         -52.1             -1.18        -7.1        0         n/m  n/m       n/m     76 um strip: setup worse
 15   477a55a, 6 threads  hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
 18   e1a1eb2, 68efed6    top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
+16   60c2167, 6 threads  hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -88,6 +89,12 @@ final stage on commit 68efed6, whose reset input delays it and sign-off
 read. Its figures are from signoff run (every group but drc), setup at SS
 and hold at FF in function mode. Its record is in ``top_timing.rst`` and
 ``top_ir.rst``.
+
+Bank run 16 (``make bank-views FLOW_THREADS=6``) was first run from its
+routed ECO on bank run 15's earlier stages at commit 60c2167, and then
+built again from synthesis at commit 20592db after its build folder was
+lost; both gave the same sign-off figures, which are those of the row.
+Its record is ``closure.rst``.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced
