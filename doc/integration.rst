@@ -16,9 +16,11 @@ views are handed over as well, because the top's netlist, parasitics and
 GDS refer to it.
 
 The views exist in two sets. The frozen set comes from the last routed
-layouts, bank run 15 and top run 18 (``make bank-views top-views``). The
-ECO set comes from the same layouts after the kit-update ECO (Huqin-HAG
-specification, section 10), which has been run on the bank only. Figures
+layouts, bank run 16 and top run 18 (``make bank-views top-views``); top
+run 18 was built on bank run 15's views, which have the same outline, pins
+and chains. The ECO set comes from the same layouts after the kit-update
+ECO (Huqin-HAG specification, section 10), which has been run on the bank
+only (on bank run 16). Figures
 below name the run behind them. Power and the pin and scan figures were
 taken on bank run 13 and top run 17, whose outlines, pins and chains the
 later runs keep. The design is not signed off (section 8).
@@ -362,7 +364,7 @@ drops are given below.
 =========  ======  ========  ====================  =================================
 Level      Share   At 0.7 V  Measured              Run
 =========  ======  ========  ====================  =================================
-Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 15
+Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 16
 Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 18
 =========  ======  ========  ====================  =================================
 
@@ -405,8 +407,10 @@ derate in every mode and corner. These figures are:
 8. Open items
 =============
 
-The design is not signed off. The open items are listed in
-``signoff/pending`` with their figures, and the main ones are given below.
+The design is not signed off. The bank (run 16) and its kit-update ECO
+pass every sign-off group but the die-area goal. The open items are
+listed in ``signoff/pending`` with their figures, and the main ones are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +419,6 @@ The design is not signed off. The open items are listed in
    * - Item
      - Figure
      - Reason as known
-   * - Bank setup at SS
-     - -0.39 ps on 1 endpoint, bank run 15
-     - The routed ECO's reroute undid part of its repair on the bypass loop
    * - Bank and top starting utilization and die area
      - 32.4% and 9,932 um2; 37.95% and 79,191 um2
      - The SRAM row sets the bank's outline, the strip's wire demand the
@@ -437,9 +438,10 @@ The design is not signed off. The open items are listed in
    * - Top clock-pin slew at TT and port-register skew
      - 111.1 ps on 5 pins; 77.8 ps at SS
      - Not yet analysed; the clock leaves changed in this run
-   * - Kit-update ECO
-     - Bank: setup -32.7 ps, 9 cells moved, 5 SRAMs with buffers on pin nets
-     - The top's ECO has not been run
+   * - Kit-update ECO of the top
+     - Not run
+     - The top of the flow's fixes (top run 20) had not reached sign-off;
+       the bank's ECO (on bank run 16) is open on the die-area goal alone
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. closure.rst : bank run 16 and top run 19
+.. closure.rst : bank run 16, top runs 19 and 20
 .. ===========================================================================
 
 =========================================
-Run record: bank run 16 and top run 19
-=========================================
+Run record: bank run 16, top runs 19 and 20
+==============================================
 
 Bank run 15 and top run 18 left the misses listed in section 1. Each was
 taken back to its cause on the routed databases of those runs, and the
@@ -130,3 +130,30 @@ parasitics. Its worst path at that point ran from
 launched 521.7 ps into the clock through a branch repeater and a slow leaf
 buffer on a 150 um branch, and captured on a gated distributor row clock
 at 382.7 ps.
+
+Top run 20 is run 19 again on the same sources (commit 20592db, whose
+changes to ``flow/eco_top.tcl`` act only in the kit-update ECO), on the
+rebuilt bank run 16's views, with ``make top-views FLOW_THREADS=10``. Its
+figures so far are from its own reports:
+
+===============================  ========================================
+Stage                            Figure
+===============================  ========================================
+Placement, port buffers          1,118 at the strip edge; WNS -18.89 ps
+Clock tree, leaf repair          2 lone registers moved, 15 leaves split;
+                                 WNS -1.39 ps, hold +0.54 ps
+Global route                     no overflow, 837,180 um; WNS -89.97 ps
+                                 and hold -29.36 ps on its parasitics
+Detailed route                   0 violations
+Routed ECO, round 1, setup       -112.6 ps on 199 endpoints to +20.3 ps
+                                 (156 cells resized, 9 pin swaps)
+Routed ECO, round 1, hold        1,447 endpoints, 2,421 buffers (func),
+                                 then 29 with the test pins free
+===============================  ========================================
+
+Run 19's global route read -154.9 ps where run 20's reads -90.0 ps from
+the same placement figures; the clock tree and placement figures agree
+to the hundredth of a picosecond. Run 20 was in its routed ECO's first
+detailed route when this record was written, with no sign-off run on it
+yet. Its first detailed-route iteration ended with 22,809 violations, far
+more than the bank's, because every signal net is routed again there.

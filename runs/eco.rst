@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. eco.rst : kit-update ECO of the bank, trial and first run
+.. eco.rst : kit-update ECO of the bank, trial and runs
 .. ===========================================================================
 
 ===================================
@@ -8,8 +8,9 @@ Run record: kit-update ECO of bank
 
 Sections 1 to 4 record a trial on a copy of bank run 13's routed database,
 with stand-ins for the kit-update copies. Section 5 records the first ECO
-run on bank run 15, the bank's best routed database, with the project's own
-kit-update copies and its sign-off run. Neither database is signed off.
+run on bank run 15, with the project's own kit-update copies and its
+sign-off run. Section 6 records the ECO of bank run 16, whose sign-off
+leaves only the die-area goal open, as for the frozen bank.
 
 The kit update bans every SLVT sequential cell, every full adder and every
 majority cell, and raises wire capacitance per unit length by 10% on M2 and
@@ -226,3 +227,89 @@ The ECO must therefore keep its buffers off the SRAMs' pin nets, and its
 repair must hold its slack through the reroute. The top's ECO, the bank's
 ECO views and the ECO's hand-off half were not run.
 
+
+6. ECO of bank run 16
+=====================
+
+The ECO scripts changed after section 5 (commit 4a03fa6, and 9b6a386 for
+round 2):
+
+* Every start cell is set LOCKED around detailed placement and PLACED
+  again after it, so that only the replacements and new buffers move.
+* Setup is repaired by flavor swaps alone (``repair_timing -sequence
+  vt_swap`` with ``-sizing_area_limit 1.0``), so that no start cell grows.
+* Every net on an SRAM pin is set dont_touch during repair, so that each
+  SRAM pin keeps its frozen net.
+* Round 2 judges setup in function mode only, and reroutes only the nets
+  whose pins changed or moved. With the test pins freed, its session timed
+  shift paths at the core clock (-67 ps), which no mode does, and its
+  needless reroute stopped with DRT-1231 on a pin that no edit had touched.
+* The ECO reads the SPEF before it times, as the routed ECO of the frozen
+  flow now does.
+
+``make eco-bank FLOW_THREADS=3`` ran on bank run 16 (rebuilt at commit
+20592db), then ``signoff run signoff/hag_bank_eco.toml -j 3 --record``.
+The first round rerouted all 15,854 signal nets from the global route's
+guides and its detailed route ended with no violation. The second round
+found nothing to repair. The ECO's own checks pass:
+``check_banned`` finds 0 banned cells of 39,008 instances in the final
+netlist, and ``check_sram_match`` finds all 12 SRAMs at their frozen place
+and orientation with 212 pins each on their frozen nets. The same ECO run on
+the first build of run 16 (commit 4a03fa6 with the round-2 change
+uncommitted) gave the same figures.
+
+"Before" is the frozen bank run 16: its timing on the updated rules is the
+ECO's first session (``reports/eco1.txt``), and its wire, drop, area and
+power are sign-off's on the frozen database. "After" is sign-off on the
+ECO's result.
+
+============================  =====================  =====================
+Figure                        Before                 After
+============================  =====================  =====================
+Banned cells                  108 MAJx2 (51 SLVT,    0
+                              49 RVT, 8 LVT)
+Cells added                                          111
+Cells removed                                        108
+Cells resized                                        38 (flavor swaps)
+Start cells moved                                    0 of 14,888 held
+Setup at SS, func             -10.3 ps, TNS -18 ps   +1.3 ps (sign-off
+                              (updated rules)        +1.25 ps)
+Setup at FF, func             +246.3 ps              +248.1 ps
+Hold at FF, func              +4.9 ps                +5.2 ps
+Hold at SS, func              +21.7 ps               +22.2 ps
+Slew and capacitance misses   0                      0
+Clock-pin slew                51.9 ps                55.3 ps
+Static IR drop, VDD and VSS   0.283%, 0.240%         0.284%, 0.240%
+Wire length, M2 um            21,900                 23,017
+Wire length, M3 um            44,871                 44,818
+Wire length, M4 um            36,230                 35,256
+Wire length, M5 um            10,728                 10,925
+Wire length, all um           113,729                114,015
+Wire capacitance, pF          20.26                  22.00
+Cell area um2                 2,061.7                2,066.7
+Power at the workload, mW     81.63                  81.74
+============================  =====================  =====================
+
+The setup figures at SS and FF after the ECO are sign-off's except where
+the ECO's own figure is given too. The wire capacitance rises by 8.6%,
+from the updated rules and from 1,117 um more M2, since each MAJx2 became
+an AO222x2 with its inverters and new wires.
+
+Sign-off's verdict is SIGNOFF OPEN hag_bank_eco, 28 groups passed, with the
+die-area goal alone open, as it is for the frozen bank. The [frozen] check
+passes on ports, pins, pin order, outline and placement, with the 108
+replaced cells listed as its exceptions. DRC (every window), LVS,
+equivalence, gate-level simulation and mutants pass. The tool's own lines::
+
+    PASS  frozen       6 of 6 items passed, 105 s
+    PASS  slack        36 of 36 items passed, 375 s
+    PASS  drc          3 of 3 items passed, 1400 s
+    OPEN  goals        0 of 1 items passed, 0 s
+        fail die_area_um2: 9932 (at most 7850) [open: ...]
+    SIGNOFF OPEN hag_bank_eco (not signed off): 28 passed; open: goals; ...
+
+``make eco-bank-views`` then wrote the bank's ECO abstract and its Liberty
+views at SS, TT and FF, one corner a session, and ``make
+handoff-frozen-bank`` and ``make handoff-eco-bank`` wrote both hand-off
+halves of the bank. The top's ECO was not run: the top of section 3 of
+``closure.rst`` had not reached sign-off.

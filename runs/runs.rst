@@ -59,6 +59,8 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 15   477a55a, 6 threads  hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
 18   e1a1eb2, 68efed6    top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
 16   60c2167, 6 threads  hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
+19   60c2167             top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
+20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO running, not signed off
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -95,6 +97,13 @@ routed ECO on bank run 15's earlier stages at commit 60c2167, and then
 built again from synthesis at commit 20592db after its build folder was
 lost; both gave the same sign-off figures, which are those of the row.
 Its record is ``closure.rst``.
+
+Top run 19 (``make top-views FLOW_THREADS=8``, commit 60c2167) carries the
+fixes of ``closure.rst`` section 3; it was stopped in its routed ECO when
+its machine was shut down, and its logs were lost. Top run 20 repeats it on
+the rebuilt bank run 16 at 10 threads. Its row gives the global route on
+global-route parasitics (the worst of SS and FF for each); it had not reached
+sign-off when the table was written.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

@@ -59,7 +59,7 @@ reason = "scan flops are swapped in at the floorplan and chains stitched after p
 # ============================================================================
 
 # The replaced full-adder and majority cells, as the ECO's edit report
-# (reports/edits.txt) lists them for the frozen database of bank run 15
+# (reports/edits.txt) lists them for the frozen databases of bank runs 15 and 16
 [frozen]
 start  = "$frozen/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -13,18 +13,24 @@ and OpenROAD Tcl flow.
 The picture is the final layout report of top run 18 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (`make pictures`).
 
-The design is **not signed off**, and release 1.0 has not been made. Both
-levels are routed to GDS from one checkout: bank run 15 (commit 477a55a)
-and top run 18 on its views (commit e1a1eb2, with the reset input delays of
-commit 68efed6 read by its routed ECO and by sign-off). The bank misses setup
-by 0.39 ps on one endpoint. The top now meets its IR-drop share (1.49%
-against 2.5%), its reset-to-port bound in both modes and its exception
-checks, and leaves open setup, hold, the output budget of `m_axis_tkeep`,
-28 slew pins, clock-pin slew and port-register skew. Neither outline meets
-the specification's starting utilization or die-area goal; the
-specification derives the bound that limits each. The kit-update ECO has
-been run on the bank only. Every open item stands in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**, and release 1.0 has not been made. Bank
+run 16 (commit 60c2167, rebuilt from synthesis at commit 20592db with the
+same figures) ends **SIGNOFF OPEN on the die-area goal alone**: setup, hold,
+slew, IR drop, DRC, LVS, equivalence and every other group pass, and so do
+its own checks. Its kit-update ECO (`make eco-bank` on run 16) has no
+banned cell left, keeps every start cell and SRAM in place, and ends
+SIGNOFF OPEN on the same die-area goal. The last top that reached sign-off
+is top run 18 (commit e1a1eb2, with the reset input delays of commit
+68efed6), on bank run 15's views: it meets its IR-drop share, its
+reset-to-port bound and its exception checks, and leaves open setup, hold,
+the output budget of `m_axis_tkeep`, 28 slew pins, clock-pin slew and
+port-register skew. Each of those misses was traced to its cause and fixed
+in the flow at commit 60c2167 (`runs/closure.rst`, section 3), and top run
+20 on bank run 16's views carries the fixes; it had not reached sign-off
+when this README was written. Neither outline meets the specification's
+starting utilization or die-area goal; the specification derives the
+bound that limits each. The top's kit-update ECO has not been run. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
 once, for a reason from a sign-off report: the exceptions check found that
@@ -40,46 +46,47 @@ pins themselves (commit f06d061). The outlines are unchanged.
 ## Status
 
 The table below compares the specification's targets with what has been
-measured. The frozen design's figures come from the whole sign-off run on
-bank run 15 and from the sign-off runs on top run 18 (every group but drc
-in one run, drc in another). The ECO column gives the kit-update ECO of
-bank run 15 (`make eco-bank`, then `signoff run signoff/hag_bank_eco.toml`);
-the top's ECO has not been run. Runs are listed in `runs/runs.rst`, with
-records of the deciding runs beside it. Paths that touch an SRAM, and every
-power and IR figure, rest on the SRAM's typical-only view, so they are
-estimates.
+measured. The bank's figures come from the whole sign-off run on bank run
+16 (`signoff run signoff/hag_bank.toml`), the top's from the sign-off runs
+on top run 18 (every group but drc in one run, drc in another). The ECO
+column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
+`signoff run signoff/hag_bank_eco.toml`); the top's ECO has not been run.
+Runs are listed in `runs/runs.rst`, with records of the deciding runs
+beside it. Paths that touch an SRAM, and every power and IR figure, rest on
+the SRAM's typical-only view, so they are estimates.
 
 | Target | Limit | Frozen design | ECO (bank) |
 |---|---|---|---|
-| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 (bench `workload`) | same RTL |
-| Rows per 1,000 cycles, one key | at least 990 | 1,000 (bench `same_key`) | same RTL |
-| Rows per 1,000 cycles, uniform keys | recorded | 3,527 (bench `uniform`) | same RTL |
-| Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top) | pass (bench, coverage) |
-| Bank setup at SS, routed | 0 ps or better | **-0.39 ps, 1 endpoint (open)** | **-32.7 ps, 7 endpoints (open)** |
-| Bank hold at FF, routed | 0 ps or better | +3.1 ps | pass |
-| Bank slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
-| Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass (LVS, equivalence, routing) |
-| Bank static IR drop per rail | at most 0.5% | 0.28% VDD, 0.24% VSS | pass |
-| Bank frozen placement but the replaced cells | unchanged | n/a | **9 start cells moved (open)** |
-| Banned cells in the ECO netlist | none | n/a | 0 (108 MAJx2 replaced) |
-| SRAM places and pins as frozen | same | n/a | **5 of 12 SRAMs with repair buffers on pin nets (open)** |
+| Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 (bench `workload`, bank run 16) | 4,000 |
+| Rows per 1,000 cycles, one key | at least 990 | 1,000 (bench `same_key`, bank run 16) | 1,000 |
+| Rows per 1,000 cycles, uniform keys | recorded | 3,527 (bench `uniform`, bank run 16) | 3,527 |
+| Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top) | pass (bench, gate-level simulation, coverage, mutants) |
+| Bank setup at SS, routed | 0 ps or better | +6.8 ps (bank run 16) | +1.25 ps |
+| Bank hold at FF, routed | 0 ps or better | +3.9 ps (bank run 16) | +5.2 ps |
+| Bank slew, capacitance, fanout | Liberty and SDC limits | pass (bank run 16) | pass |
+| Bank DRC, LVS, equivalence, crossings, routing | pass | pass (bank run 16) | pass |
+| Bank static IR drop per rail | at most 0.5% | 0.28% VDD, 0.24% VSS (bank run 16) | 0.28% VDD, 0.24% VSS |
+| Bank cell area, power at the workload | recorded | 2,061.7 um2, 81.6 mW (bank run 16) | 2,066.7 um2, 81.7 mW |
+| Bank frozen placement but the replaced cells | unchanged | n/a | pass: 14,888 start cells held, 0 moved |
+| Banned cells in the ECO netlist | none | n/a | 0 of 39,008 instances (108 MAJx2 replaced) |
+| SRAM places and pins as frozen | same | n/a | pass, 12 of 12 SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
-| SLVT share of cells, routed | at most 28% | 10.8% bank, 13.4% top | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top | not run |
-| Bank flat timing, SS, TT, FF | no negative slack | **setup -0.4 ps at SS (open)**, the rest pass | not run |
+| SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 13.4% top (run 18) | not measured |
+| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 18) | not run |
+| Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.7 ps at FF (bank run 16) | not run |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | not run |
 | Plain channel between partitions | at most 12 um | 9.0 um | not run |
-| Top global route overflow | none | none | not run |
-| Top setup at SS, routed, func | 0 ps or better | **-13.8 ps, 6 endpoints (open)** | not run |
-| Top hold, routed | 0 ps or better | **-9.8 ps at FF, 5 scan-input endpoints (open)**; stream inputs pass | not run |
-| Top output budgets | 0 ps or better | **-66.9 ps at SS on `m_axis_tkeep` (open)** | not run |
-| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | not run |
-| Top slew at SS | at most 320 ps | **28 pins up to 358 ps (open)** | not run |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | **111.1 ps on 5 pins; skew 77.8 ps at SS (open)** | not run |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS | not run |
-| Top LVS, equivalence, crossings, routing, exceptions | pass | pass | not run |
-| Top DRC | pass | pass (161 of 805 windows, `signoff run --only drc`) | not run |
-| Top flat timing across the hierarchy | no negative slack | see `signoff/pending` (`flat_sta_huqin_hag`) | not run |
+| Top global route overflow | none | none (top run 18) | not run |
+| Top setup at SS, routed, func | 0 ps or better | **-13.8 ps, 6 endpoints (top run 18, open)** | not run |
+| Top hold, routed | 0 ps or better | **-9.8 ps at FF, 5 scan-input endpoints (top run 18, open)**; stream inputs pass | not run |
+| Top output budgets | 0 ps or better | **-66.9 ps at SS on `m_axis_tkeep` (top run 18, open)** | not run |
+| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 18) | not run |
+| Top slew at SS | at most 320 ps | **28 pins up to 358 ps (top run 18, open)** | not run |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | **111.1 ps on 5 pins; skew 77.8 ps at SS (top run 18, open)** | not run |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 18) | not run |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 18) | not run |
+| Top DRC | pass | pass (161 of 805 windows, `signoff run --only drc`, top run 18) | not run |
+| Top flat timing across the hierarchy | no negative slack | see `signoff/pending` (`flat_sta_huqin_hag`, top run 18) | not run |
 
 ## Use
 
