@@ -153,7 +153,14 @@ Routed ECO, round 1, hold        1,447 endpoints, 2,421 buffers (func),
 
 Run 19's global route read -154.9 ps where run 20's reads -90.0 ps from
 the same placement figures; the clock tree and placement figures agree
-to the hundredth of a picosecond. Run 20 was in its routed ECO's first
-detailed route when this record was written, with no sign-off run on it
-yet. Its first detailed-route iteration ended with 22,809 violations, far
-more than the bank's, because every signal net is routed again there.
+to the hundredth of a picosecond. Run 20's routed ECO round 1 (``reports/eco1.txt``) began at -437.5 ps of
+setup and -44.5 ps of hold with 925 slew pins, with the test pins free;
+``flow/eco_top.tcl`` sized 32 and buffered 111 of 143 slow nets (183 pins
+it could not map to a net), added 1,993 hold buffers at the port and skid
+registers, and left 13 slew pins. The reroute of 54,776 nets began with
+22,809 violations and ended with none. Round 2 then began at -1,350 ps on
+1,054 endpoints, worst at ``u_distributor.g_bank[1].row_value_q[22]/D``,
+on the extraction of round 1's result (54,776 nets extracted), and its
+repair had reached -905 ps when this record was written. The cause is not
+yet analysed; it is the first item for the next run, ahead of any top
+sign-off. No sign-off has been run on top run 20.

@@ -60,7 +60,7 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 18   e1a1eb2, 68efed6    top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
 16   60c2167, 6 threads  hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
 19   60c2167             top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
-20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO running, not signed off
+20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO round 2 at -1,350 ps
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,

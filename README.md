@@ -26,8 +26,10 @@ reset-to-port bound and its exception checks, and leaves open setup, hold,
 the output budget of `m_axis_tkeep`, 28 slew pins, clock-pin slew and
 port-register skew. Each of those misses was traced to its cause and fixed
 in the flow at commit 60c2167 (`runs/closure.rst`, section 3), and top run
-20 on bank run 16's views carries the fixes; it had not reached sign-off
-when this README was written. Neither outline meets the specification's
+20 on bank run 16's views carries the fixes. It routed with no overflow
+and no violation, but its routed ECO's second round began at -1,350 ps on
+round 1's extraction, a cause not yet analysed, and it has not reached
+sign-off. Neither outline meets the specification's
 starting utilization or die-area goal; the specification derives the
 bound that limits each. The top's kit-update ECO has not been run. Every
 open item stands in `signoff/pending` with its figure and cause.
