@@ -45,8 +45,12 @@ proc use_bank_views {} {
   puts "eco: 4 bank copies on $lef"
 }
 
-# Round 1 routes every signal wire again from the global route's guides,
-# and round 2 only the nets whose pins changed or moved. The frozen top's
+# Round 1 routes every signal wire again, from a full global route
+# (flow/full_global_route.tcl), and round 2 only the nets whose pins
+# changed or moved, from the incremental global route. The frozen top's
 # incremental route stopped twice with DRT-1231 on an SRAM write-data pin,
 # even with all of that SRAM's pin nets cleared.
+if {$step eq "round1"} {
+  source flow/full_global_route.tcl
+}
 run_step $step 1

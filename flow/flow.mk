@@ -212,14 +212,15 @@ top-route-detail: top-route-global
 	$(call stage,$(TOP_DIR)/route.odb,$(TOP_DIR)/route_global.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/route_detail.tcl,\
 	  $(call openroad_run,$(top_env),flow/route_detail.tcl,$(TOP_DIR)/logs/route.log))
 
-# Timing repair on the routed database, then only the touched nets are routed
-# again; two rounds, each on parasitics extracted from the previous result
+# Timing repair on the routed database, then every signal net is routed
+# again from a full global route (flow/full_global_route.tcl); two rounds, each
+# on parasitics extracted from the previous result
 top-eco: top-route-detail
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl flow/eco_top.tcl,\
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl flow/eco_top.tcl flow/eco_top_round.tcl flow/full_global_route.tcl,\
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/extract.tcl,$(TOP_DIR)/logs/extract1.log) && \
-	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco.tcl,$(TOP_DIR)/logs/eco1.log) && \
+	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco_top_round.tcl,$(TOP_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/extract.tcl,$(TOP_DIR)/logs/extract2.log) && \
-	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco.tcl,$(TOP_DIR)/logs/eco2.log))
+	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco_top_round.tcl,$(TOP_DIR)/logs/eco2.log))
 
 top-route: top-eco
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
