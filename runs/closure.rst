@@ -157,10 +157,54 @@ to the hundredth of a picosecond. Run 20's routed ECO round 1 (``reports/eco1.tx
 setup and -44.5 ps of hold with 925 slew pins, with the test pins free;
 ``flow/eco_top.tcl`` sized 32 and buffered 111 of 143 slow nets (183 pins
 it could not map to a net), added 1,993 hold buffers at the port and skid
-registers, and left 13 slew pins. The reroute of 54,776 nets began with
-22,809 violations and ended with none. Round 2 then began at -1,350 ps on
-1,054 endpoints, worst at ``u_distributor.g_bank[1].row_value_q[22]/D``,
-on the extraction of round 1's result (54,776 nets extracted), and its
-repair had reached -905 ps when this record was written. The cause is not
-yet analysed; it is the first item for the next run, ahead of any top
-sign-off. No sign-off has been run on top run 20.
+registers, and left 13 slew pins. The reroute of 54,776 nets ended its
+first pass at 32,107 violations and its last with none. Round 2 then
+began at -1,350 ps on 1,054 endpoints, worst at
+``u_distributor.g_bank[1].row_value_q[22]/D``, on the extraction of round
+1's result, and the run was stopped in round 2's setup repair at -905 ps.
+
+4. Top run 20: the routed ECO's reroute detoured
+================================================
+
+Round 1's result (``eco1.odb`` with its extraction) was read again in a
+session of its own with the SDC of func mode, before any repair. It reads
+-1,490 ps of setup at SS and -73.3 ps of hold at FF, where round 1 had
+ended at +20.3 ps and +10.0 ps on the frozen route's extraction.
+
+* **The worst setup path.** From
+  ``u_distributor.g_bank[1].u_fifo.read_ptr_q[1]`` to
+  ``row_value_q[22]``, five of its nets carry 45 to 93 fF and 136 to
+  520 ps of wire delay each, and the slew at the capture pin is 1,127 ps.
+  The cells on the path stand where they stood in the frozen route
+  (``_45170_`` at x 199.4 um, ``_45193_`` at x 103.6 um), but the net
+  between them, ``_18933_``, carries 90 fF in round 1's extraction against
+  30 fF in the frozen route's.
+* **The worst hold path.** The clock net
+  ``clkbuf_0_u_distributor.g_bank[1].u_fifo.g_entry[3].gated_clk`` carries
+  58 fF and 105.6 ps from its buffer to the next at FF, so the capture
+  register of ``g_entry[3].entry_q[1]`` is clocked 125 ps later than its
+  launch register in ``g_entry[5]``.
+* **The wires.** Net by net, the extraction of round 1's result holds
+  145.4 pF on the nets that the frozen route also has, against 134.9 pF
+  before; 54 nets grew by more than 50 fF. The detailed route's own
+  lines show where it comes from: the frozen route read 570,266 guides
+  and made 734,916 um of wire, the ECO's route read 679,979 guides and
+  made 887,697 um in its first pass, 884,265 um at the end (M5 76,916 to
+  108,473 um, M7 84,226 to 125,754 um). The guides came from the
+  incremental global route (``global_route -start_incremental`` and
+  ``-end_incremental``), started in a session that reads the routed
+  database and run with none of the layer adjustments of
+  ``flow/route_global.tcl``.
+* **A full global route of the same cells.** ``eco1.odb`` with every
+  signal wire removed and the layer adjustments of
+  ``flow/route_global.tcl`` routes with no overflow to 869,738 um of
+  guides, against the frozen global route's 837,180 um for 5,000 fewer
+  cells.
+
+**Fix.** The top's routed ECO, which routes every signal net again,
+takes its guides from a full global route with those layer adjustments
+(``flow/full_global_route.tcl``, run by ``flow/eco_top_round.tcl``); a
+global route with overflow stops the round. Round 1 of the top's
+kit-update ECO, which also routes every signal net again, uses the same
+file. The bank's ECO, which reroutes only the touched nets, keeps the
+incremental route. No sign-off was run on top run 20.
