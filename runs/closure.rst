@@ -208,3 +208,91 @@ global route with overflow stops the round. Round 1 of the top's
 kit-update ECO, which also routes every signal net again, uses the same
 file. The bank's ECO, which reroutes only the touched nets, keeps the
 incremental route. No sign-off was run on top run 20.
+
+5. Top run 21: the fix of section 4, and what is left
+=====================================================
+
+Top run 21 is top run 20 from its routed database on, at commit 309f51a
+(``make top-views FLOW_THREADS=12``; every stage up to the detailed
+route was current and was not run again). Its routed ECO took its guides
+from the full global route of section 4.
+
+===============================  ==========================  ==========================
+Routed ECO                       Round 1                     Round 2
+===============================  ==========================  ==========================
+Start (test pins free)           setup -437.5 ps,            setup -420.6 ps,
+                                 hold -44.5 ps, 925 slew     hold -21.6 ps, 287 slew
+                                 pins                        pins
+Setup repair in func (SS)        -112.6 to +20.3 ps          -92.5 to +20.1 ps
+Slow nets (``eco_top.tcl``)      143: 32 sized, 111          35: 13 sized, 22 buffered
+                                 buffered
+Port and skid hold buffers       1,993                       292
+Full global route                874,067 um, no overflow     876,759 um, no overflow
+Guides                           623,588                     not read
+Detailed route                   761,023 um in the first     761,875 um in the first
+                                 pass, 760,452 um and 0      pass, 761,097 um and 0
+                                 violations at the end       violations at the end
+===============================  ==========================  ==========================
+
+Round 2 began at -92.5 ps on round 1's extraction, where run 20's began
+at -1,350 ps, and the routed wire is 760,452 um against run 20's 884,265
+um. The sign-off run on run 21 (``signoff run signoff/huqin_hag.toml -j 8
+--record``) and the own checks read:
+
+==============================  ==========================  ==========================
+Figure                          Top run 18                  Top run 21
+==============================  ==========================  ==========================
+Setup at SS, func               -13.8 ps, 6 endpoints       -65.8 ps, 81 endpoints,
+                                                            TNS -1.254 ns
+Output budget at SS             -66.9 ps, 6 endpoints       -36.8 ps, 1 endpoint
+Hold at FF                      -9.8 ps, 5 endpoints        -31.3 ps, 192 endpoints
+Hold at TT                      met                         -1.1 ps, 1 endpoint
+Slew over 320 ps at SS          28 pins, worst 358 ps       154 pins, worst 524 ps
+Clock-pin slew at TT            111.1 ps on 5 pins          met (51.9 ps, clock report)
+Port-register skew              77.8 ps at SS               77.9 ps at FF, 64.4 ps at SS
+IR drop                         1.49% VDD                   1.49% VDD, 1.28% VSS
+Wire, cells, cell area          750,881 um, 8,013 um2       761,097 um, 54,209 cells,
+                                                            8,222.8 um2
+DRC, LVS, equivalence, rtl,     pass                        pass
+gate-level simulation, power
+Verdict                         SIGNOFF OPEN                SIGNOFF FAIL on the
+                                                            clock-slew pending row,
+                                                            which now passes and is
+                                                            removed
+==============================  ==========================  ==========================
+
+Own checks on run 21: the clock report passes at SS, TT and FF (clock-pin
+slew 62.1, 51.9 and 48.2 ps); flat timing misses in func at SS (setup
+-59.0 ps, 75 endpoints), TT (hold -3.4 ps) and FF (hold -31.7 ps, 196
+endpoints) and in shift at FF (hold -21.8 ps, 5 endpoints); the floorplan
+check leaves only the utilization row open (SLVT 12.8% of cells).
+
+The fixes of section 3 hold where they were aimed: no lone register takes
+a branch's slew, and the output budget is missed on one port where it was
+missed on six. What is left comes from the routed ECO itself:
+
+* **Setup at the stream inputs.** The worst path, ``s_axis_tdata[341]``
+  to ``u_ingress.skid_data_q[341]``, passes three hold buffers that
+  ``repair_timing`` put on the port net, a long-wire buffer, and two port
+  hold buffers of ``flow/eco_top.tcl``. Each round sizes its buffers on
+  its own parasitics, and the full reroute after it lengthens the wires
+  between them (one BUFx2 drives 21.5 fF at a 178 ps slew). 81 endpoints
+  miss, most of them stream-input registers.
+* **Hold on scan hops.** The worst, from
+  ``u_distributor.g_bank[1].row_key_q[61]`` to the scan input of
+  ``g_bank[0].u_fifo.write_ptr_q[1]``, holds four hold buffers from the
+  two rounds and is captured 114 ps after launch. Round 2 repaired hold
+  on round 1's wires; its full reroute, which routes the clock nets again
+  too, changed both sides. This is read from the paths, not yet proved
+  net by net.
+* **Slew.** ``flow/eco_top.tcl`` sizes or buffers every slow net before
+  the reroute, on placement estimates for the nets that the repairs made;
+  the 154 pins are those that the last reroute left slow, worst the input
+  of the port buffer ``output1114`` behind a BUFx2 with 44 fF of wire.
+
+The next fix follows from these: a last repair round that reroutes only
+the nets it touches and keeps every other wire, clock nets above all, so
+that the sign-off reads the wires that the repair saw. The frozen flow's
+incremental route stopped at the top with DRT-1231 on an SRAM write-data
+pin (top run 16), so that round needs the SRAM pin edges kept free of new
+cells. It was not run in this session.

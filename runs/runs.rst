@@ -61,6 +61,7 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 16   60c2167, 6 threads  hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
 19   60c2167             top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
 20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO round 2 at -1,350 ps
+21   309f51a, 12 threads top       GDS        -65.8             -1.254       -31.3       0         0    8,223     54,209  full-route ECO; new misses
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -102,8 +103,13 @@ Top run 19 (``make top-views FLOW_THREADS=8``, commit 60c2167) carries the
 fixes of ``closure.rst`` section 3; it was stopped in its routed ECO when
 its machine was shut down, and its logs were lost. Top run 20 repeats it on
 the rebuilt bank run 16 at 10 threads. Its row gives the global route on
-global-route parasitics (the worst of SS and FF for each); it had not reached
-sign-off when the table was written.
+global-route parasitics (the worst of SS and FF for each); its routed ECO
+was stopped in round 2 (``closure.rst``, section 4). Top run 21 is run 20
+from its routed database on, with the routed ECO's guides from a full
+global route (commit 309f51a, ``make top-views FLOW_THREADS=12``). Its row
+gives the whole sign-off run on it (``signoff run signoff/huqin_hag.toml
+-j 8 --record``): setup at SS and hold at FF in function mode, the router's
+violations, the cell area and placed cells (``closure.rst``, section 5).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

@@ -10,7 +10,7 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 18 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 21 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (`make pictures`).
 
 The design is **not signed off**, and release 1.0 has not been made. Bank
@@ -19,17 +19,17 @@ same figures) ends **SIGNOFF OPEN on the die-area goal alone**: setup, hold,
 slew, IR drop, DRC, LVS, equivalence and every other group pass, and so do
 its own checks. Its kit-update ECO (`make eco-bank` on run 16) has no
 banned cell left, keeps every start cell and SRAM in place, and ends
-SIGNOFF OPEN on the same die-area goal. The last top that reached sign-off
-is top run 18 (commit e1a1eb2, with the reset input delays of commit
-68efed6), on bank run 15's views: it meets its IR-drop share, its
-reset-to-port bound and its exception checks, and leaves open setup, hold,
-the output budget of `m_axis_tkeep`, 28 slew pins, clock-pin slew and
-port-register skew. Each of those misses was traced to its cause and fixed
-in the flow at commit 60c2167 (`runs/closure.rst`, section 3), and top run
-20 on bank run 16's views carries the fixes. It routed with no overflow
-and no violation, but its routed ECO's second round began at -1,350 ps on
-round 1's extraction, a cause not yet analysed, and it has not reached
-sign-off. Neither outline meets the specification's
+SIGNOFF OPEN on the same die-area goal. The top's last sign-off is on top
+run 21 (commit 309f51a, on bank run 16's views): it meets its IR-drop
+share, clock-pin slew, the reset-to-port bound, its exception checks, DRC,
+LVS and equivalence, and leaves open setup (-65.8 ps at SS), hold (-31.3
+ps at FF), one output budget (-36.8 ps), 154 slew pins and port-register
+skew (77.9 ps). Its verdict is SIGNOFF FAIL only because the pending row
+of clock-pin slew, which now passes, was still listed; the row is removed.
+The remaining misses come from the routed ECO's full reroute of every net
+after each repair round (`runs/closure.rst`, sections 4 and 5); the fix, a
+last round that reroutes only the nets it touches, has not been run.
+Neither outline meets the specification's
 starting utilization or die-area goal; the specification derives the
 bound that limits each. The top's kit-update ECO has not been run. Every
 open item stands in `signoff/pending` with its figure and cause.
@@ -49,8 +49,8 @@ pins themselves (commit f06d061). The outlines are unchanged.
 
 The table below compares the specification's targets with what has been
 measured. The bank's figures come from the whole sign-off run on bank run
-16 (`signoff run signoff/hag_bank.toml`), the top's from the sign-off runs
-on top run 18 (every group but drc in one run, drc in another). The ECO
+16 (`signoff run signoff/hag_bank.toml`), the top's from the whole sign-off run
+on top run 21 (`signoff run signoff/huqin_hag.toml -j 8 --record`). The ECO
 column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
 `signoff run signoff/hag_bank_eco.toml`); the top's ECO has not been run.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
@@ -73,22 +73,22 @@ the SRAM's typical-only view, so they are estimates.
 | Banned cells in the ECO netlist | none | n/a | 0 of 39,008 instances (108 MAJx2 replaced) |
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
-| SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 13.4% top (run 18) | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 18) | not run |
+| SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 21) | not measured |
+| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 21) | not run |
 | Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.7 ps at FF (bank run 16) | not run |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | not run |
 | Plain channel between partitions | at most 12 um | 9.0 um | not run |
-| Top global route overflow | none | none (top run 18) | not run |
-| Top setup at SS, routed, func | 0 ps or better | **-13.8 ps, 6 endpoints (top run 18, open)** | not run |
-| Top hold, routed | 0 ps or better | **-9.8 ps at FF, 5 scan-input endpoints (top run 18, open)**; stream inputs pass | not run |
-| Top output budgets | 0 ps or better | **-66.9 ps at SS on `m_axis_tkeep` (top run 18, open)** | not run |
-| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 18) | not run |
-| Top slew at SS | at most 320 ps | **28 pins up to 358 ps (top run 18, open)** | not run |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | **111.1 ps on 5 pins; skew 77.8 ps at SS (top run 18, open)** | not run |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 18) | not run |
-| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 18) | not run |
-| Top DRC | pass | pass (161 of 805 windows, `signoff run --only drc`, top run 18) | not run |
-| Top flat timing across the hierarchy | no negative slack | see `signoff/pending` (`flat_sta_huqin_hag`, top run 18) | not run |
+| Top global route overflow | none | none (top run 21, and in both ECO rounds) | not run |
+| Top setup at SS, routed, func | 0 ps or better | **-65.8 ps, 81 endpoints (top run 21, open)** | not run |
+| Top hold, routed | 0 ps or better | **-31.3 ps at FF, 192 endpoints; -1.1 ps at TT (top run 21, open)** | not run |
+| Top output budgets | 0 ps or better | **-36.8 ps at SS on `m_axis_tkeep[22]` (top run 21, open)** | not run |
+| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 21) | not run |
+| Top slew at SS | at most 320 ps | **154 pins up to 524 ps (top run 21, open)** | not run |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass, 51.9 ps; **skew 77.9 ps at FF (top run 21, open)** | not run |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 21) | not run |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 21) | not run |
+| Top DRC | pass | pass (top run 21) | not run |
+| Top flat timing across the hierarchy | no negative slack | **misses, see `signoff/pending` (`flat_sta_huqin_hag`, top run 21)** | not run |
 
 ## Use
 
