@@ -16,9 +16,8 @@ views are handed over as well, because the top's netlist, parasitics and
 GDS refer to it.
 
 The views exist in two sets. The frozen set comes from the last routed
-layouts, bank run 16 and top run 18 (``make bank-views top-views``); top
-run 18 was built on bank run 15's views, which have the same outline, pins
-and chains. The ECO set comes from the same layouts after the kit-update
+layouts, bank run 16 and top run 21 (``make bank-views top-views``), the
+top built on bank run 16's views. The ECO set comes from the same layouts after the kit-update
 ECO (Huqin-HAG specification, section 10), which has been run on the bank
 only (on bank run 16). Figures
 below name the run behind them. Power and the pin and scan figures were
@@ -365,7 +364,7 @@ drops are given below.
 Level      Share   At 0.7 V  Measured              Run
 =========  ======  ========  ====================  =================================
 Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 16
-Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 18
+Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 21
 =========  ======  ========  ====================  =================================
 
 Both levels meet their shares. Sign-off joins each partition's supply to
@@ -424,20 +423,22 @@ given below.
      - The SRAM row sets the bank's outline, the strip's wire demand the
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
    * - Top setup at SS, function mode
-     - -13.8 ps on 6 endpoints, top run 18
-     - Not yet analysed
+     - -65.8 ps on 81 endpoints, top run 21
+     - Hold buffers from both routed-ECO rounds on the stream input nets,
+       whose wires the full reroute after each round lengthens
    * - Top output budget of ``m_axis_tkeep``
-     - -66.9 ps at SS on 6 endpoints, top run 18
-     - Not yet analysed; top run 17 met it
+     - -36.8 ps at SS on 1 endpoint, top run 21
+     - A BUFx2 drives 44 fF to the port buffer at the strip edge
    * - Top hold at FF
-     - -9.8 ps on 5 scan-input endpoints, top run 18
-     - The scan inputs get no hold delay at their first flops
+     - -31.3 ps on 192 endpoints, top run 21
+     - Repaired on round 1's wires, then rerouted with the clock nets in
+       round 2
    * - Top slew at SS
-     - 28 pins up to 358 ps, top run 18
-     - Left by the reroute after the routed ECO's second round
-   * - Top clock-pin slew at TT and port-register skew
-     - 111.1 ps on 5 pins; 77.8 ps at SS
-     - Not yet analysed; the clock leaves changed in this run
+     - 154 pins up to 524 ps, top run 21
+     - Left by the full reroute of the routed ECO's last round
+   * - Top port-register skew
+     - 77.9 ps at FF, top run 21 (clock-pin slew now met)
+     - Not yet analysed
    * - Kit-update ECO of the top
      - Not run
      - The top of the flow's fixes (top run 20) had not reached sign-off;

@@ -257,8 +257,11 @@ DRC, LVS, equivalence, rtl,     pass                        pass
 gate-level simulation, power
 Verdict                         SIGNOFF OPEN                SIGNOFF FAIL on the
                                                             clock-slew pending row,
-                                                            which now passes and is
-                                                            removed
+                                                            which now passes; with
+                                                            the row removed, the
+                                                            clocks group alone
+                                                            (``--only clocks``)
+                                                            reads OPEN
 ==============================  ==========================  ==========================
 
 Own checks on run 21: the clock report passes at SS, TT and FF (clock-pin
@@ -296,3 +299,19 @@ that the sign-off reads the wires that the repair saw. The frozen flow's
 incremental route stopped at the top with DRT-1231 on an SRAM write-data
 pin (top run 16), so that round needs the SRAM pin edges kept free of new
 cells. It was not run in this session.
+
+**Trial of that round.** A trial outside the flow opened run 21's final
+database with its extraction, removed the fill, and repaired as the
+routed ECO does (``repair_design``, setup with the ECO's setup margin,
+hold with its hold margin), with the incremental global route started
+before the repairs. The repair reached +2.6 ps of setup and +10.0 ps of
+hold on those parasitics, with 62 buffers for slew, 165 cells resized and
+144 hold buffers, and left 48 slew pins. It touched 2,460 nets (with
+every pin net of an SRAM that a touched net meets). Their detailed route,
+with every other wire kept, stopped with DRT-1231: the D pin of
+``u_distributor.g_bank[1].u_fifo.g_entry[1].entry_q[117]``, a register
+that the repair had not moved, had no access point. That is the failure
+of top run 16's incremental route, now on a register pin rather than an
+SRAM pin, so clearing the SRAM pin nets does not cover it. A last round
+that keeps the untouched wires needs the nets round each new or moved
+cell cleared too, or the pins of its neighbours; this is open.

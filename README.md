@@ -25,7 +25,9 @@ share, clock-pin slew, the reset-to-port bound, its exception checks, DRC,
 LVS and equivalence, and leaves open setup (-65.8 ps at SS), hold (-31.3
 ps at FF), one output budget (-36.8 ps), 154 slew pins and port-register
 skew (77.9 ps). Its verdict is SIGNOFF FAIL only because the pending row
-of clock-pin slew, which now passes, was still listed; the row is removed.
+of clock-pin slew, which now passes, was still listed; with the row
+removed, the clocks group run alone (`signoff run --only clocks`) reads
+OPEN, so every other item that fails stands in `signoff/pending`.
 The remaining misses come from the routed ECO's full reroute of every net
 after each repair round (`runs/closure.rst`, sections 4 and 5); the fix, a
 last round that reroutes only the nets it touches, has not been run.
