@@ -18,8 +18,9 @@ GDS refer to it.
 The views exist in two sets. The frozen set comes from the last routed
 layouts, bank run 16 and top run 21 (``make bank-views top-views``), the
 top built on bank run 16's views. The ECO set comes from the same layouts after the kit-update
-ECO (Huqin-HAG specification, section 10), which has been run on the bank
-only (on bank run 16). Figures
+ECO (Huqin-HAG specification, section 10), which has been completed on
+the bank only (on bank run 16); the top's stopped in its second round.
+Figures
 below name the run behind them. Power and the pin and scan figures were
 taken on bank run 13 and top run 17, whose outlines, pins and chains the
 later runs keep. The design is not signed off (section 8).
@@ -440,9 +441,10 @@ given below.
      - 77.9 ps at FF, top run 21 (clock-pin slew now met)
      - Not yet analysed
    * - Kit-update ECO of the top
-     - Not run
-     - The top of the flow's fixes (top run 20) had not reached sign-off;
-       the bank's ECO (on bank run 16) is open on the die-area goal alone
+     - Stopped in round 2 (on top run 21)
+     - Its detailed route of the touched nets stopped with DRT-1231 on a
+       register pin beside new cells; no ECO view of the top exists. The
+       bank's ECO (on bank run 16) is open on the die-area goal alone
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

@@ -311,5 +311,76 @@ equivalence, gate-level simulation and mutants pass. The tool's own lines::
 ``make eco-bank-views`` then wrote the bank's ECO abstract and its Liberty
 views at SS, TT and FF, one corner a session, and ``make
 handoff-frozen-bank`` and ``make handoff-eco-bank`` wrote both hand-off
-halves of the bank. The top's ECO was not run: the top of section 3 of
-``closure.rst`` had not reached sign-off.
+halves of the bank. The top's ECO was not run then: the top of section 3
+of ``closure.rst`` had not reached sign-off.
+
+7. ECO of top run 21
+====================
+
+Top run 21 (``closure.rst``, section 5) is not signed off: it leaves
+setup, hold, one output budget, slew and port-register skew open. Its ECO
+was run on it all the same, on bank run 16's ECO views, as the first run of
+the top's ECO scripts, with ``make eco-top FLOW_THREADS=6`` at commit
+309f51a. Round 1 routes every signal net again from a full global route
+(``flow/full_global_route.tcl``), and round 2 only the nets whose pins
+changed or moved, from the incremental global route.
+
+The ECO's own figures, from ``reports/eco1.txt`` and ``reports/eco2.txt``
+(timing on the updated rules, in ps; "free" has the test pins freed, so
+that shift paths are timed at the core clock, which no mode does):
+
+==============================  =====================  =====================
+Figure                          Round 1 (frozen run    Round 2 (round 1's
+                                21, updated rules)     result)
+==============================  =====================  =====================
+Setup at SS, func               -80.8, TNS -3,800.9    -146.1, TNS -1,563.7
+Hold at FF, func                -31.5, TNS -995.4      -11.2, TNS -26.9
+Hold at SS, func                +17.1                  -1.5
+Slew misses                     221                    208
+Banned cells                    5 MAJx2 (3 SLVT,       none
+                                2 RVT)
+Replaced, swapped               5 replaced, 0 swapped
+Slew buffers of repair_design   90                     60
+Flavor swaps for setup          288                    143
+Hold buffers                    385                    273
+Slow nets buffered by           29 of 29               27 of 27
+``eco_top.tcl``
+Port and skid hold buffers      98                     123
+Start cells held, grown, moved  54,204, 0, 0           54,811, 0, 0
+Nets rerouted                   56,291                 921
+Full global route               878,129 um, no
+                                overflow
+Detailed route                  764,244 um, 0
+                                violations
+==============================  =====================  =====================
+
+The frozen run 21 reads -65.8 ps of setup at SS in sign-off on the kit's
+rules and -80.8 ps here on the updated rules, and the same hold at FF
+(-31.3 and -31.5 ps). The updated rules cost about 15 ps at the worst
+endpoint and 2.5 ns of TNS at SS. Round 2's start, -146.1 ps, is round
+1's full reroute, as in the frozen flow (``closure.rst``, section 5).
+Round 2's route of the 921 touched nets passed pin access, which the trial
+of a last frozen round on 2,460 nets did not (``closure.rst``, section 5).
+
+Round 2 did not finish. Its detailed route of the 921 touched nets, with
+every other wire kept, ended its first pass at 3,867 violations and its
+second at 245, and stopped at the start of the third with the tool's
+line::
+
+    [ERROR DRT-1231] Pin u_bloom0.stage2_q\[146\]$_DFF_P_/SE does not have access point
+
+``u_bloom0.stage2_q[146]`` is a start cell that the ECO neither moved nor
+resized. It is the failure of the frozen trial (a register pin, not an
+SRAM pin), here in a later pass of the router rather than at pin access.
+The round left ``eco2_failed.odb`` for a look at its cause. No final
+database, GDS or sign-off of the top's ECO exists, so the top's half of
+the ECO comparison, its own checks (banned cells, SRAM match) on a final
+netlist and the ECO hand-off of the top are not reached.
+
+Both failures point the same way: at the top, a route that keeps the
+untouched wires round new cells can leave a neighbouring pin with no
+access. Round 2 can route every signal net again from a full global
+route, as round 1 does, at the cost of round 1's timing drift; or clear
+the wires of every net with a pin within a few rows of a new or moved
+cell. Neither was run.
+

@@ -33,7 +33,12 @@ after each repair round (`runs/closure.rst`, sections 4 and 5); the fix, a
 last round that reroutes only the nets it touches, has not been run.
 Neither outline meets the specification's
 starting utilization or die-area goal; the specification derives the
-bound that limits each. The top's kit-update ECO has not been run. Every
+bound that limits each. The top's kit-update ECO was run on top run 21
+(`make eco-top`): round 1 replaced its 5 banned cells, kept every start
+cell in place and routed with no violation, and round 2 stopped in its
+detailed route with DRT-1231 on a register pin beside its new cells
+(`runs/eco.rst`, section 7), so the top has no ECO database or ECO
+sign-off. Every
 open item stands in `signoff/pending` with its figure and cause.
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
@@ -54,7 +59,7 @@ measured. The bank's figures come from the whole sign-off run on bank run
 16 (`signoff run signoff/hag_bank.toml`), the top's from the whole sign-off run
 on top run 21 (`signoff run signoff/huqin_hag.toml -j 8 --record`). The ECO
 column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
-`signoff run signoff/hag_bank_eco.toml`); the top's ECO has not been run.
+`signoff run signoff/hag_bank_eco.toml`); the top's ECO stopped in its second round and has no sign-off.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
 beside it. Paths that touch an SRAM, and every power and IR figure, rest on
 the SRAM's typical-only view, so they are estimates.
