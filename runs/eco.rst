@@ -372,7 +372,12 @@ line::
 ``u_bloom0.stage2_q[146]`` is a start cell that the ECO neither moved nor
 resized. It is the failure of the frozen trial (a register pin, not an
 SRAM pin), here in a later pass of the router rather than at pin access.
-The round left ``eco2_failed.odb`` for a look at its cause. No final
+The round left ``eco2_failed.odb`` for a look at its cause. In it,
+the register stands at (216.378, 84.78) um; in the row below, at the same
+x, stands ``wire11463``, a BUFx2 of repair_design, with a hold buffer and
+another repair_design buffer within 2.2 um. The SE pin's net (``net2627``,
+25 pins of the scan-enable tree) kept its frozen wire, since none of its
+pins moved. No final
 database, GDS or sign-off of the top's ECO exists, so the top's half of
 the ECO comparison, its own checks (banned cells, SRAM match) on a final
 netlist and the ECO hand-off of the top are not reached.
