@@ -314,4 +314,11 @@ that the repair had not moved, had no access point. That is the failure
 of top run 16's incremental route, now on a register pin rather than an
 SRAM pin, so clearing the SRAM pin nets does not cover it. A last round
 that keeps the untouched wires needs the nets round each new or moved
-cell cleared too, or the pins of its neighbours; this is open.
+cell cleared too, or the pins of its neighbours. A second trial cleared
+also every net on a cell within 3 um in x and one row in y of the 941 new
+or moved cells (14,143 nets more, 16,603 in all): its route stopped with
+DRT-1231 on the same D pin, so the wires round the pin are not the cause.
+The full-reroute rounds, which call ``pin_access`` before their global
+route, met no DRT-1231 on the same kind of edits; whether that call is
+what the incremental rounds lack is the next thing to test. This is
+open.
