@@ -47,10 +47,14 @@ proc use_bank_views {} {
 
 # Round 1 routes every signal wire again, from a full global route
 # (flow/full_global_route.tcl), and round 2 only the nets whose pins
-# changed or moved, from the incremental global route. The frozen top's
-# incremental route stopped twice with DRT-1231 on an SRAM write-data pin,
-# even with all of that SRAM's pin nets cleared.
+# changed or moved, from the incremental global route, with pin access
+# run first and the detailed route run again on DRT-1231
+# (flow/incremental_route.tcl). The top's round 2 on frozen run 21 stopped
+# with DRT-1231 on u_bloom0.stage2_q[146]/SE beside new buffers without it.
 if {$step eq "round1"} {
   source flow/full_global_route.tcl
+}
+if {$step eq "round2"} {
+  source flow/incremental_route.tcl
 }
 run_step $step 1

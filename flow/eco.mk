@@ -84,7 +84,7 @@ eco-bank-views: eco-bank-abstract eco-bank-model-SS eco-bank-model-TT eco-bank-m
 # ---------------------------------------------------------------------------
 
 eco-top-extract: $(ECO_KIT_TARGETS) $(ECO_TOP_START)
-	$(call stage,$(ECO_TOP)/frozen.spef,$(ECO_FROZEN_TOP)/final.odb.sha256 $(KIT_UPDATE_FILES) $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/eco_top.tcl flow/full_global_route.tcl eco/huqin_hag_eco.tcl,\
+	$(call stage,$(ECO_TOP)/frozen.spef,$(ECO_FROZEN_TOP)/final.odb.sha256 $(KIT_UPDATE_FILES) $(ECO_SCRIPTS) $(TOP_SETTINGS) flow/eco_top.tcl flow/full_global_route.tcl flow/incremental_route.tcl eco/huqin_hag_eco.tcl,\
 	  mkdir -p $(ECO_TOP)/logs && $(call openroad_run,$(eco_top_env) ECO_STEP=extract,eco/huqin_hag_eco.tcl,$(ECO_TOP)/logs/extract.log))
 
 eco-top-round1: eco-top-extract eco-bank-views

@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -214,15 +214,32 @@ top-route-detail: top-route-global
 
 # Timing repair on the routed database, then every signal net is routed
 # again from a full global route (flow/full_global_route.tcl); two rounds, each
-# on parasitics extracted from the previous result
+# on parasitics extracted from the previous result. Round 2's eco.odb is
+# kept as eco2.odb for the last round.
 top-eco: top-route-detail
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl flow/eco_top.tcl flow/eco_top_round.tcl flow/full_global_route.tcl,\
+	$(call stage,$(TOP_DIR)/eco2.odb,$(TOP_DIR)/route.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/extract.tcl flow/eco.tcl flow/eco_top.tcl flow/eco_top_round.tcl flow/full_global_route.tcl,\
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/extract.tcl,$(TOP_DIR)/logs/extract1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=1,flow/eco_top_round.tcl,$(TOP_DIR)/logs/eco1.log) && \
 	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/extract.tcl,$(TOP_DIR)/logs/extract2.log) && \
-	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco_top_round.tcl,$(TOP_DIR)/logs/eco2.log))
+	  $(call openroad_run,$(top_env) ECO_ROUND=2,flow/eco_top_round.tcl,$(TOP_DIR)/logs/eco2.log) && \
+	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/eco2.odb)
 
-top-route: top-eco
+# The last round repairs round 2's result and routes again only the nets
+# that it touches (flow/eco_top_last.tcl); its eco.odb is kept as eco3.odb
+top-eco-last: top-eco
+	$(call stage,$(TOP_DIR)/eco3.odb,$(TOP_DIR)/eco2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top.tcl flow/eco_top_last.tcl flow/incremental_route.tcl,\
+	  $(call openroad_run,$(top_env) LAST_STEP=extract,flow/eco_top_last.tcl,$(TOP_DIR)/logs/extract3.log) && \
+	  $(call openroad_run,$(top_env) LAST_STEP=repair,flow/eco_top_last.tcl,$(TOP_DIR)/logs/eco3.log) && \
+	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/eco3.odb)
+
+# The misses left by the last round, fixed on its routed result with its
+# own extraction (flow/eco_top_fix.tcl)
+top-eco-fix: top-eco-last
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco3.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_fix.tcl flow/incremental_route.tcl,\
+	  $(call openroad_run,$(top_env) FIX_STEP=extract,flow/eco_top_fix.tcl,$(TOP_DIR)/logs/extract4.log) && \
+	  $(call openroad_run,$(top_env) FIX_STEP=repair,flow/eco_top_fix.tcl,$(TOP_DIR)/logs/eco4.log))
+
+top-route: top-eco-fix
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 

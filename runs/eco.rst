@@ -389,3 +389,17 @@ route, as round 1 does, at the cost of round 1's timing drift; or clear
 the wires of every net with a pin within a few rows of a new or moved
 cell. Neither was run.
 
+
+**Round 2 again, with pin access.** ``flow/incremental_route.tcl`` (see
+``closure.rst``, section 6) makes round 2 run ``pin_access`` before its
+incremental global route ends, and runs a detailed route that stops with
+DRT-1231 again with the named pin's cell's nets cleared. Round 2 was run
+once more by hand on this round 1's result (``eco/huqin_hag_eco.tcl`` with
+``ECO_STEP=round2`` at 6 threads, the make target's environment) as a test
+of that file: its route of the same 921 nets ended with 0 violations and
+763,233 um of wire after 1 h 43 min, with no DRT-1231 and so no second
+route. Its database was not carried on, since the frozen top has moved on
+(``closure.rst``, sections 6 and 7). A run of ``make eco-top`` on top run
+22 was started and stopped in its round 1 when run 22's sign-off called
+for a further fix of the frozen top; the top's ECO is to be run on the
+frozen top that closure signs off.
