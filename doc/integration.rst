@@ -16,10 +16,10 @@ views are handed over as well, because the top's netlist, parasitics and
 GDS refer to it.
 
 The views exist in two sets. The frozen set comes from the last routed
-layouts, bank run 16 and top run 21 (``make bank-views top-views``), the
+layouts, bank run 16 and top run 23 (``make bank-views top-views``), the
 top built on bank run 16's views. The ECO set comes from the same layouts after the kit-update
 ECO (Huqin-HAG specification, section 10), which has been completed on
-the bank only (on bank run 16); the top's stopped in its second round.
+the bank only (on bank run 16); the top's has no database yet.
 Figures
 below name the run behind them. Power and the pin and scan figures were
 taken on bank run 13 and top run 17, whose outlines, pins and chains the
@@ -365,7 +365,7 @@ drops are given below.
 Level      Share   At 0.7 V  Measured              Run
 =========  ======  ========  ====================  =================================
 Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 16
-Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 21
+Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 23
 =========  ======  ========  ====================  =================================
 
 Both levels meet their shares. Sign-off joins each partition's supply to
@@ -424,27 +424,21 @@ given below.
      - The SRAM row sets the bank's outline, the strip's wire demand the
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
    * - Top setup at SS, function mode
-     - -65.8 ps on 81 endpoints, top run 21
-     - Hold buffers from both routed-ECO rounds on the stream input nets,
-       whose wires the full reroute after each round lengthens
-   * - Top output budget of ``m_axis_tkeep``
-     - -36.8 ps at SS on 1 endpoint, top run 21
-     - A BUFx2 drives 44 fF to the port buffer at the strip edge
+     - -28.4 ps on 3 endpoints, top run 23 (run 22: -12.9 ps on 5)
+     - Stream-input paths through hold buffers of the routed ECO; what
+       moved them in the last fix stage is not yet traced
    * - Top hold at FF
-     - -31.3 ps on 192 endpoints, top run 21
-     - Repaired on round 1's wires, then rerouted with the clock nets in
-       round 2
+     - -5.3 ps on 9 endpoints, top run 23 (run 22 met hold)
+     - Into one bloom SRAM's write data, whose clock leaf arrives late;
+       not yet traced
    * - Top slew at SS
-     - 154 pins up to 524 ps, top run 21
-     - Left by the full reroute of the routed ECO's last round
-   * - Top port-register skew
-     - 77.9 ps at FF, top run 21 (clock-pin slew now met)
-     - Not yet analysed
+     - 18 pins up to 404 ps (2 at TT), top run 23
+     - Stream-input nets behind the port hold buffers
    * - Kit-update ECO of the top
-     - Stopped in round 2 (on top run 21)
-     - Its detailed route of the touched nets stopped with DRT-1231 on a
-       register pin beside new cells; no ECO view of the top exists. The
-       bank's ECO (on bank run 16) is open on the die-area goal alone
+     - No database yet
+     - Round 2's route now passes (tested on top run 21's round 1); the
+       ECO waits for the frozen top that closure signs off. The bank's
+       ECO (on bank run 16) is open on the die-area goal alone
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. closure.rst : bank run 16, top runs 19 and 20
+.. closure.rst : bank run 16, top runs 19 to 22
 .. ===========================================================================
 
-=========================================
-Run record: bank run 16, top runs 19 and 20
-==============================================
+==========================================
+Run record: bank run 16, top runs 19 to 22
+==========================================
 
 Bank run 15 and top run 18 left the misses listed in section 1. Each was
 taken back to its cause on the routed databases of those runs, and the
@@ -322,3 +322,159 @@ The full-reroute rounds, which call ``pin_access`` before their global
 route, met no DRT-1231 on the same kind of edits; whether that call is
 what the incremental rounds lack is the next thing to test. This is
 open.
+
+6. Top run 22: a last round on kept wires
+=========================================
+
+**Pin access.** A third trial of the last round (the first trial's 2,460
+nets) ran ``pin_access`` before the incremental global route ended, as
+the full-reroute rounds do. Its detailed route passed the point of its
+first pass where both earlier trials had stopped with DRT-1231 and
+reached 80% of that pass with no error; it was stopped there, to run the
+round in the flow. ``flow/incremental_route.tcl`` now makes
+``global_route -end_incremental`` run ``pin_access`` first, and runs a
+detailed route that stops with DRT-1231 again with the wires of every net
+on the named pin's cell removed, up to three times.
+
+**Port-register skew.** The nine port registers over the skew limit at
+run 21 hang on two leaf buffers, ``clkbuf_leaf_31_clk_regs`` (six egress
+control registers, ``u_egress.skid_valid_q`` among them) and
+``clkbuf_leaf_17_clk_regs`` (three ingress control registers), clocked 55
+and 49 ps after the port registers' mean at SS (``report_checks
+-format full_clock_expanded`` on run 21's final database and SPEF). Both
+leaves are loads of ``net2878``, which ``wire2878``, a BUFx16f that the
+tree's clock-net repair placed at (156.4, 129.9) um, drives to nine leaf
+buffers between x = 187 and 250 um. The far leaves' inputs read 266 and
+247 ps of slew and 80 and 74 ps of wire delay. At FF the wire's share of
+the arrival is larger, so the same registers stand 78 ps after the mean.
+
+**The round.** ``make top-eco-last`` (``flow/eco_top_last.tcl``) follows
+the two full-reroute rounds, which are unchanged (round 2's result is
+kept as ``eco2.odb``; run 21's rounds were taken as they were, since their
+inputs' sums match). On round 2's result, extracted again, it:
+
+* buffers every clock net between tree buffers whose slowest load reads
+  over 250 ps of slew at SS, at its loads' centroid: only ``net2878``
+  (308.4 ps here; the next three nets read 161 to 190 ps and drive a
+  quarter of the tree each, and a first attempt that also buffered those
+  was stopped before its route);
+* repairs as the earlier rounds do (``repair_design``, setup, hold, and
+  ``flow/eco_top.tcl``);
+* runs a last setup pass of threshold swaps and upsizing only, and hold
+  again, since the hold and slew buffers had taken setup from +20.5 to
+  -17.1 ps on the round's parasitics in a first attempt (stopped before its
+  route);
+* routes again only the 1,820 nets on new, moved or resized cells and the
+  pin nets of the SRAMs that they reach (2,636 nets).
+
+======================  ==================  ==================
+Round figure, ps        Before (eco2.odb)   After the repairs
+======================  ==================  ==================
+Setup, func, SS         -66.8               +20.5
+Hold, test pins free    -31.3               +10.0
+Slew pins over limit    154                 6
+======================  ==================  ==================
+
+The detailed route of the 2,636 nets, with every other wire kept, took
+65 min at 8 threads and ended with 0 violations and 760,603 um of wire
+(round 2's: 761,097 um), with no DRT-1231 and so no second route.
+
+**Sign-off of run 22** (``signoff run signoff/huqin_hag.toml -j 6
+--record`` on ``make top-views FLOW_THREADS=8``, uncommitted scripts of
+this section): hold, the output budgets and port-register skew pass, and
+their pending rows read "nothing fails". Two items are left:
+
+* setup at SS, -12.9 ps on 5 of 22,034 endpoints, TNS -30.5 ps, worst
+  ``s_axis_tdata[396]`` to ``u_ingress.main_data_q[396]``: the path holds
+  two hold buffers of ``repair_timing``, a BUFx2 long-wire buffer that
+  drives 23 fF at a 155 ps slew, and two port hold buffers. The round had
+  read +20.5 ps, on placement estimates for the nets that it made;
+* slew, 26 pins over 320 ps at SS and 6 at TT and FF, worst the SE pins of
+  the bloom clock gates ``u_bloom0.u_stage1_gate.u_icg`` (416 ps) and
+  ``u_bloom2.u_stage1_gate.u_icg`` (403 ps), and four distributor entry
+  clock gates: all on ``net2710``, the scan-enable branch that one
+  BUFx12f at (205.6, 116.1) um drives to 24 loads over 132 x 39 um. The
+  SS-only pins lie on stream-port nets whose BUFx2 input buffers drive
+  two loads up to 110 um apart, and on three register D pins behind
+  AO21x1 and OA21x2 drivers.
+
+7. Top run 23: the last misses fixed on the routed database
+===========================================================
+
+``make top-eco-fix`` (``flow/eco_top_fix.tcl``) follows the last round:
+run 22's ``eco.odb`` is kept as ``eco3.odb`` (its stamp moved with it,
+since the stage's inputs are unchanged), extracted again in a session of
+its own, and read as sign-off reads it. The stage's first reading equals
+sign-off's on run 22: setup -12.9 ps, 26 slew pins. On that extraction it:
+
+* gives each of the 13 nets with a slew miss a stronger driver: 8 BUFx2
+  drivers become BUFx12f (the stream-port input buffers among them), the
+  4 nets behind AO21x1 and OA21x2 drivers get a BUFx12f beside the
+  driver, and ``net2710``, whose driver is a BUFx12f already, gets a
+  second BUFx12f at the centroid of its 12 farthest loads, (181.1, 122.7)
+  um. A first attempt put the buffer of a one-load net at its load, which
+  leaves the long wire on the weak driver; it was stopped before its route;
+* repairs setup by threshold swaps only (6 cells), which keep every
+  footprint and wire, and hold where needed;
+* routes again only the 284 nets whose cells it added, moved or resized.
+
+======================  ==================  ==================
+Stage figure, ps        Before (eco3.odb)   After the repairs
+======================  ==================  ==================
+Setup, func, SS         -12.9               +5.0
+Hold, test pins free    +6.2                +10.0
+Slew pins over limit    26                  2
+======================  ==================  ==================
+
+The route of the 284 nets took 50 min at 10 threads (its first pass
+covers the whole die however few nets it routes) and ended with 0
+violations and 760,745 um of wire. ``make top-views FLOW_THREADS=10``
+then wrote the final database and GDS.
+
+**Sign-off of run 23** (``signoff run signoff/huqin_hag.toml -j 12
+--record``). Against run 22:
+
+==============================  ==========================  ==========================
+Figure                          Top run 22                  Top run 23
+==============================  ==========================  ==========================
+Setup at SS, func               -12.9 ps, 5 endpoints,      -28.4 ps, 3 endpoints,
+                                TNS -30.5 ps                TNS -67.7 ps
+Hold at FF                      +6.2 ps (met)               -5.3 ps, 9 endpoints,
+                                                            TNS -29.6 ps
+Output budgets                  met                         met
+Slew over 320 ps                26 pins at SS, 6 at TT      18 pins at SS, 2 at TT,
+                                and FF, worst 416 ps        0 at FF, worst 404 ps
+Port-register skew, clock-pin   met                         met (clocks group passes)
+slew
+IR drop                         1.49% VDD, 1.28% VSS        1.49% VDD, 1.28% VSS
+Wire, cell area                 760,603 um, 8,262.3 um2     760,745 um, 8,266.0 um2
+==============================  ==========================  ==========================
+
+The fix stage cleared what it aimed at (the scan-enable branch: no pin
+over at FF, 2 at TT) but moved two sets of paths that its own reading
+had left met:
+
+* setup: the worst path is now ``s_axis_tdata[451]`` to
+  ``u_ingress.skid_data_q[451]``, through three hold buffers of the first
+  ECO round, a BUFx2 long-wire buffer that drives 18 fF at a 123 ps slew,
+  and two port hold buffers, with 21.6 fF on the port net;
+* hold at FF: ``u_bloom3.stage1_q[0]`` through SLVT cells into the SRAM
+  pin ``u_bloom3.u_array0.u_array/wdata_in[4]``, whose clock comes from
+  ``clkbuf_leaf_12_clk_regs`` 81.6 ps after its branch buffer, against
+  the SRAM's 50 ps hold;
+* slew: 18 pins at SS on stream-input nets behind the port hold buffers,
+  partly other pins than run 22's.
+
+Which of the stage's changes moved each set (the sized port input
+buffers, the threshold swaps, the new hold buffers, or the reroute of 284
+nets) is not yet traced. The stage read +5.0 ps of setup, +10.0 ps of
+hold and 2 slew pins after its repairs, with placement estimates for the
+nets that it made, so its own reading does not see these moves. The next
+step is to trace them on run 23's database, to read the stage's result on
+a fresh extraction before it is kept, and to let the hold repair leave
+the SRAM write-data paths and the stream-input paths to sizing rather
+than buffers. Own checks on run 23: scan shift passes 20 of 20 chains
+(and the bank's 4 of 4), the clock report passes at SS, TT and FF
+(clock-pin slew 51.9 ps at TT), the floorplan check leaves only the
+utilization row, and flat timing misses func setup at SS (-8.2 ps, 4
+endpoints) and func hold at FF (-5.3 ps, 9 endpoints).

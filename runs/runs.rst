@@ -62,6 +62,8 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 19   60c2167             top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
 20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO round 2 at -1,350 ps
 21   309f51a, 12 threads top       GDS        -65.8             -1.254       -31.3       0         0    8,223     54,209  full-route ECO; new misses
+22   d7bb305, 8 threads  top       GDS        -12.9             -0.031       +6.2        0         0    8,262     n/m     last round on kept wires
+23   d7bb305, 10 threads top       GDS        -28.4             -0.068       -5.3        0         0    8,266     54,713  fix stage moved new paths
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -110,6 +112,14 @@ global route (commit 309f51a, ``make top-views FLOW_THREADS=12``). Its row
 gives the whole sign-off run on it (``signoff run signoff/huqin_hag.toml
 -j 8 --record``): setup at SS and hold at FF in function mode, the router's
 violations, the cell area and placed cells (``closure.rst``, section 5).
+Top run 22 is run 21's two routed-ECO rounds (their inputs unchanged)
+followed by the last round on kept wires (``make top-views
+FLOW_THREADS=8``, the scripts of commit d7bb305; ``closure.rst``, section
+6); its row gives its whole sign-off run (``-j 6 --record``), whose cell
+count was not read. Top run 23 adds the fix stage on run 22's routed
+result (``make top-views FLOW_THREADS=10``; section 7); its row gives its
+whole sign-off run (``-j 12 --record``) and the cells of the floorplan
+check on its final database.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced
