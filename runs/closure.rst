@@ -478,3 +478,10 @@ than buffers. Own checks on run 23: scan shift passes 20 of 20 chains
 (clock-pin slew 51.9 ps at TT), the floorplan check leaves only the
 utilization row, and flat timing misses func setup at SS (-8.2 ps, 4
 endpoints) and func hold at FF (-5.3 ps, 9 endpoints).
+
+The whole run started with the setup, hold, slew, output-budget and
+port-skew rows already taken out of ``signoff/pending`` (they were expected
+to pass), so it reads the three misses above as failures. With the
+setup, hold and slew rows restated on run 23, ``signoff run
+signoff/huqin_hag.toml --only slack,electrical -j 4 --out
+build/signoff/top23_rows`` reads both groups OPEN.

@@ -29,8 +29,12 @@ equivalence. It leaves open setup (-28.4 ps at SS on 3 endpoints), hold
 (-5.3 ps at FF on 9 endpoints, into one bloom SRAM's write data) and 18
 slew pins at SS. Top run 22, one stage earlier, had met hold and read
 setup at -12.9 ps on 5 endpoints and 26 slew pins; the fix stage cleared
-the slew misses at TT and FF but moved those paths, and why is not yet
-traced (`runs/closure.rst`, sections 6 and 7). Every open item stands in
+the slew misses at FF but moved those paths, and why is not yet traced
+(`runs/closure.rst`, sections 6 and 7). The whole sign-off run on run 23
+reads SIGNOFF FAIL because it started with those rows taken out of
+`signoff/pending`; with them restated, `signoff run --only
+slack,electrical` reads both groups OPEN, and DRC and the other groups
+pass. Every open item stands in
 `signoff/pending` with its figure and cause as far as it is known.
 Neither outline meets the specification's starting utilization or
 die-area goal; the specification derives the bound that limits each.
@@ -93,7 +97,7 @@ the SRAM's typical-only view, so they are estimates.
 | Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 23) | not run |
 | Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 23) | not run |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 23) | not run |
-| Top DRC | pass | pass (top run 21) | not run |
+| Top DRC | pass | pass (top run 23) | not run |
 | Top flat timing across the hierarchy | no negative slack | **misses, see `signoff/pending` (`flat_sta_huqin_hag`, top run 23)** | not run |
 
 ## Use
