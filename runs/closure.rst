@@ -465,9 +465,16 @@ had left met:
 * slew: 18 pins at SS on stream-input nets behind the port hold buffers,
   partly other pins than run 22's.
 
-Which of the stage's changes moved each set (the sized port input
-buffers, the threshold swaps, the new hold buffers, or the reroute of 284
-nets) is not yet traced. The stage read +5.0 ps of setup, +10.0 ps of
+A first look compared the cells of both worst paths in run 22's
+``eco3.odb`` and run 23's ``eco.odb``. On the hold path, from
+``u_bloom3.stage1_q[0]`` to the SRAM and along the SRAM's clock, every
+cell has the same master and place in both, so what moved it lies in the
+wires (the 284 rerouted nets, or nets that the router's later passes
+ripped up round them). On the setup path, the port buffer ``input409``
+and ``hold5856`` moved 0.108 um in legalization beside a resized cell,
+so their nets were routed again, and the port net now carries 21.6 fF.
+Which change moved the slew pins, and the wire changes on the hold path,
+are not yet traced. The stage read +5.0 ps of setup, +10.0 ps of
 hold and 2 slew pins after its repairs, with placement estimates for the
 nets that it made, so its own reading does not see these moves. The next
 step is to trace them on run 23's database, to read the stage's result on
