@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -233,13 +233,21 @@ top-eco-last: top-eco
 	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/eco3.odb)
 
 # The misses left by the last round, fixed on its routed result with its
-# own extraction (flow/eco_top_fix.tcl)
+# own extraction (flow/eco_top_fix.tcl); its eco.odb is kept as eco4.odb
 top-eco-fix: top-eco-last
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco3.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_fix.tcl flow/incremental_route.tcl,\
+	$(call stage,$(TOP_DIR)/eco4.odb,$(TOP_DIR)/eco3.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_fix.tcl flow/incremental_route.tcl,\
 	  $(call openroad_run,$(top_env) FIX_STEP=extract,flow/eco_top_fix.tcl,$(TOP_DIR)/logs/extract4.log) && \
-	  $(call openroad_run,$(top_env) FIX_STEP=repair,flow/eco_top_fix.tcl,$(TOP_DIR)/logs/eco4.log))
+	  $(call openroad_run,$(top_env) FIX_STEP=repair,flow/eco_top_fix.tcl,$(TOP_DIR)/logs/eco4.log) && \
+	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/eco4.odb)
 
-top-route: top-eco-fix
+# Threshold swaps alone on the fix stage's routed result, read on its own
+# fresh extraction (flow/eco_top_polish.tcl); no wire moves
+top-eco-polish: top-eco-fix
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco4.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl,\
+	  $(call openroad_run,$(top_env) POLISH_STEP=extract,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract5.log) && \
+	  $(call openroad_run,$(top_env) POLISH_STEP=swap,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish.log))
+
+top-route: top-eco-polish
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 

@@ -1,0 +1,387 @@
+# ============================================================================
+# eco_top_polish.tcl : threshold swaps on the routed top, read on its wires
+# ============================================================================
+
+# The fix stage (flow/eco_top_fix.tcl) judges the nets that it routes on
+# placement estimates, and its route moves wires round them. At top run 23
+# sign-off then read setup, hold and slew misses that the stage's own
+# reading had left met. This stage reads the routed result on a fresh
+# extraction, as sign-off does, and changes only cells' threshold flavors:
+# a flavor swap keeps the footprint, the pins and every wire, so that the
+# stage's last reading is the routed design's own and needs no route.
+# - setup: a cell on a missing setup path, with hold slack to spare with
+#   the test pins free, takes a faster flavor (RVT to LVT to SLVT);
+# - hold: a cell on a missing hold path, with setup slack to spare at SS,
+#   takes a slower flavor (SLVT to LVT to RVT);
+# - slew: the driver of a pin over the limit takes a faster flavor, where
+#   hold allows it.
+# No sequential cell takes SLVT, which the kit update bans.
+#
+# The swaps are made by replace_cell with no global route loaded. With
+# one loaded, each swap marks the cell's nets dirty and the router drops
+# their wires: a first run of this stage at top run 24 began the
+# incremental global route and left 32 nets without wires, and sign-off read
+# -75 ps of hold on a port net that had lost its wire. repair_timing loads
+# it on a routed database, so setup is swapped here as hold is. The stage
+# counts the nets without wires before and after, and stops if they differ.
+#
+# POLISH_STEP=extract writes eco4.spef in a session of its own (flow/
+# extract.tcl says why); POLISH_STEP=swap writes eco.odb; POLISH_STEP=read
+# only reads. POLISH_ODB, POLISH_SPEF and POLISH_OUT may name another
+# database, extraction and result, for a trial outside the flow.
+set step $::env(POLISH_STEP)
+set polish_odb  [expr {[info exists ::env(POLISH_ODB)]  ? $::env(POLISH_ODB)  : "$::env(BUILD_DIR)/eco4.odb"}]
+set polish_spef [expr {[info exists ::env(POLISH_SPEF)] ? $::env(POLISH_SPEF) : "$::env(BUILD_DIR)/eco4.spef"}]
+set polish_out [expr {[info exists ::env(POLISH_OUT)] ? $::env(POLISH_OUT) : "$::env(BUILD_DIR)/eco.odb"}]
+set polish_report [expr {[info exists ::env(POLISH_REPORT)] ? $::env(POLISH_REPORT) : "polish.txt"}]
+
+# Slack kept above zero by the swaps, ps
+set polish_margin 5
+
+if {$step eq "extract"} {
+  source flow/settings.tcl
+  read_db $polish_odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $polish_spef
+  exit
+}
+if {$step ni {swap read}} {
+  error "eco_top_polish.tcl: POLISH_STEP is extract, swap or read, not $step"
+}
+
+source flow/open_corners.tcl
+read_db $polish_odb
+read_spef -corner SS $polish_spef
+read_spef -corner FF $polish_spef
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+set block     [ord::get_db_block]
+set db        [ord::get_db]
+set reports   $build_dir/reports
+set test_pins [get_ports -quiet {scan_en test_mode}]
+set margin    $polish_margin
+set handle [open $reports/$polish_report w]
+puts $handle "# written by flow/eco_top_polish.tcl: threshold swaps on [file tail $polish_odb], ps"
+
+# ---------------------------------------------------------------------------
+# Readings
+# ---------------------------------------------------------------------------
+
+# Setup in func mode, as sign-off reads it; hold with the test pins free,
+# which holds every path of the func and shift modes
+proc test_pins_free {free} {
+  global test_pins
+  if {$free} {
+    unset_case_analysis $test_pins
+  } else {
+    set_case_analysis 0 $test_pins
+  }
+}
+
+proc figures {label} {
+  global handle
+  test_pins_free 0
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set slew  [sta::max_slew_violation_count]
+  test_pins_free 1
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  test_pins_free 0
+  puts $handle [format "setup_%-9s %8.1f" $label $setup]
+  puts $handle [format "tns_%-11s %8.1f" $label $tns]
+  puts $handle [format "hold_%-10s %8.1f" $label $hold]
+  puts $handle [format "slew_%-10s %6d" $label $slew]
+  flush $handle
+  return [list $setup $hold $slew]
+}
+
+# ---------------------------------------------------------------------------
+# Flavors
+# ---------------------------------------------------------------------------
+
+proc flavor {master_name} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master_name -> tag]} {
+    return $tag
+  }
+  return ""
+}
+
+proc flavorless {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
+  return $base
+}
+
+# The master of the same cell in flavor TAG, or NULL
+proc flavored {master_name tag} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name "_ASAP7_75t_$tag" name
+  return [$::db findMaster $name]
+}
+
+proc is_sequential {inst} {
+  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
+  if {$cell eq ""} {
+    return 1
+  }
+  foreach lib_cell $cell {
+    if {[$lib_cell is_buffer] || [$lib_cell is_inverter]} {
+      return 0
+    }
+  }
+  set master [[$inst getMaster] getName]
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+}
+
+set slower {SL L R}
+set faster {R L SL}
+
+# Cells are handled as STA instances; odb gives their masters
+proc swap_to {cell tag} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set target [flavored [$master getName] $tag]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  if {$tag eq "SL" && [is_sequential $inst]} {
+    return 0
+  }
+  set lib_cell [get_lib_cells -quiet [$target getName]]
+  if {$lib_cell eq ""} {
+    return 0
+  }
+  replace_cell $cell [lindex $lib_cell 0]
+  return 1
+}
+
+# The worst slack at an instance's output pins, max or min, in the SDC's unit (ps)
+proc output_slack {cell min_max} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin [expr {$min_max eq "max" ? "slack_max" : "slack_min"}]]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ---------------------------------------------------------------------------
+# Setup: threshold swaps alone
+# ---------------------------------------------------------------------------
+
+# Pins over the slew limit and the worst paths left, for the run record
+proc report_left {} {
+  global handle
+  test_pins_free 0
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  puts $handle [sta::redirect_string_end]
+  foreach {label args} {setup {-path_delay max} hold {-path_delay min}} {
+    test_pins_free [expr {$label eq "hold"}]
+    sta::redirect_string_begin
+    report_checks {*}$args -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
+    puts $handle [sta::redirect_string_end]
+  }
+  test_pins_free 0
+}
+
+set start [figures before]
+if {$step eq "read"} {
+  report_left
+  close $handle
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Setup: faster flavors on missing setup paths where hold has room
+# ---------------------------------------------------------------------------
+
+# Nets of two pins or more that have no wire
+proc unwired_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired [unwired_nets]
+puts $handle [format "unwired_before  %6d" $unwired]
+set swaps [dict create]
+foreach inst [$block getInsts] {
+  dict set swaps [$inst getName] [[$inst getMaster] getName]
+}
+
+# One kind of swap pass. Each pass takes the missing paths of KIND (setup
+# in func mode, hold with the test pins free), reads each candidate cell's
+# slack of the other kind, and moves the cell with the most of it on each
+# path one flavor step: faster for setup where hold keeps 15 ps beyond the
+# margin, slower for hold where setup keeps 40 ps beyond it
+proc swap_passes {kind} {
+  global margin faster slower handle
+  if {$kind eq "setup"} {
+    lassign [list max 0 min 15 $faster] side free other_side room steps
+  } else {
+    lassign [list min 1 max 40 $slower] side free other_side room steps
+  }
+  set total 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    test_pins_free $free
+    set paths [find_timing_paths -path_delay $side -slack_max $margin \
+                 -group_path_count 400 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $paths]} {
+      break
+    }
+    set candidates {}
+    foreach path $paths {
+      set cells {}
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+          continue
+        }
+        set next [lindex $steps [expr {[lsearch $steps [flavor [$master getName]]] + 1}]]
+        if {$next eq "" || [flavor [$master getName]] eq "" || ($next eq "SL" && [is_sequential $inst])} {
+          continue
+        }
+        lappend cells [$pin instance]
+      }
+      lappend candidates $cells
+    }
+    test_pins_free [expr {!$free}]
+    set changed 0
+    set taken [dict create]
+    foreach cells $candidates {
+      set best ""
+      set best_slack 0
+      foreach cell $cells {
+        if {[dict exists $taken [get_full_name $cell]]} {
+          set best ""
+          break
+        }
+        set slack [output_slack $cell $other_side]
+        if {$slack > $room + $margin && $slack > $best_slack} {
+          set best $cell
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set master [[sta::sta_to_db_inst $best] getMaster]
+      set next [lindex $steps [expr {[lsearch $steps [flavor [$master getName]]] + 1}]]
+      if {[swap_to $best $next]} {
+        dict set taken [get_full_name $best] 1
+        puts $handle "${kind}_swapped [get_full_name $best] [$master getName] other [format %.1f $best_slack]"
+        incr changed
+      }
+    }
+    test_pins_free 0
+    puts $handle [format "%s_pass_%-*d %6d paths %6d swaps" $kind [expr {10 - [string length $kind]}] $pass [llength $paths] $changed]
+    flush $handle
+    incr total $changed
+    if {!$changed} {
+      break
+    }
+  }
+  return $total
+}
+
+set setup_count [swap_passes setup]
+figures setup_swapped
+
+# ---------------------------------------------------------------------------
+# Hold: slower flavors on missing hold paths where setup has room
+# ---------------------------------------------------------------------------
+
+set hold_swaps [swap_passes hold]
+figures hold_swapped
+
+# ---------------------------------------------------------------------------
+# Slew: faster drivers where hold has room
+# ---------------------------------------------------------------------------
+
+for {set pass 1} {$pass <= 4} {incr pass} {
+  test_pins_free 0
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco_top_polish.tcl: slew pin $pin_name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  test_pins_free 1
+  set changed 0
+  dict for {name cell} $drivers {
+    set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    set tag [flavor $master]
+    if {$tag eq "" || $tag eq "SL"} {
+      continue
+    }
+    set next [lindex $faster [expr {[lsearch $faster $tag] + 1}]]
+    set hold [output_slack $cell min]
+    if {$hold < 15 + $margin} {
+      puts $handle "slew_kept $name $master hold [format %.1f $hold]"
+      continue
+    }
+    if {[swap_to $cell $next]} {
+      puts $handle "slew_swapped $name $master hold [format %.1f $hold]"
+      incr changed
+    }
+  }
+  test_pins_free 0
+  if {!$changed} {
+    break
+  }
+}
+figures slew_swapped
+
+# Setup once more, since the hold swaps may have taken what the setup
+# swaps gave
+incr setup_count [swap_passes setup]
+figures after
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $swaps $name] && [dict get $swaps $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    if {[flavor [dict get $swaps $name]] eq "" || [flavorless [dict get $swaps $name]] ne [flavorless [[$inst getMaster] getName]]} {
+      error "eco_top_polish.tcl: $name changed from [dict get $swaps $name], not a flavor"
+    }
+  }
+}
+puts $handle [format "setup_swaps     %6d" $setup_count]
+puts $handle [format "hold_swaps      %6d" $hold_swaps]
+set unwired_after [unwired_nets]
+puts $handle [format "unwired_after   %6d" $unwired_after]
+if {$unwired_after != $unwired} {
+  close $handle
+  error "eco_top_polish.tcl: $unwired nets had no wire before the swaps and $unwired_after after"
+}
+puts $handle [format "cells_swapped   %6d" $changed]
+
+report_left
+close $handle
+write_db $polish_out
