@@ -492,3 +492,116 @@ to pass), so it reads the three misses above as failures. With the
 setup, hold and slew rows restated on run 23, ``signoff run
 signoff/huqin_hag.toml --only slack,electrical -j 4 --out
 build/signoff/top23_rows`` reads both groups OPEN.
+
+
+8. Top runs 24 and 25: threshold swaps on the routed wires
+==========================================================
+
+**What moved run 23's paths.** The fix stage read its figures after its
+repairs on placement estimates for the nets that it made, and never read
+its routed result. Read again on sign-off's own extraction of run 23
+(``POLISH_STEP=read`` of ``flow/eco_top_polish.tcl``), the stage's result
+gives setup -28.2 ps, hold -5.3 ps and 18 slew pins, as sign-off does.
+The five stream-input nets over the limit are driven by BUFx2 port
+buffers at x = 248 to 258 um whose loads stand 110 to 116 um west of
+them (``input402`` to ``u_ingress.skid_data_q[445]`` at x = 142 um). Run
+22 had read them under the limit; the route of the touched nets round
+them took them over, and only a stronger driver, which needs a route,
+mends that.
+
+**A polish stage.** ``make top-eco-polish`` (``flow/eco_top_polish.tcl``)
+now follows the fix stage, whose result is kept as ``eco4.odb``. It
+extracts that result in a session of its own, reads it at SS and FF, and
+changes only threshold flavors, which keep every footprint, pin and wire:
+faster cells on missing setup paths where hold has room, slower cells on
+missing hold paths where setup has room, faster drivers of pins over the
+slew limit where hold has room. No sequential cell takes SLVT.
+
+**Run 24** (``make top-views FLOW_THREADS=8``, the first form of the
+stage, on run 23's fix result). The stage read setup +1.8 ps, hold +7.7
+ps and 2 slew pins after 17 swaps. ``signoff run signoff/huqin_hag.toml
+--only slack,electrical -j 4`` then read setup +1.9 ps and slew within
+the limit except the same two pins, but hold -75.5 ps at SS, from
+``s_axis_tdata[445]`` to ``u_ingress.skid_data_q[445]``, with 0.96 fF on
+``net402``: the net had lost its wire. An odb count of the nets of two
+pins or more without a wire read 0 in ``eco4.odb`` and 32 in run 24's
+``eco.odb``, all of them nets of swapped cells. That form of the stage
+began an incremental global route before its swaps (``repair_timing``
+had stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet`` when
+called without one), and with it loaded, each ``swapMaster`` marks the
+cell's nets dirty and the router drops their wires. The stage now makes
+its setup swaps as it makes its hold swaps, by ``replace_cell`` with no
+global route loaded and no ``repair_timing``, and it counts the nets
+without wires before and after, and stops if the counts differ. Run 24
+is not used further.
+
+**Trial on run 23's fix result** (the present stage run by hand with
+``POLISH_ODB``, ``POLISH_SPEF`` and ``POLISH_OUT``, on sign-off's
+extraction of run 23): 7 setup swaps, 3 hold swaps and 13 driver swaps;
+0 nets without wires before and after. Its reading and sign-off's on its
+database (``signoff run signoff/huqin_hag.toml -D layout=... --only
+slack,electrical,routing -j 4``) agree:
+
+======================  ==================  ==================  ==================
+Figure                  Run 23 (sign-off)   Trial, own reading  Trial, sign-off
+======================  ==================  ==================  ==================
+Setup, func, SS         -28.4 ps            +1.8 ps             +1.8 ps
+Hold, worst corner      -5.3 ps (FF)        +7.7 ps             +7.7 ps (FF)
+Slew pins over limit    18 at SS, 2 at TT   2                   2 at SS (348 ps)
+Routing group           pass                (0 unwired nets)    pass
+======================  ==================  ==================  ==================
+
+The two pins left are ``u_ingress.skid_data_q[445]/D`` and ``_56414_/A2``
+on ``net402``, whose BUFx2 driver is SLVT already.
+
+**Run 25: stronger drivers ahead of the route** (not kept). To mend the
+two pins left, a run of the fix stage gave a stronger driver to every net
+within a tenth of the limit (288 ps at SS, read on run 22's extraction),
+since the route had taken those five stream nets over it, locked every
+cell that kept its place and footprint while the new ones were legalized,
+and repaired hold only to zero. It treated 158 nets: 70 buffer drivers
+sized to BUFx12f, 62 nets given a BUFx12f beside their driver, one split,
+and 28 output-port nets left (no cell loads to buffer). 54,624 cells were
+locked, 262 nets routed again (0 violations, 759,844 um, 66 min at 8
+threads). The polish stage then read:
+
+======================  ==================  ==================
+Polish figure           Before the swaps    After 18 setup and
+                                            2 hold swaps
+======================  ==================  ==================
+Setup, func, SS         -61.6 ps            -35.8 ps
+Hold, test pins free    +3.0 ps             +6.2 ps
+Slew pins over limit    1                   1 (321.4 ps)
+======================  ==================  ==================
+
+The slew misses were gone but setup was 60 ps worse: the buffers beside
+the drivers and the larger input pins of the sized ones added delay on
+paths that had been met with little room, and the swaps could not win it
+back (the last paths had no cell left with a faster flavor and hold to
+spare). The screen was too broad for what it mended, and the stage's
+script was taken back to run 23's form.
+
+**Run 26** (``make top-views FLOW_THREADS=8`` at the commit of this
+section): run 23's fix result, whose stamp is unchanged, and the polish
+stage in its present form, as in the trial above. Its polish made the same 17 swaps as the
+trial (7 setup, 3 hold, 13 on drivers of slew pins, some cells twice), and
+its final database holds the same 159,035 instances with the same masters
+and places as the trial's after ``flow/finish.tcl`` (odb comparison).
+
+**Sign-off of run 26** (``signoff run signoff/huqin_hag.toml -j 8
+--record``, 50 min): SIGNOFF OPEN, 26 groups pass. Setup at SS +1.8 ps,
+hold +7.7 ps at FF (+19.4 ps at SS, +14.4 ps at TT), in both modes; DRC,
+LVS, equivalence, gate-level simulation, mutants, routing, clocks,
+exceptions, IR drop (1.49%) and power (407.8 mW) pass. Open are the slew
+row (2 pins at SS, 348 ps, on ``net402``), the levels row (the bank's own
+die-area goal) and the top's die-area goal. The setup and hold rows were
+taken out of ``signoff/pending`` before the run started.
+
+Own checks on run 26: scan shift passes 20 of 20 top chains; the clock
+report passes at SS, TT and FF (clock-pin slew 51.9 ps at TT); the
+floorplan check on the final database has no miss; flat timing passes
+hold at every corner and in both modes, and misses func setup at SS by
+8.2 ps on 2 endpoints (``u_egress.out_q[21]`` to ``m_axis_tkeep[39]``
+and ``[33]``), a top-only path whose output delay is taken from a bloom
+register's clock pin; sign-off, timing the same path, reads it met. Why
+the readings differ is not yet traced (row ``flat_sta_huqin_hag``).

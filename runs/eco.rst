@@ -403,3 +403,43 @@ route. Its database was not carried on, since the frozen top has moved on
 22 was started and stopped in its round 1 when run 22's sign-off called
 for a further fix of the frozen top; the top's ECO is to be run on the
 frozen top that closure signs off.
+
+
+8. ECO of top run 26
+====================
+
+``make eco-top ECO_FROZEN_TOP=DIR FLOW_THREADS=6`` was started on the
+final database that ``flow/finish.tcl`` wrote from the polish trial of
+``closure.rst``, section 8, in a folder outside the build tree. That
+database holds the same 159,035 instances, masters and places as top run
+26's final database (odb comparison), since run 26 reproduced the trial
+in the flow; the bank's ECO views are those of section 6.
+
+**Banned cells.** The frozen top holds no SLVT sequential cell and no
+full adder; it holds five majority cells, ``MAJx2`` at SLVT (3) and RVT
+(2), which round 1 replaced by their gates of allowed cells
+(``reports/edits.txt``).
+
+**Timing of the frozen top on the updated rules** (round 1's first
+reading, extraction with the updated rules, ps):
+
+============================  ==================
+Figure                        Frozen top, updated
+============================  ==================
+Setup, func, SS               -19.7 (TNS -149.4)
+Hold, func, SS / FF           +21.1 / +8.8
+Slew pins over limit          66
+Capacitance pins over limit   0
+============================  ==================
+
+**Round 1** (full reroute of every signal net, as in section 7): the five
+replacements, one slew buffer, 34 hold buffers, every start cell held in
+place; detailed route 0 violations, 762,633 um, 67 min at 6 threads.
+**Round 2** read round 1's routed result at -80.1 ps of setup at SS (TNS
+-701.7 ps), -1.0 ps of hold at FF and 155 slew pins, the same drift from a
+full reroute as in section 7; it buffered 15 slew nets, added 29 hold
+buffers and routes 297 nets again. Its route, the final database, the
+ECO's own checks and its sign-off had not ended when this record was
+written. The frozen top's closure needed a stage after the route that
+reads the routed wires (``closure.rst``, section 8), and round 2's
+setup reading after a full reroute points the same way for the ECO.

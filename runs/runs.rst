@@ -64,6 +64,9 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 21   309f51a, 12 threads top       GDS        -65.8             -1.254       -31.3       0         0    8,223     54,209  full-route ECO; new misses
 22   d7bb305, 8 threads  top       GDS        -12.9             -0.031       +6.2        0         0    8,262     n/m     last round on kept wires
 23   d7bb305, 10 threads top       GDS        -28.4             -0.068       -5.3        0         0    8,266     54,713  fix stage moved new paths
+24   see text, 8 threads top       GDS        +1.9              0            -75.5       0         0    n/m       n/m     polish dropped 32 wires
+25   see text, 8 threads top       polish     -35.8             -0.127       +6.2        n/m       0    n/m       n/m     broad slew screen, slower
+26   4335530, 8 threads  top       GDS        +1.8              0            +7.7        0         0    8,266     54,713  2 slew pins left
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -120,6 +123,16 @@ count was not read. Top run 23 adds the fix stage on run 22's routed
 result (``make top-views FLOW_THREADS=10``; section 7); its row gives its
 whole sign-off run (``-j 12 --record``) and the cells of the floorplan
 check on its final database.
+Top run 24 adds the first form of the polish stage on run 23's fix
+result (``make top-views FLOW_THREADS=8``, uncommitted scripts); its row
+gives ``signoff run --only slack,electrical``, and its hold is that of a
+port net whose wire the stage had dropped. Top run 25 gives the fix stage
+a slew screen at 288 ps and locked legalization (uncommitted, not kept);
+its row gives the polish stage's own reading at SS (setup, TNS) and with
+the test pins free (hold), since it was not taken further. Top run 26 is
+run 23's fix result with the polish stage of commit 4335530; its row gives
+its whole sign-off run (``-j 8 --record``). All three are in
+``closure.rst``, section 8.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

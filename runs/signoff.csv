@@ -37,11 +37,11 @@ huqin_hag,core_area_um2,76722.4
 huqin_hag,die_area_um2,79191.4
 huqin_hag,excepted_endpoints,1284
 huqin_hag,exceptions,22
-huqin_hag,hold_slack_ns,-0.005256
+huqin_hag,hold_slack_ns,0.007721
 huqin_hag,max_delays_ns,11
 huqin_hag,period_ns,1
-huqin_hag,power_mw,407.831
-huqin_hag,setup_slack_ns,-0.028446
+huqin_hag,power_mw,407.832
+huqin_hag,setup_slack_ns,0.001808
 huqin_hag,synth_cells,41387
 huqin_hag,timed_endpoints,45382
 huqin_hag,wire_length_um,760745

@@ -10,7 +10,7 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 23 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 26 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (`make pictures`).
 
 The design is **not signed off**, and release 1.0 has not been made. Bank
@@ -20,29 +20,28 @@ slew, IR drop, DRC, LVS, equivalence and every other group pass, and so do
 its own checks. Its kit-update ECO (`make eco-bank` on run 16) has no
 banned cell left, keeps every start cell and SRAM in place, and ends
 SIGNOFF OPEN on the same die-area goal. The top's last sign-off is on top
-run 23 (commit d7bb305, on bank run 16's views). Its routed ECO now ends
-with a round that routes again only the nets it touches (`make
-top-eco-last`) and a fix stage on the routed result (`make top-eco-fix`),
-and it meets its IR-drop share, clock-pin slew, port-register skew, the
-output budgets, the reset-to-port bound, its exception checks, LVS and
-equivalence. It leaves open setup (-28.4 ps at SS on 3 endpoints), hold
-(-5.3 ps at FF on 9 endpoints, into one bloom SRAM's write data) and 18
-slew pins at SS. Top run 22, one stage earlier, had met hold and read
-setup at -12.9 ps on 5 endpoints and 26 slew pins; the fix stage cleared
-the slew misses at FF but moved those paths, and why is not yet traced
-(`runs/closure.rst`, sections 6 and 7). The whole sign-off run on run 23
-reads SIGNOFF FAIL because it started with those rows taken out of
-`signoff/pending`; with them restated, `signoff run --only
-slack,electrical` reads both groups OPEN, and DRC and the other groups
-pass. Every open item stands in
-`signoff/pending` with its figure and cause as far as it is known.
-Neither outline meets the specification's starting utilization or
-die-area goal; the specification derives the bound that limits each.
-The top's kit-update ECO has no database yet: on top run 21 its round 1
-routed clean and its round 2 stopped with DRT-1231; round 2 with the
-incremental route of `flow/incremental_route.tcl` then routed clean in a
-test on the same round 1 (`runs/eco.rst`, section 7), and the ECO is to be
-run on the frozen top that closure signs off.
+run 26 (commit 4335530, on bank run 16's views), which ends **SIGNOFF OPEN**
+with 26 groups passing. Its routed ECO ends with a round that routes again
+only the nets it touches (`make top-eco-last`), a fix stage on the routed
+result (`make top-eco-fix`), and a polish stage that reads the routed
+result on a fresh extraction and changes only threshold flavors, so that
+no wire moves (`make top-eco-polish`). It meets setup (+1.8 ps at SS),
+hold (+7.7 ps at FF), its IR-drop share, clock-pin slew, port-register
+skew, the output budgets, the reset-to-port bound, its exception checks,
+DRC, LVS and equivalence. It leaves open 2 slew pins at SS (348 ps
+against 320, on one stream-input net whose port buffer drives 116 um;
+a stronger driver needs a route), the bank's die-area row that the
+levels group carries up, and its own die-area goal (`runs/closure.rst`,
+section 8). Flat timing across the hierarchy misses func setup at SS by
+8.2 ps on two output ports that sign-off reads met, not yet traced. Every
+open item stands in `signoff/pending` with its figure and cause as far
+as it is known. Neither outline meets the specification's starting
+utilization or die-area goal; the specification derives the bound that
+limits each. The top's kit-update ECO has no signed-off database yet: a
+`make eco-top` was started on a final database that holds the same
+instances as run 26's (`runs/eco.rst`, section 8), after round 2 with the incremental route of
+`flow/incremental_route.tcl` had routed clean in a test on top run 21
+(section 7).
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
 once, for a reason from a sign-off report: the exceptions check found that
@@ -60,9 +59,9 @@ pins themselves (commit f06d061). The outlines are unchanged.
 The table below compares the specification's targets with what has been
 measured. The bank's figures come from the whole sign-off run on bank run
 16 (`signoff run signoff/hag_bank.toml`), the top's from the whole sign-off run
-on top run 23 (`signoff run signoff/huqin_hag.toml -j 12 --record`). The ECO
+on top run 26 (`signoff run signoff/huqin_hag.toml -j 8 --record`). The ECO
 column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
-`signoff run signoff/hag_bank_eco.toml`); the top's ECO has no database or sign-off yet. Top run 23's figures name the commit of its scripts, d7bb305.
+`signoff run signoff/hag_bank_eco.toml`); the top's ECO has no database or sign-off yet. Top run 26's figures name the commit of its scripts, 4335530.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
 beside it. Paths that touch an SRAM, and every power and IR figure, rest on
 the SRAM's typical-only view, so they are estimates.
@@ -84,21 +83,21 @@ the SRAM's typical-only view, so they are estimates.
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 23) | not run |
+| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 26) | not run |
 | Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.7 ps at FF (bank run 16) | not run |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | not run |
 | Plain channel between partitions | at most 12 um | 9.0 um | not run |
 | Top global route overflow | none | none (top run 23, and in every ECO round) | not run |
-| Top setup at SS, routed, func | 0 ps or better | **-28.4 ps, 3 endpoints (top run 23, open); run 22: -12.9 ps, 5 endpoints** | not run |
-| Top hold, routed | 0 ps or better | **-5.3 ps at FF, 9 endpoints (top run 23, open); run 22: +6.2 ps** | not run |
-| Top output budgets | 0 ps or better | pass (top run 23) | not run |
-| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 23) | not run |
-| Top slew at SS | at most 320 ps | **18 pins up to 404 ps; 2 at TT (top run 23, open)** | not run |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 23) | not run |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 23) | not run |
-| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 23) | not run |
-| Top DRC | pass | pass (top run 23) | not run |
-| Top flat timing across the hierarchy | no negative slack | **misses, see `signoff/pending` (`flat_sta_huqin_hag`, top run 23)** | not run |
+| Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | not run |
+| Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | not run |
+| Top output budgets | 0 ps or better | pass (top run 26) | not run |
+| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 26) | not run |
+| Top slew at SS | at most 320 ps | **2 pins at 348 ps, none at TT or FF (top run 26, open)** | not run |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 26) | not run |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 26) | not run |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 26) | not run |
+| Top DRC | pass | pass (top run 26) | not run |
+| Top flat timing across the hierarchy | no negative slack | **misses, see `signoff/pending` (`flat_sta_huqin_hag`, top run 26)** | not run |
 
 ## Use
 
