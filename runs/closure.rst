@@ -602,6 +602,13 @@ report passes at SS, TT and FF (clock-pin slew 51.9 ps at TT); the
 floorplan check on the final database has no miss; flat timing passes
 hold at every corner and in both modes, and misses func setup at SS by
 8.2 ps on 2 endpoints (``u_egress.out_q[21]`` to ``m_axis_tkeep[39]``
-and ``[33]``), a top-only path whose output delay is taken from a bloom
-register's clock pin; sign-off, timing the same path, reads it met. Why
-the readings differ is not yet traced (row ``flat_sta_huqin_hag``).
+and ``[33]``), a top-only path. The function-mode SDC takes the stream ports'
+delays from the register nearest the mean clock arrival
+(``at_mean_arrival``). With the banks flat, their registers join the mean
+and the register taken is ``u_bloom3.stage1_q[74]`` (468.1 ps at SS);
+with the banks' Liberty views, as sign-off times the top, it is
+``u_distributor.g_bank[2].u_fifo.g_entry[7].entry_q[19]`` (489.1 ps), and
+the same path meets with +12.8 ps (an OpenROAD session on sign-off's
+database and SS extraction). The flat check's reference is therefore 21
+ps earlier than the top's own; the row ``flat_sta_huqin_hag`` stays
+until the flat check takes the top's reference.

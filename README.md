@@ -33,7 +33,9 @@ against 320, on one stream-input net whose port buffer drives 116 um;
 a stronger driver needs a route), the bank's die-area row that the
 levels group carries up, and its own die-area goal (`runs/closure.rst`,
 section 8). Flat timing across the hierarchy misses func setup at SS by
-8.2 ps on two output ports that sign-off reads met, not yet traced. Every
+8.2 ps on two output ports that sign-off reads met: with the banks flat,
+their registers move the mean clock arrival from which the SDC takes the
+port delays. Every
 open item stands in `signoff/pending` with its figure and cause as far
 as it is known. Neither outline meets the specification's starting
 utilization or die-area goal; the specification derives the bound that
