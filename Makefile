@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures \
         signoff signoff-bank signoff-top own-checks final-check-bank final-check-top \
-        flat-sta clock-report flat-sta-case clock-report-case scan-sim scan-sim-case
+        flat-sta clock-report flat-sta-case clock-report-case scan-sim scan-sim-case polish-case
 
 # Both levels to GDS with the bank's views
 all: bank-views top-views
@@ -112,6 +112,15 @@ flat-sta-case:
 	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
 	echo "$$out" | grep '^FAIL'; \
 	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*no SPEF for u_bank3'
+
+# The polish stage's wire guard seen failing: with a global route loaded
+# before its swaps, the stage must stop on the count of nets without wires.
+# It runs on the fix stage's result and extraction in build/huqin_hag.
+polish-case:
+	@out=$$(env $(top_env) POLISH_STEP=swap POLISH_CASE=global_route POLISH_OUT=/tmp/polish_case.odb \
+	  POLISH_REPORT=polish_case.txt $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/eco_top_polish.tcl 2>&1); rc=$$?; \
+	echo "$$out" | grep 'eco_top_polish.tcl:'; \
+	[ $$rc -ne 0 ] && echo "$$out" | grep -q 'nets had no wire before the swaps and [1-9][0-9]* after'
 
 clock-report-case:
 	@out=$$(STA_OUT=build/clock_report/cases STA_LEVEL=hag_bank STA_CORNER=TT STA_SDC=tests/cases/hag_bank_clock_on_reset.sdc \

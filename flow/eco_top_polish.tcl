@@ -18,12 +18,14 @@
 # No sequential cell takes SLVT, which the kit update bans.
 #
 # The swaps are made by replace_cell with no global route loaded. With
-# one loaded, each swap marks the cell's nets dirty and the router drops
-# their wires: a first run of this stage at top run 24 began the
-# incremental global route and left 32 nets without wires, and sign-off read
+# one loaded, each swap marks the cell's nets dirty, and the next
+# repair_timing routes them again globally and drops their wires: a first
+# form of this stage at top run 24 began the incremental global route and
+# called repair_timing, and left 32 nets without wires; sign-off read
 # -75 ps of hold on a port net that had lost its wire. repair_timing loads
-# it on a routed database, so setup is swapped here as hold is. The stage
-# counts the nets without wires before and after, and stops if they differ.
+# the route on a routed database, so setup is swapped here as hold is. The stage
+# counts the nets without wires before the swaps and in the database that
+# it writes, and stops if they differ.
 #
 # POLISH_STEP=extract writes eco4.spef in a session of its own (flow/
 # extract.tcl says why); POLISH_STEP=swap writes eco.odb; POLISH_STEP=read
@@ -199,18 +201,29 @@ if {$step eq "read"} {
 # Setup: faster flavors on missing setup paths where hold has room
 # ---------------------------------------------------------------------------
 
-# Nets of two pins or more that have no wire
-proc unwired_nets {} {
+# Nets of two pins or more that have no wire, in BLOCK
+proc unwired_nets {block} {
   set count 0
-  foreach net [$::block getNets] {
+  foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
       incr count
     }
   }
   return $count
 }
-set unwired [unwired_nets]
+set unwired [unwired_nets $block]
 puts $handle [format "unwired_before  %6d" $unwired]
+
+# The guard's own case (make polish-case): with POLISH_CASE=global_route
+# the stage loads the incremental global route before its swaps and calls
+# repair_timing after them, as its first form did at top run 24, and must
+# then stop on the count of the written database
+set polish_case [expr {[info exists ::env(POLISH_CASE)] && $::env(POLISH_CASE) eq "global_route"}]
+if {$polish_case} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  global_route -start_incremental
+}
 set swaps [dict create]
 foreach inst [$block getInsts] {
   dict set swaps [$inst getName] [[$inst getMaster] getName]
@@ -374,14 +387,22 @@ foreach inst [$block getInsts] {
 }
 puts $handle [format "setup_swaps     %6d" $setup_count]
 puts $handle [format "hold_swaps      %6d" $hold_swaps]
-set unwired_after [unwired_nets]
-puts $handle [format "unwired_after   %6d" $unwired_after]
-if {$unwired_after != $unwired} {
-  close $handle
-  error "eco_top_polish.tcl: $unwired nets had no wire before the swaps and $unwired_after after"
-}
+
 puts $handle [format "cells_swapped   %6d" $changed]
 
 report_left
-close $handle
+
+# The written database is read back and its nets counted
+if {$polish_case} {
+  repair_timing -setup -setup_margin $margin -max_passes 1 -sequence vt_swap
+}
 write_db $polish_out
+set written [odb::dbDatabase_create]
+odb::read_db $written $polish_out
+set unwired_after [unwired_nets [[$written getChip] getBlock]]
+puts $handle [format "unwired_after   %6d" $unwired_after]
+close $handle
+if {$unwired_after != $unwired} {
+  file delete $polish_out
+  error "eco_top_polish.tcl: $unwired nets had no wire before the swaps and $unwired_after after"
+}

@@ -528,12 +528,19 @@ pins or more without a wire read 0 in ``eco4.odb`` and 32 in run 24's
 ``eco.odb``, all of them nets of swapped cells. That form of the stage
 began an incremental global route before its swaps (``repair_timing``
 had stopped with signal 11 in ``grt::GlobalRouter::addDirtyNet`` when
-called without one), and with it loaded, each ``swapMaster`` marks the
-cell's nets dirty and the router drops their wires. The stage now makes
+called without one). With it loaded, each ``swapMaster`` marks the
+cell's nets dirty, and the next ``repair_timing`` routes the dirty nets
+again globally and drops their wires. The stage now makes
 its setup swaps as it makes its hold swaps, by ``replace_cell`` with no
 global route loaded and no ``repair_timing``, and it counts the nets
-without wires before and after, and stops if the counts differ. Run 24
-is not used further.
+without wires before its swaps and in the database that it writes, read
+back, and stops if the counts differ. Its case, ``make polish-case``,
+runs the stage on run 26's fix result with the global route loaded before
+the swaps and ``repair_timing`` called after them, as in the first form:
+the guard then stops with 0 nets without wires before and 40 in the
+database written. Two earlier forms of the case, with the global route
+loaded but no ``repair_timing``, dropped no wire (0 and 0), which is how
+the cause above was narrowed. Run 24 is not used further.
 
 **Trial on run 23's fix result** (the present stage run by hand with
 ``POLISH_ODB``, ``POLISH_SPEF`` and ``POLISH_OUT``, on sign-off's
@@ -581,9 +588,12 @@ back (the last paths had no cell left with a faster flavor and hold to
 spare). The screen was too broad for what it mended, and the stage's
 script was taken back to run 23's form.
 
-**Run 26** (``make top-views FLOW_THREADS=8`` at the commit of this
-section): run 23's fix result, whose stamp is unchanged, and the polish
-stage in its present form, as in the trial above. Its polish made the same 17 swaps as the
+**Run 26** (``make top-views FLOW_THREADS=8`` at commit 4335530): run
+23's fix result, whose stamp is unchanged, and the polish stage as in the
+trial above. The stage has since changed only in its guard (the read-back
+of the written database) and the case hook of ``make polish-case``; its
+swaps are the same, but its stamp has changed, so the next ``make
+top-views`` runs it and the stages after it again. Its polish made the same 17 swaps as the
 trial (7 setup, 3 hold, 13 on drivers of slew pins, some cells twice), and
 its final database holds the same 159,035 instances with the same masters
 and places as the trial's after ``flow/finish.tcl`` (odb comparison).

@@ -438,8 +438,37 @@ place; detailed route 0 violations, 762,633 um, 67 min at 6 threads.
 **Round 2** read round 1's routed result at -80.1 ps of setup at SS (TNS
 -701.7 ps), -1.0 ps of hold at FF and 155 slew pins, the same drift from a
 full reroute as in section 7; it buffered 15 slew nets, added 29 hold
-buffers and routes 297 nets again. Its route, the final database, the
-ECO's own checks and its sign-off had not ended when this record was
-written. The frozen top's closure needed a stage after the route that
-reads the routed wires (``closure.rst``, section 8), and round 2's
-setup reading after a full reroute points the same way for the ECO.
+buffers and routed 297 nets again (0 violations, 761,548 um, 71 min at
+6 threads). ``make eco-top`` then wrote the final database and GDS, and
+the ECO's own checks passed: ``scripts/check_banned.py``, 0 banned cells
+of 159,283 instances; ``scripts/check_sram_match.tcl``, all 8 SRAMs at
+their frozen place and orientation with the same pin connections. The
+final reading of ``eco/eco_common.tcl`` on the updated rules
+(``reports/final.txt``):
+
+============================  ==================
+Figure                        ECO final, ps
+============================  ==================
+Setup, func, SS               -34.9 (TNS -154.6)
+Hold, func, SS / FF           +25.3 / +7.2
+Slew pins over limit          28
+Capacitance pins over limit   0
+Cells added / removed /       252 / 5 / 152
+resized
+============================  ==================
+
+The frozen top's closure needed a stage after the route that reads the
+routed wires (``closure.rst``, section 8), and round 2's setup after a
+full reroute points the same way for the ECO. The ECO's sign-off is
+below.
+
+**Sign-off of the top's ECO, in part** (``signoff run
+signoff/huqin_hag_eco.toml --only slack,electrical,frozen,routing -j 8``):
+the frozen comparison (ports, pins, pin order, outline, placement but the
+replaced instances) and routing pass; hold passes at every corner; setup
+at SS misses by 34.9 ps on 13 endpoints (TNS -155.3 ps, worst
+``u_ctrl.level_active_q[0]`` to ``u_distributor.g_bank[0].row_bloom_q[15]``),
+as the ECO's own reading gave; slew misses on 28 pins at SS and one at TT
+and FF (``holdport11541/A``, 394.5 ps at SS). Both stand in
+``signoff/pending``. The whole sign-off run of the ECO, its hand-off views
+and the comparison tables of this record for the top were not run.

@@ -39,11 +39,16 @@ port delays. Every
 open item stands in `signoff/pending` with its figure and cause as far
 as it is known. Neither outline meets the specification's starting
 utilization or die-area goal; the specification derives the bound that
-limits each. The top's kit-update ECO has no signed-off database yet: a
-`make eco-top` was started on a final database that holds the same
-instances as run 26's (`runs/eco.rst`, section 8), after round 2 with the incremental route of
-`flow/incremental_route.tcl` had routed clean in a test on top run 21
-(section 7).
+limits each. The top's kit-update ECO (`make eco-top` on a final database that holds
+the same instances as run 26's) has a routed database with no banned cell
+and every SRAM in place, and a partial sign-off (`--only
+slack,electrical,frozen,routing`): the frozen comparison, routing and
+hold pass; setup misses by 34.9 ps at SS on 13 endpoints and 28 pins miss
+the slew limit at SS, both in `signoff/pending` (`runs/eco.rst`, section
+8). The ECO has no stage yet that reads its routed wires as the frozen
+top's polish stage does. Its round 2 uses the incremental route of
+`flow/incremental_route.tcl`, which had first routed clean in a test on
+top run 21 (section 7).
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
 once, for a reason from a sign-off report: the exceptions check found that
@@ -63,7 +68,7 @@ measured. The bank's figures come from the whole sign-off run on bank run
 16 (`signoff run signoff/hag_bank.toml`), the top's from the whole sign-off run
 on top run 26 (`signoff run signoff/huqin_hag.toml -j 8 --record`). The ECO
 column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
-`signoff run signoff/hag_bank_eco.toml`); the top's ECO has no database or sign-off yet. Top run 26's figures name the commit of its scripts, 4335530.
+`signoff run signoff/hag_bank_eco.toml`); the top's ECO has only the partial sign-off named above. Top run 26's figures name the commit of its scripts, 4335530.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
 beside it. Paths that touch an SRAM, and every power and IR figure, rest on
 the SRAM's typical-only view, so they are estimates.
@@ -123,6 +128,7 @@ command, which is the project's sign-off.
 | `make scan-sim` | Scan shift simulation through every chain of each level's routed netlist |
 | `make flat-sta`, `make clock-report` | Flat timing across the hierarchy, and clock insertion delay and skew, in OpenSTA |
 | `make scan-sim-case`, `make flat-sta-case`, `make clock-report-case` | Each own check seen failing on its case in `tests/cases` |
+| `make polish-case` | The top polish stage's guard on dropped wires seen failing, with a global route loaded before its swaps (on the fix stage's result in `build/`) |
 | `make early-bank`, `make early-top` | `signoff run --early` on each level |
 | `make bench-count-carry`, `make bench-cases` | The COUNT carry run outside the sign-off bench, and the bench's own checks each seen failing on its case |
 | `make kit-update`, `make banned-list` | Updated copies of the extraction rules, technology LEF and layer estimate, and the banned masters, under `build/kit_update` |
