@@ -95,7 +95,7 @@ sta_sessions = mkdir -p build/$(1); status=0; \
 	  log=build/$(1)/$${level}_$${mode}_$${corner}.log; \
 	  echo "== $(1) $$level $$mode $$corner"; \
 	  STA_LEVEL=$$level STA_MODE=$$mode STA_CORNER=$$corner $(STA) -no_init -exit scripts/$(1).tcl > $$log 2>&1; \
-	  grep -E '^(FIGURE|MISS|FAIL|PASS $(1) |note: read|note: worst|note: .* is newer)' $$log; \
+	  grep -E '^(FIGURE|MISS|FAIL|PASS $(1) |note: read|note: worst|note: .* is newer|note: .* port budgets)' $$log; \
 	  grep -qx "PASS $(1) $$level $$mode $$corner" $$log || { echo "FAIL $(1) $$level $$mode $$corner, see $$log"; status=1; }; \
 	done; done; done; exit $$status
 
@@ -112,6 +112,10 @@ flat-sta-case:
 	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
 	echo "$$out" | grep '^FAIL'; \
 	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*no SPEF for u_bank3'
+	@out=$$(STA_OUT=build/flat_sta/cases STA_LEVEL=huqin_hag STA_SDC=tests/cases/huqin_hag_func_no_mean_arrival.sdc \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
+	echo "$$out" | grep '^FAIL'; \
+	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*has no at_mean_arrival'
 
 # The polish stage's wire guard seen failing: with a global route loaded
 # before its swaps, the stage must stop on the count of nets without wires.

@@ -243,7 +243,7 @@ top-eco-fix: top-eco-last
 # Threshold swaps alone on the fix stage's routed result, read on its own
 # fresh extraction (flow/eco_top_polish.tcl); no wire moves
 top-eco-polish: top-eco-fix
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco4.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl,\
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco4.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
 	  $(call openroad_run,$(top_env) POLISH_STEP=extract,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract5.log) && \
 	  $(call openroad_run,$(top_env) POLISH_STEP=swap,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish.log))
 

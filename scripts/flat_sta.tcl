@@ -353,8 +353,87 @@ foreach region $regions {
 
 # The SDC's port budgets count from the mean register arrival of the tree,
 # which it measures with propagated clocks once the tree is built
+# (at_mean_arrival). Each level's own timing reads its layout with the
+# SRAMs and, at the top, the banks as macros, whose clock pins the mean
+# leaves out. Read flat, the SRAMs' and the banks' registers would join the
+# mean and move the reference register: on top run 26 the flat mean took
+# u_bloom3.stage1_q[74] at 468.1 ps at SS where the top's own timing takes
+# a register at 489.1 ps, and two output ports then missed by 8.2 ps that
+# meet by 12.8 ps on the top's reference. So the SDC is read from a copy
+# in which at_mean_arrival gives way to top_mean_arrival below, which ranks
+# the same registers as the level's own timing does: every register but
+# the SRAMs and, at the top, those inside the bank instances.
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+proc top_mean_arrival {clock} {
+  set skip [list $::sram_name]
+  set prefixes {}
+  if {$::level eq "huqin_hag"} {
+    foreach instance $::bank_instances {
+      lappend prefixes $instance/
+    }
+  }
+  # measure propagates the clocks as the SDC's own proc does, and names the clock
+  set name [lindex [::clock_arrival::measure $clock] 0]
+  set all [::clock_arrival::latencies $skip]
+  if {![dict exists $all $name]} {
+    stop "top_mean_arrival: clock $name reaches no register"
+  }
+  set pins {}
+  set sums {}
+  dict for {pin corners} [dict get $all $name] {
+    set label [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $label] == 0} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    dict set pins $pin $corners
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  if {![dict size $pins]} {
+    stop "top_mean_arrival: clock $name reaches no register outside the macros"
+  }
+  set means [dict map {corner values} $sums {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    stop "top_mean_arrival: $name reaches every register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "note: $name's port budgets count from $label"
+  return [list -clock $name -reference_pin $pin]
+}
+
+set handle [open $sdc]
+set text [read $handle]
+close $handle
+set taken [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {$taken == 0} {
+  stop "$sdc has no at_mean_arrival to take the level's reference from"
+}
+set sdc_copy $report_dir/[file tail $sdc]
+set handle [open $sdc_copy w]
+puts -nonewline $handle $text
+close $handle
+if {[catch {read_sdc $sdc_copy} message]} {
   stop "$sdc: $message"
 }
 set_propagated_clock [all_clocks]
