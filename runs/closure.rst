@@ -622,3 +622,60 @@ the same path meets with +12.8 ps (an OpenROAD session on sign-off's
 database and SS extraction). The flat check's reference is therefore 21
 ps earlier than the top's own; the row ``flat_sta_huqin_hag`` stays
 until the flat check takes the top's reference.
+
+9. Top run 27 and the flat check's reference
+============================================
+
+**Run 27** (``make top-views FLOW_THREADS=6``): the polish stage's swaps
+now live in ``flow/polish_swaps.tcl``, which the kit ECO's polish of the
+top shares (``eco.rst``, section 9); ``flow/eco_top_polish.tcl`` keeps
+the frozen top's session opening. Its stamp changed, so the polish, the
+finish and the GDS ran again on run 23's fix result. The polish report
+(``reports/polish.txt``) gives the same 17 swaps as run 26 (7 setup, 3
+hold, 13 on drivers of slew pins) and the same readings: setup -28.2 ps
+before and +1.8 ps after, hold -5.3 ps before and +7.7 ps after, 18 slew
+pins before and 2 after. Run 26's sign-off stands for it; run 27 was not
+signed off on its own.
+
+**Flat timing on the top's reference.** ``scripts/flat_sta.tcl`` now
+reads each level's SDC from a copy in which ``at_mean_arrival`` gives way
+to the script's ``top_mean_arrival``. That proc ranks the registers by
+sign-off's own measure (``::clock_arrival::latencies`` and
+``::clock_arrival::at_vertex`` of the SDC helper), but leaves out the
+SRAMs' clock pins and, at the top, every register inside a bank instance,
+as the level's own timing does when it reads the SRAMs and the banks as
+macros. It prints the register that it takes. The check stops if the SDC
+has no ``at_mean_arrival``; ``make flat-sta-case`` shows that stop on
+``tests/cases/huqin_hag_func_no_mean_arrival.sdc``, beside the earlier
+case of a bank SPEF list without ``u_bank3``.
+
+All 12 sessions (both levels, both modes, SS, TT and FF) were run on
+the sign-off exports of top run 26 and bank run 16, each corner with its
+own sign-off SPEF. Every session passes. At the top in func mode at SS
+the clock's reference is
+``u_distributor.g_bank[2].u_fifo.g_entry[7].entry_q[19]``, the register
+that the top's own timing takes, and setup is +1.8 ps, as sign-off reads
+it; the two output ports that missed by 8.2 ps now meet. The worst
+slacks, in ps:
+
+=========  =====  ======  ======  =====
+Level      Mode   Corner  Setup   Hold
+=========  =====  ======  ======  =====
+hag_bank   func   SS      +6.8    +22.0
+hag_bank   func   TT      +177.1  +13.3
+hag_bank   func   FF      +253.0  +3.9
+hag_bank   shift  SS      +8,999  +35.2
+hag_bank   shift  TT      +9,158  +20.6
+hag_bank   shift  FF      +9,235  +6.6
+huqin_hag  func   SS      +1.8    +19.4
+huqin_hag  func   TT      +149.4  +13.4
+huqin_hag  func   FF      +224.4  +2.9
+huqin_hag  shift  SS      +742.2  +33.7
+huqin_hag  shift  TT      +826.5  +20.5
+huqin_hag  shift  FF      +871.9  +7.0
+=========  =====  ======  ======  =====
+
+Flat hold at FF at the top, +2.9 ps, is below sign-off's +7.7 ps: the
+worst flat hold path crosses a bank boundary, which the top's timing
+reads through the bank's Liberty view. The row ``flat_sta_huqin_hag`` was
+taken out of ``signoff/pending``.
