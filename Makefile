@@ -12,7 +12,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all test ci model-test bench-bank bench-top fourstate early-bank early-top pictures \
         signoff signoff-bank signoff-top own-checks final-check-bank final-check-top \
-        flat-sta clock-report flat-sta-case clock-report-case scan-sim scan-sim-case polish-case
+        flat-sta flat-sta-eco clock-report flat-sta-case clock-report-case scan-sim scan-sim-eco scan-sim-case polish-case
 
 # Both levels to GDS with the bank's views
 all: bank-views top-views
@@ -40,6 +40,11 @@ fourstate:
 scan-sim:
 	$(PYTHON) tests/scan/run.py hag_bank
 	$(PYTHON) tests/scan/run.py huqin_hag
+
+# The same shift through the kit-update ECO's netlists, on the frozen chains
+scan-sim-eco:
+	$(PYTHON) tests/scan/run.py hag_bank --build build/eco --chains build/hag_bank/reports/scan_chains.txt --work build/scan_sim/eco_hag_bank
+	$(PYTHON) tests/scan/run.py huqin_hag --build build/eco --chains build/huqin_hag/reports/scan_chains.txt --work build/scan_sim/eco_huqin_hag
 
 # The scan check seen failing on a chain list of wrong lengths
 scan-sim-case:
@@ -76,7 +81,7 @@ final-check-top: top-route
 	$(call openroad_run,$(top_env) CHECK_STAGE=final,scripts/check_floorplan.tcl,$(TOP_DIR)/logs/check_floorplan_final.log)
 	@grep -E '^(FIGURE|MISS|OPEN|PASS|FAIL)' $(TOP_DIR)/logs/check_floorplan_final.log
 
-own-checks: fourstate final-check-bank final-check-top flat-sta clock-report scan-sim
+own-checks: fourstate final-check-bank final-check-top flat-sta flat-sta-eco clock-report scan-sim scan-sim-eco
 
 # ---------------------------------------------------------------------------
 # Flat timing and clock reports
@@ -87,20 +92,28 @@ STA_LEVELS  ?= hag_bank huqin_hag
 STA_MODES   ?= func shift
 STA_CORNERS ?= SS TT FF
 
-# $(call sta_sessions,SCRIPT,MODES) runs one OpenSTA session for each level,
-# mode and corner with a log of its own under build/SCRIPT. It fails unless
-# every session ends on its PASS line.
-sta_sessions = mkdir -p build/$(1); status=0; \
+# $(call sta_sessions,SCRIPT,MODES[,FOLDER,ENV]) runs one OpenSTA session for
+# each level, mode and corner with a log of its own under FOLDER (build/SCRIPT
+# by default), with the settings ENV. It fails unless every session ends on
+# its PASS line.
+sta_sessions = mkdir -p $(or $(3),build/$(1)); status=0; \
 	for level in $(STA_LEVELS); do for mode in $(2); do for corner in $(STA_CORNERS); do \
-	  log=build/$(1)/$${level}_$${mode}_$${corner}.log; \
+	  log=$(or $(3),build/$(1))/$${level}_$${mode}_$${corner}.log; \
 	  echo "== $(1) $$level $$mode $$corner"; \
-	  STA_LEVEL=$$level STA_MODE=$$mode STA_CORNER=$$corner $(STA) -no_init -exit scripts/$(1).tcl > $$log 2>&1; \
+	  env $(4) STA_LEVEL=$$level STA_MODE=$$mode STA_CORNER=$$corner $(STA) -no_init -exit scripts/$(1).tcl > $$log 2>&1; \
 	  grep -E '^(FIGURE|MISS|FAIL|PASS $(1) |note: read|note: worst|note: .* is newer|note: .* port budgets)' $$log; \
 	  grep -qx "PASS $(1) $$level $$mode $$corner" $$log || { echo "FAIL $(1) $$level $$mode $$corner, see $$log"; status=1; }; \
 	done; done; done; exit $$status
 
 flat-sta:
 	@$(call sta_sessions,flat_sta,$(STA_MODES))
+
+# The same on the kit-update ECO's netlists and their extraction on the
+# updated rules
+FLAT_ECO_ENV := STA_OUT=build/flat_sta_eco BANK_NETLIST=build/eco/hag_bank/final.v BANK_SPEF=build/eco/hag_bank/final.spef \
+	TOP_NETLIST=build/eco/huqin_hag/final.v TOP_SPEF=build/eco/huqin_hag/final.spef
+flat-sta-eco:
+	@$(call sta_sessions,flat_sta,$(STA_MODES),build/flat_sta_eco,$(FLAT_ECO_ENV))
 
 clock-report:
 	@$(call sta_sessions,clock_report,func)

@@ -595,6 +595,11 @@ def main():
     parser.add_argument("--work", type=Path, help="run folder, BUILD/scan_sim/LEVEL by default")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
+    # The simulators run inside the work folder, so every path is made
+    # absolute first (a relative --work once left iverilog without its cells)
+    for name in ("build", "chains", "work"):
+        if getattr(args, name) is not None:
+            setattr(args, name, getattr(args, name).resolve())
     try:
         return run(args)
     except Stop as error:

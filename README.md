@@ -32,10 +32,10 @@ DRC, LVS and equivalence. It leaves open 2 slew pins at SS (348 ps
 against 320, on one stream-input net whose port buffer drives 116 um;
 a stronger driver needs a route), the bank's die-area row that the
 levels group carries up, and its own die-area goal (`runs/closure.rst`,
-section 8). Flat timing across the hierarchy misses func setup at SS by
-8.2 ps on two output ports that sign-off reads met: with the banks flat,
-their registers move the mean clock arrival from which the SDC takes the
-port delays. Every
+section 8). Flat timing across the hierarchy passes at SS, TT and FF in
+both modes at both levels, on the top's own port reference
+(`runs/closure.rst`, section 9). Top run 27 (commit 8b84784) runs the
+same polish from its split script and makes the same 17 swaps. Every
 open item stands in `signoff/pending` with its figure and cause as far
 as it is known. Neither outline meets the specification's starting
 utilization or die-area goal; the specification derives the bound that
@@ -104,7 +104,7 @@ the SRAM's typical-only view, so they are estimates.
 | Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 26) | not run |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 26) | not run |
 | Top DRC | pass | pass (top run 26) | not run |
-| Top flat timing across the hierarchy | no negative slack | **misses, see `signoff/pending` (`flat_sta_huqin_hag`, top run 26)** | not run |
+| Top flat timing across the hierarchy | no negative slack | pass: setup +1.8 ps at SS, hold +2.9 ps at FF (top run 26 with bank run 16, script of commit 8b84784) | not run |
 
 ## Use
 
