@@ -59,12 +59,19 @@ set sram_nets [get_nets -quiet -of_objects [get_pins -of_objects $srams]]
 set_dont_touch $sram_nets
 puts $handle [format "sram_nets_held  %6d" [llength $sram_nets]]
 
+# The new cells' nets are estimated from placement, and their routes run
+# longer: a first run of this round with the ECO's setup margin (20 ps)
+# read +20.4 ps on its estimates, and -37.6 ps on the routed result's
+# extraction, on a path whose fanout nets the round had split. The margin
+# of this round covers that drift.
+set round3_setup_margin 60
+
 # Setup by flavor swaps, load splitting and rebuffering; no sizing moves.
 # The kit's Liberty has no cell_footprint, so -match_cell_footprint cannot
 # hold the start cells' footprints: a start cell that repair_design sizes
 # goes back to its own master below.
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 10 \
+repair_timing -setup -setup_margin $round3_setup_margin -max_passes 10 \
   -sequence vt_swap,split,buffer \
   -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp
 unset_case_analysis $test_pins
