@@ -19,8 +19,10 @@ The views exist in two sets. The frozen set comes from the last routed
 layouts, bank run 16 and top run 27 (``make bank-views top-views``), the
 top built on bank run 16's views. Top run 27 makes the same polish swaps
 as top run 26, whose sign-off stands for it. The ECO set comes from the same layouts after the kit-update
-ECO (Huqin-HAG specification, section 10), which has been completed on
-the bank only (on bank run 16); the top's has no database yet.
+ECO (Huqin-HAG specification, section 10). The bank's ECO (on bank run
+16) is complete. The top's ECO has routed results with no banned cell
+and every SRAM in place, but misses setup and slew at SS (section 8), and
+its hand-off views are not yet written.
 Figures
 below name the run behind them. Power and the pin and scan figures were
 taken on bank run 13 and top run 17, whose outlines, pins and chains the
@@ -424,22 +426,21 @@ given below.
      - 32.4% and 9,932 um2; 37.95% and 79,191 um2
      - The SRAM row sets the bank's outline, the strip's wire demand the
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
-   * - Top setup at SS, function mode
-     - -28.4 ps on 3 endpoints, top run 23 (run 22: -12.9 ps on 5)
-     - Stream-input paths through hold buffers of the routed ECO; what
-       moved them in the last fix stage is not yet traced
-   * - Top hold at FF
-     - -5.3 ps on 9 endpoints, top run 23 (run 22 met hold)
-     - Into one bloom SRAM's write data, whose clock leaf arrives late;
-       not yet traced
    * - Top slew at SS
-     - 18 pins up to 404 ps (2 at TT), top run 23
-     - Stream-input nets behind the port hold buffers
-   * - Kit-update ECO of the top
-     - No database yet
-     - Round 2's route now passes (tested on top run 21's round 1); the
-       ECO waits for the frozen top that closure signs off. The bank's
-       ECO (on bank run 16) is open on the die-area goal alone
+     - 2 pins at 348 ps, none at TT or FF, top run 26
+     - One stream-input net whose port buffer drives 116 um; a stronger
+       driver needs a route
+   * - Top ECO setup at SS, function mode
+     - -5.9 ps on 1 endpoint (round 3 at the flow's margin, own reading)
+     - One fan-out tree to the bank-0 distributor row registers whose
+       drivers are SLVT already (``runs/eco.rst``, section 9)
+   * - Top ECO slew at SS
+     - 8 pins, worst about 350 ps at clock-gate SE pins
+     - Scan-enable and gate-enable loads of the distributor FIFOs; not
+       yet traced
+   * - Top ECO hand-off views
+     - not written
+     - They wait for an ECO database of the top that sign-off reads
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

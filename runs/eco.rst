@@ -472,3 +472,150 @@ as the ECO's own reading gave; slew misses on 28 pins at SS and one at TT
 and FF (``holdport11541/A``, 394.5 ps at SS). Both stand in
 ``signoff/pending``. The whole sign-off run of the ECO, its hand-off views
 and the comparison tables of this record for the top were not run.
+
+9. The top's ECO with polish and round 3
+========================================
+
+Section 8's ECO ends with round 2, whose last reading was on placement
+estimates for the nets it had routed. Three stages now follow round 2
+(commit b1dd7cc): a first polish (``eco/huqin_hag_polish.tcl``, on the
+swaps of ``flow/polish_swaps.tcl`` that the frozen top's polish stage
+uses), round 3 (``eco/huqin_hag_round3.tcl``) and a second polish. A polish
+extracts the routed result on the updated rules in a session of its own,
+reads it at SS and FF, and changes only threshold flavors, so no wire
+moves; no swap takes a banned master. Round 3 mends setup paths whose
+cells have no faster flavor left by new cells alone (``repair_timing``
+with the moves ``vt_swap``, ``split`` and ``buffer``), then slew
+(``repair_design``) and hold; every start cell is locked while detailed
+placement places the new cells, a start cell whose footprint changed
+would go back to its own master (none did), and only the new cells' nets
+are routed again, with pin access first and a retry on DRT-1231
+(``flow/incremental_route.tcl``). The stages were run by hand, with the
+make targets' environment, on copies outside the build tree of section
+8's round 2 result (``route2.odb``), at 6 threads for the first polish
+and 8 for the rest.
+
+**First polish** on round 2's result (``reports/polish_trial.txt``):
+
+============================  ===========  ===========
+Figure, ps                    Before       After
+============================  ===========  ===========
+Setup, func, SS               -34.9        -34.9
+TNS, func, SS                 -154.6       -140.2
+Hold, free, FF                +7.2         +7.2
+Slew pins over limit          28           11
+Cells swapped                              13 (5 setup steps, 11 slew)
+============================  ===========  ===========
+
+Its setup swaps reached only port hold buffers; the worst path, from
+``u_ctrl.level_active_q[0]`` through three BUFx3 that each drive ten loads
+and about 41 fF (slews of 155 to 174 ps) to ``u_distributor.g_bank[0].
+row_bloom_q[15]``, has only SLVT cells, and its launch clock arrives 134
+ps after its capture clock, which passes the bank-0 row clock gate.
+
+**Round 3, first run** (setup margin 20 ps, the ECO's): 47 buffers (23 to
+split loads), 3 slew buffers, 7 hold buffers; 2 flavor swaps; 54,960 start
+cells held, none grown or moved; 103 nets routed again. Its first route
+stopped with DRT-1231 on ``u_bloom1.u_array0.u_array/rdata_out[60]``, an
+SRAM pin, with ``eco_common.tcl``'s route alone; with
+``flow/incremental_route.tcl`` it ended with 0 violations (29,562 after
+the first pass, 763,430 um) and no retry. Its own reading on estimates was
++20.4 ps of setup at SS and +10.1 ps of hold at FF; the second polish read
+the routed result at -37.6 ps (TNS -93.8 ps), hold +6.4 ps and 7 slew
+pins, and found no swap. The worst path now runs through
+``_60665_`` and ``_60666_`` (BUFx2, SLVT, 26 and 36 fF, slews of 148 and
+201 ps) and an XNOR2x1 that drives 15 fF to ``row_bloom_q[23]``: the
+routes of the nets that the round had split run longer than their
+placement estimates, by about 58 ps on the worst path.
+
+**Sign-off of round 3's first run** (``signoff run
+signoff/huqin_hag_eco.toml -j 4`` with ``-D eco=`` and ``-D frozen=``
+naming the copies, 92 min): SIGNOFF FAIL, 25 groups pass. Frozen
+comparison, placement, equivalence, crossings, LVS, parasitics, corners,
+bench, macros, power, coverage, exceptions, constraints, clocks, SDC,
+routing, gate-level simulation, RTL, mutants and DRC (every window) pass.
+Setup misses at SS by 37.6 ps on 4 of 22,034 endpoints (TNS -93.8 ps),
+as the second polish read; hold passes at every corner (+6.4 ps at FF).
+Slew misses on 7 pins at SS in both modes, worst the SE pins of the
+bank-2 distributor FIFO clock gates (348.8 ps). The IR group stopped on
+the sign-off configuration: its bump sources were those of an earlier
+grid (``power.sources: ['M9', 6.16, 19.0] lies on no wire of VDD``). The
+ECO's configuration now carries the frozen top's sources of the present
+grid, and ``--only ir`` on the same database passes: 1.49% on VDD and
+1.28% on VSS. The goals group fails on the die-area goal, which had no
+pending row for the ECO (one is now listed, as for the frozen top); the
+record group has no row, since the run was not recorded; the levels
+group carries the bank's die-area row up. The tool's own lines::
+
+    PASS  frozen       6 of 6 items passed, 217 s
+            note: placement: frozen.except allows 5 changes
+    OPEN  slack        41 of 42 items passed, 963 s
+            fail setup/func/SS: -0.03758 ns (at least 0), u_ctrl.level_active_q[0]$_SDFFE_PN0P_/QN to u_distributor.g_bank[0].row_bloom_q[23]$_DFF_P_/D; 4 of 22034 endpoints miss, by 0.09375 ns in all
+    OPEN  electrical   11 of 13 items passed, 958 s
+            fail slew/func/SS: 7 pins over; worst u_distributor.g_bank[2].u_fifo.g_entry[2].u_clock_gate.u_icg/SE 0.3488 ns (at most 0.32)
+    ERROR ir           0 of 2 items passed, 1372 s
+            error drop/VDD: power.sources: ['M9', 6.16, 19.0] lies on no wire of VDD
+    PASS  drc          3 of 3 items passed, 5475 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 79191 (at most 58100)
+    SIGNOFF FAIL huqin_hag_eco (not signed off): 25 passed; failed: ir, goals, record; open: slack, electrical, levels
+    PASS  ir           2 of 2 items passed, 749 s   (--only ir, present sources)
+
+**Round 3 at a 60 ps setup margin** (commit 2fde1da, the form in the
+flow; same input, a copy of its own, 8 threads): 125 buffers (52 to split
+loads), 213 flavor swaps, 3 slew and 8 hold buffers, +38.8 ps of setup on
+its estimates; 54,960 start cells held, none grown or moved; 241 nets
+routed again, 0 violations, 765,221 um. The second polish read -5.8 ps of
+setup (1 endpoint), +8.0 ps of hold and 19 slew pins, swapped 2 drivers
+of slew pins and left -5.9 ps and 8 slew pins. The drift from the
+estimates to the routed wires was 44.6 ps on the worst path, against 58
+ps in the first run. The worst path is the same fan-out of
+``u_ctrl.level_active_q[0]`` to ``u_distributor.g_bank[0].row_bloom_q[11]``,
+through a BUFx4f that drives 45.7 fF and two BUFx2 that drive about 26
+fF each (slews of 131 to 157 ps), every cell SLVT. ``check_banned``: 0
+banned cells of 159,408 instances; ``check_sram_match``: all 8 SRAMs in
+place with their frozen connections.
+
+The top's ECO figures before and after, in ps where not named. "Before"
+is the frozen top on the updated rules (round 1's first reading, section
+8) and, for wire and IR drop, sign-off of top run 26 on the kit's rules;
+"Round 3, 20 ps" is sign-off of round 3's first run (IR from ``--only
+ir``); "Round 3, 60 ps" is the second polish's own reading, which matched
+sign-off within 0.1 ps on the first run, and the finish step's reading
+(``reports/final.txt``).
+
+=============================  =================  =================  =================
+Figure                         Before             Round 3, 20 ps     Round 3, 60 ps
+=============================  =================  =================  =================
+Banned cells                   5 MAJx2 (3 SLVT,   0 of 159,327       0 of 159,408
+                               2 RVT)
+Cells added / removed /                           309 / 5 / 162      388 / 5 / 362
+resized
+Setup, func, SS (TNS)          -19.7 (-149.4)     -37.6 (-93.8)      -5.9 (-5.9)
+Setup, func, FF                not read           +214.1             +230.8
+Hold, FF / SS                  +8.8 / +21.1       +6.4 / +25.5       +8.0 / +25.6
+Slew pins over limit, SS       66                 7                  8
+Static IR drop VDD / VSS       1.49% / 1.28%      1.49% / 1.28%      not run
+Wire, all um                   759,844            763,430            765,221
+Wire M2 / M3 um                124,086 / 195,231  118,589 / 196,611  119,316 / 198,053
+Wire M4 / M5 um                184,224 / 75,267   183,038 / 76,574   182,872 / 76,492
+Wire M6 / M7 um                93,841 / 87,192    100,991 / 87,625   101,094 / 87,391
+Power at the workload, mW      407.8              408.7              not run
+=============================  =================  =================  =================
+
+Wire lengths per layer are the detailed router's totals at the end of the
+last route of each database (the frozen fix stage's route, and round 3's).
+The "before" IR drop and power are sign-off's on top run 26 with the kit's
+rules, since the IR group was not run on the frozen top with the updated
+rules.
+
+What stays open on the top's ECO: setup at SS (-5.9 ps on round 3 at the
+60 ps margin) and slew at SS (8 pins). The slew pins are the SE and ENA
+pins of distributor clock gates, a scan-flop SI pin and three other
+loads; ``repair_design`` in round 3 found 4 slew violations on its
+parasitics where the extraction read 11, which is not yet traced. The
+setup path is one fan-out tree whose BUFx2 and BUFx4f drivers are
+already SLVT: their drive strength is what is left, and a start cell that
+grows may move. ``make eco-top`` on top run 27 runs these same stages at
+6 threads; its result is in the status of the README where it was
+reached.

@@ -39,16 +39,23 @@ same polish from its split script and makes the same 17 swaps. Every
 open item stands in `signoff/pending` with its figure and cause as far
 as it is known. Neither outline meets the specification's starting
 utilization or die-area goal; the specification derives the bound that
-limits each. The top's kit-update ECO (`make eco-top` on a final database that holds
-the same instances as run 26's) has a routed database with no banned cell
-and every SRAM in place, and a partial sign-off (`--only
-slack,electrical,frozen,routing`): the frozen comparison, routing and
-hold pass; setup misses by 34.9 ps at SS on 13 endpoints and 28 pins miss
-the slew limit at SS, both in `signoff/pending` (`runs/eco.rst`, section
-8). The ECO has no stage yet that reads its routed wires as the frozen
-top's polish stage does. Its round 2 uses the incremental route of
-`flow/incremental_route.tcl`, which had first routed clean in a test on
-top run 21 (section 7).
+limits each.
+
+The top's kit-update ECO (`make eco-top`) now runs, after round 2, a
+polish of round 2's routed result, a round 3 that buffers the setup
+paths that no flavor swap can mend (every start cell locked, only the new
+cells' nets routed again), and a second polish on round 3's wires
+(`runs/eco.rst`, section 9). Its stages were run on copies of the round-2
+result of that record's section 8, the ECO of top run 26. With round 3 at a
+20 ps setup margin, the whole ECO sign-off passed 25 groups, among them
+frozen comparison, DRC, LVS, equivalence, gate-level simulation, mutants
+and routing; it left setup -37.6 ps at SS on 4 endpoints and 7 slew pins,
+and IR drop passes at 1.49% with the present bump sources (`--only ir`).
+With round 3 at the 60 ps margin that the flow now uses (commit 2fde1da),
+the routed result reads -5.9 ps of setup at SS on 1 endpoint, hold +8.0
+ps and 8 slew pins, with 0 banned cells and every SRAM in place. Both
+misses stand in `signoff/pending`; no ECO database of the top is signed
+off, and the top's ECO hand-off views are not yet written.
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
 once, for a reason from a sign-off report: the exceptions check found that
@@ -68,12 +75,18 @@ measured. The bank's figures come from the whole sign-off run on bank run
 16 (`signoff run signoff/hag_bank.toml`), the top's from the whole sign-off run
 on top run 26 (`signoff run signoff/huqin_hag.toml -j 8 --record`). The ECO
 column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
-`signoff run signoff/hag_bank_eco.toml`); the top's ECO has only the partial sign-off named above. Top run 26's figures name the commit of its scripts, 4335530.
+`signoff run signoff/hag_bank_eco.toml`) and two ECO results of the top
+(`runs/eco.rst`, section 9), both on a copy of top run 26's ECO round 2:
+R3a, round 3 at a 20 ps setup margin, with the whole ECO sign-off (`signoff
+run signoff/huqin_hag_eco.toml -j 4`, IR drop from `--only ir`); R3b, round
+3 at the flow's 60 ps margin (commit 2fde1da), with the ECO's own reading
+and its own checks. Top run 26's figures name the commit of its scripts,
+4335530.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
 beside it. Paths that touch an SRAM, and every power and IR figure, rest on
 the SRAM's typical-only view, so they are estimates.
 
-| Target | Limit | Frozen design | ECO (bank) |
+| Target | Limit | Frozen design | ECO |
 |---|---|---|---|
 | Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 (bench `workload`, bank run 16) | 4,000 |
 | Rows per 1,000 cycles, one key | at least 990 | 1,000 (bench `same_key`, bank run 16) | 1,000 |
@@ -86,24 +99,25 @@ the SRAM's typical-only view, so they are estimates.
 | Bank static IR drop per rail | at most 0.5% | 0.28% VDD, 0.24% VSS (bank run 16) | 0.28% VDD, 0.24% VSS |
 | Bank cell area, power at the workload | recorded | 2,061.7 um2, 81.6 mW (bank run 16) | 2,066.7 um2, 81.7 mW |
 | Bank frozen placement but the replaced cells | unchanged | n/a | pass: 14,888 start cells held, 0 moved |
-| Banned cells in the ECO netlist | none | n/a | 0 of 39,008 instances (108 MAJx2 replaced) |
-| SRAM places and pins as frozen | same | n/a | pass, 12 of 12 SRAMs |
+| Top frozen ports, pins, outline, placement but the replaced cells | unchanged | n/a | pass (R3a; R3b partial run, see below); 54,960 start cells held, 0 moved |
+| Banned cells in the ECO netlist | none | n/a | bank 0 of 39,008 instances (108 MAJx2 replaced); top 0 of 159,408 (R3b, 5 MAJx2 replaced) |
+| SRAM places and pins as frozen | same | n/a | pass, 12 of 12 bank SRAMs; 8 of 8 top SRAMs (R3a, R3b) |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 26) | not run |
-| Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.7 ps at FF (bank run 16) | not run |
-| Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | not run |
-| Plain channel between partitions | at most 12 um | 9.0 um | not run |
-| Top global route overflow | none | none (top run 23, and in every ECO round) | not run |
-| Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | not run |
-| Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | not run |
-| Top output budgets | 0 ps or better | pass (top run 26) | not run |
-| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 26) | not run |
-| Top slew at SS | at most 320 ps | **2 pins at 348 ps, none at TT or FF (top run 26, open)** | not run |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 26) | not run |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 26) | not run |
-| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 26) | not run |
-| Top DRC | pass | pass (top run 26) | not run |
+| Scan chains, shift simulation | every chain | 4 of 4 bank (run 16), 20 of 20 top (run 26) | 4 of 4 bank (`make scan-sim-eco`, commit 1aa1ceb); top not run |
+| Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.9 ps at FF (bank run 16, script of commit 8b84784) | pass: setup +1.3 ps at SS, hold +5.2 ps at FF (`make flat-sta-eco`, commit 1aa1ceb) |
+| Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
+| Plain channel between partitions | at most 12 um | 9.0 um | same |
+| Top global route overflow | none | none (top run 23, and in every ECO round) | none; routing pass (R3a) |
+| Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | **-5.9 ps on 1 endpoint (R3b, own reading, open)**; R3a: -37.6 ps |
+| Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | +8.0 ps at FF (R3b, own reading); R3a: +6.4 ps, sign-off |
+| Top output budgets | 0 ps or better | pass (top run 26) | pass (R3a) |
+| `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 26) | pass (R3a) |
+| Top slew at SS | at most 320 ps | **2 pins at 348 ps, none at TT or FF (top run 26, open)** | **8 pins (R3b, own reading, open)**; R3a: 7 pins, worst 348.8 ps |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 26) | pass (R3a) |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 26) | 1.49% VDD, 1.28% VSS (R3a, `--only ir`) |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 26) | pass (R3a) |
+| Top DRC | pass | pass (top run 26) | pass (R3a) |
 | Top flat timing across the hierarchy | no negative slack | pass: setup +1.8 ps at SS, hold +2.9 ps at FF (top run 26 with bank run 16, script of commit 8b84784) | not run |
 
 ## Use
