@@ -431,11 +431,12 @@ given below.
      - One stream-input net whose port buffer drives 116 um; a stronger
        driver needs a route
    * - Top ECO setup at SS, function mode
-     - -5.9 ps on 1 endpoint (round 3 at the flow's margin, own reading)
+     - -5.9 ps on 1 endpoint (round 3 at the flow's margin, sign-off's
+       slack group)
      - One fan-out tree to the bank-0 distributor row registers whose
        drivers are SLVT already (``runs/eco.rst``, section 9)
    * - Top ECO slew at SS
-     - 8 pins, worst about 350 ps at clock-gate SE pins
+     - 8 pins, worst 352.9 ps at a clock-gate SE pin
      - Scan-enable and gate-enable loads of the distributor FIFOs; not
        yet traced
    * - Top ECO hand-off views

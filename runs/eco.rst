@@ -574,15 +574,26 @@ ps in the first run. The worst path is the same fan-out of
 through a BUFx4f that drives 45.7 fF and two BUFx2 that drive about 26
 fF each (slews of 131 to 157 ps), every cell SLVT. ``check_banned``: 0
 banned cells of 159,408 instances; ``check_sram_match``: all 8 SRAMs in
-place with their frozen connections.
+place with their frozen connections. ``signoff run
+signoff/huqin_hag_eco.toml --only slack,electrical,frozen,routing -j 4``
+on it reads as the polish did: frozen passes; setup misses by 5.9 ps at
+SS on 1 of 22,034 endpoints; hold passes at every corner; slew misses on
+8 pins at SS in both modes (worst 352.9 ps at the SE pin of
+``u_distributor.g_bank[2].u_fifo.g_entry[2].u_clock_gate.u_icg``)::
+
+    PASS  frozen       6 of 6 items passed, 152 s
+    OPEN  electrical   11 of 13 items passed, 510 s
+            fail slew/func/SS: 8 pins over; worst u_distributor.g_bank[2].u_fifo.g_entry[2].u_clock_gate.u_icg/SE 0.3529 ns (at most 0.32)
+    OPEN  slack        41 of 42 items passed, 513 s
+            fail setup/func/SS: -0.005877 ns (at least 0), u_ctrl.level_active_q[0]$_SDFFE_PN0P_/QN to u_distributor.g_bank[0].row_bloom_q[11]$_DFF_P_/D; 1 of 22034 endpoints miss, by 0.005877 ns in all
 
 The top's ECO figures before and after, in ps where not named. "Before"
 is the frozen top on the updated rules (round 1's first reading, section
 8) and, for wire and IR drop, sign-off of top run 26 on the kit's rules;
 "Round 3, 20 ps" is sign-off of round 3's first run (IR from ``--only
 ir``); "Round 3, 60 ps" is the second polish's own reading, which matched
-sign-off within 0.1 ps on the first run, and the finish step's reading
-(``reports/final.txt``).
+sign-off within 0.1 ps on the first run and on this one, and the finish
+step's reading (``reports/final.txt``).
 
 =============================  =================  =================  =================
 Figure                         Before             Round 3, 20 ps     Round 3, 60 ps

@@ -79,8 +79,8 @@ column gives the kit-update ECO of bank run 16 (`make eco-bank`, then
 (`runs/eco.rst`, section 9), both on a copy of top run 26's ECO round 2:
 R3a, round 3 at a 20 ps setup margin, with the whole ECO sign-off (`signoff
 run signoff/huqin_hag_eco.toml -j 4`, IR drop from `--only ir`); R3b, round
-3 at the flow's 60 ps margin (commit 2fde1da), with the ECO's own reading
-and its own checks. Top run 26's figures name the commit of its scripts,
+3 at the flow's 60 ps margin (commit 2fde1da), with `signoff run --only
+slack,electrical,frozen,routing` and the ECO's own checks. Top run 26's figures name the commit of its scripts,
 4335530.
 Runs are listed in `runs/runs.rst`, with records of the deciding runs
 beside it. Paths that touch an SRAM, and every power and IR figure, rest on
@@ -99,7 +99,7 @@ the SRAM's typical-only view, so they are estimates.
 | Bank static IR drop per rail | at most 0.5% | 0.28% VDD, 0.24% VSS (bank run 16) | 0.28% VDD, 0.24% VSS |
 | Bank cell area, power at the workload | recorded | 2,061.7 um2, 81.6 mW (bank run 16) | 2,066.7 um2, 81.7 mW |
 | Bank frozen placement but the replaced cells | unchanged | n/a | pass: 14,888 start cells held, 0 moved |
-| Top frozen ports, pins, outline, placement but the replaced cells | unchanged | n/a | pass (R3a; R3b partial run, see below); 54,960 start cells held, 0 moved |
+| Top frozen ports, pins, outline, placement but the replaced cells | unchanged | n/a | pass (R3a, R3b); 54,960 start cells held, 0 moved |
 | Banned cells in the ECO netlist | none | n/a | bank 0 of 39,008 instances (108 MAJx2 replaced); top 0 of 159,408 (R3b, 5 MAJx2 replaced) |
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 bank SRAMs; 8 of 8 top SRAMs (R3a, R3b) |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
@@ -109,11 +109,11 @@ the SRAM's typical-only view, so they are estimates.
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
 | Top global route overflow | none | none (top run 23, and in every ECO round) | none; routing pass (R3a) |
-| Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | **-5.9 ps on 1 endpoint (R3b, own reading, open)**; R3a: -37.6 ps |
-| Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | +8.0 ps at FF (R3b, own reading); R3a: +6.4 ps, sign-off |
+| Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | **-5.9 ps on 1 endpoint (R3b, open)**; R3a: -37.6 ps |
+| Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | pass, +8.0 ps at FF (R3b); R3a: +6.4 ps |
 | Top output budgets | 0 ps or better | pass (top run 26) | pass (R3a) |
 | `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass (top run 26) | pass (R3a) |
-| Top slew at SS | at most 320 ps | **2 pins at 348 ps, none at TT or FF (top run 26, open)** | **8 pins (R3b, own reading, open)**; R3a: 7 pins, worst 348.8 ps |
+| Top slew at SS | at most 320 ps | **2 pins at 348 ps, none at TT or FF (top run 26, open)** | **8 pins, worst 352.9 ps (R3b, open)**; R3a: 7 pins |
 | Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass (clocks group, top run 26) | pass (R3a) |
 | Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS (top run 26) | 1.49% VDD, 1.28% VSS (R3a, `--only ir`) |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | pass (top run 26) | pass (R3a) |
