@@ -586,6 +586,14 @@ SS on 1 of 22,034 endpoints; hold passes at every corner; slew misses on
             fail slew/func/SS: 8 pins over; worst u_distributor.g_bank[2].u_fifo.g_entry[2].u_clock_gate.u_icg/SE 0.3529 ns (at most 0.32)
     OPEN  slack        41 of 42 items passed, 513 s
             fail setup/func/SS: -0.005877 ns (at least 0), u_ctrl.level_active_q[0]$_SDFFE_PN0P_/QN to u_distributor.g_bank[0].row_bloom_q[11]$_DFF_P_/D; 1 of 22034 endpoints miss, by 0.005877 ns in all
+    FAIL  routing      6 of 8 items passed, 969 s
+            fail rules/Lef58EolKeepOut/M4: 1 in .../routing/violations.txt: VDD and net5138 at 143.103 118.551 um
+            fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: VDD and net5138 at 143.103 118.551 um
+
+The routing group found one marker on M4 between a VDD strap and
+``net5138`` (``wire5138`` to ``wire5137``, a net that exists before round
+3), where the router's last pass had reported 0 violations; round 3 at 20
+ps passed that group. Why that wire meets the strap is not yet traced.
 
 The top's ECO figures before and after, in ps where not named. "Before"
 is the frozen top on the updated rules (round 1's first reading, section
@@ -621,7 +629,7 @@ rules, since the IR group was not run on the frozen top with the updated
 rules.
 
 What stays open on the top's ECO: setup at SS (-5.9 ps on round 3 at the
-60 ps margin) and slew at SS (8 pins). The slew pins are the SE and ENA
+60 ps margin), slew at SS (8 pins) and the one routing marker. The slew pins are the SE and ENA
 pins of distributor clock gates, a scan-flop SI pin and three other
 loads; ``repair_design`` in round 3 found 4 slew violations on its
 parasitics where the extraction read 11, which is not yet traced. The

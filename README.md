@@ -52,9 +52,10 @@ frozen comparison, DRC, LVS, equivalence, gate-level simulation, mutants
 and routing; it left setup -37.6 ps at SS on 4 endpoints and 7 slew pins,
 and IR drop passes at 1.49% with the present bump sources (`--only ir`).
 With round 3 at the 60 ps margin that the flow now uses (commit 2fde1da),
-the routed result reads -5.9 ps of setup at SS on 1 endpoint, hold +8.0
-ps and 8 slew pins, with 0 banned cells and every SRAM in place. Both
-misses stand in `signoff/pending`; no ECO database of the top is signed
+`signoff run --only slack,electrical,frozen,routing` reads -5.9 ps of setup at SS on 1 endpoint, hold +8.0 ps, 8 slew
+pins and one routing marker on M4 (a wire beside a VDD strap), with 0
+banned cells and every SRAM in place. These misses stand in
+`signoff/pending`; no ECO database of the top is signed
 off, and the top's ECO hand-off views are not yet written.
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
@@ -108,7 +109,7 @@ the SRAM's typical-only view, so they are estimates.
 | Bank flat timing, SS, TT, FF, both modes | no negative slack | pass: setup +6.8 ps at SS, hold +3.9 ps at FF (bank run 16, script of commit 8b84784) | pass: setup +1.3 ps at SS, hold +5.2 ps at FF (`make flat-sta-eco`, commit 1aa1ceb) |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
-| Top global route overflow | none | none (top run 23, and in every ECO round) | none; routing pass (R3a) |
+| Top global route overflow | none | none (top run 23, and in every ECO round) | none; routing pass (R3a); **1 M4 spacing marker (R3b, open)** |
 | Top setup at SS, routed, func | 0 ps or better | +1.8 ps (top run 26); run 23: -28.4 ps | **-5.9 ps on 1 endpoint (R3b, open)**; R3a: -37.6 ps |
 | Top hold, routed | 0 ps or better | +7.7 ps at FF (top run 26); run 23: -5.3 ps | pass, +8.0 ps at FF (R3b); R3a: +6.4 ps |
 | Top output budgets | 0 ps or better | pass (top run 26) | pass (R3a) |
