@@ -142,6 +142,7 @@ command, which is the project's sign-off.
 | `make signoff` | Both levels from the checkout to GDS, `signoff run` on each, and the own checks below |
 | `make scan-sim` | Scan shift simulation through every chain of each level's routed netlist |
 | `make flat-sta`, `make clock-report` | Flat timing across the hierarchy, and clock insertion delay and skew, in OpenSTA |
+| `make scan-sim-eco`, `make flat-sta-eco` | Scan shift and flat timing on the kit-update ECO's netlists (flat timing on their extraction with the updated rules) |
 | `make scan-sim-case`, `make flat-sta-case`, `make clock-report-case` | Each own check seen failing on its case in `tests/cases` |
 | `make polish-case` | The top polish stage's guard on dropped wires seen failing, with a global route loaded before its swaps (on the fix stage's result in `build/`) |
 | `make early-bank`, `make early-top` | `signoff run --early` on each level |
