@@ -635,6 +635,23 @@ loads; ``repair_design`` in round 3 found 4 slew violations on its
 parasitics where the extraction read 11, which is not yet traced. The
 setup path is one fan-out tree whose BUFx2 and BUFx4f drivers are
 already SLVT: their drive strength is what is left, and a start cell that
-grows may move. ``make eco-top`` on top run 27 runs these same stages at
-6 threads; its result is in the status of the README where it was
-reached.
+grows may move.
+
+**make eco-top on top run 27** (``make top-views`` then ``make eco-top``
+at ``FLOW_THREADS=6``, on the build tree, with the scripts of commit
+2fde1da): the frozen top of run 27 on the updated rules, round 1, round 2,
+the first polish, round 3 at 60 ps, the second polish, finish and GDS all
+ran from the make targets. Every reading equals that of section 8 and of
+the trials above: the frozen top -19.7 ps (TNS -149.4 ps) and 66 slew pins
+on the updated rules; round 2 -80.1 ps before its repair and 761,548 um
+after its route; the first polish -34.9 ps before and 13 cells swapped; round 3 +38.8 ps on
+its estimates, 241 nets routed again, 765,221 um; the second polish -5.8
+ps before and -5.9 ps after, hold +8.0 ps, 8 slew pins; the finish 388
+cells added, 5 removed, 362 resized. ``make eco-top-check``: 0 banned
+cells of 159,408 instances, all 8 SRAMs in place. ``signoff run
+signoff/huqin_hag_eco.toml --only slack,electrical,frozen -j 6`` on the
+build tree's result reads as on the trial: frozen passes, setup -5.9 ps
+at SS on 1 of 22,034 endpoints, hold passes (+8.0 ps at FF), 8 slew pins
+at SS (worst 352.9 ps). Its routing group, and the whole sign-off with
+``--record``, were not run in this session; the trial's routing marker
+is expected on it too, since its routed wire length is the same.

@@ -54,9 +54,12 @@ and IR drop passes at 1.49% with the present bump sources (`--only ir`).
 With round 3 at the 60 ps margin that the flow now uses (commit 2fde1da),
 `signoff run --only slack,electrical,frozen,routing` reads -5.9 ps of setup at SS on 1 endpoint, hold +8.0 ps, 8 slew
 pins and one routing marker on M4 (a wire beside a VDD strap), with 0
-banned cells and every SRAM in place. These misses stand in
-`signoff/pending`; no ECO database of the top is signed
-off, and the top's ECO hand-off views are not yet written.
+banned cells and every SRAM in place. `make eco-top` on top run 27 then
+ran the same stages in the build tree at 6 threads and reproduced every
+reading of that trial; sign-off's slack, electrical and frozen groups read
+the same on it. These misses stand in `signoff/pending`; no ECO database
+of the top is signed off, and the top's ECO hand-off views are not yet
+written.
 
 RTL freeze was declared at commit f621949. Since then the RTL has changed
 once, for a reason from a sign-off report: the exceptions check found that
