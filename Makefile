@@ -42,9 +42,11 @@ scan-sim:
 	$(PYTHON) tests/scan/run.py huqin_hag
 
 # The same shift through the kit-update ECO's netlists, on the frozen chains
+# (the ECO stitches no chain again, so each level's frozen chain list holds)
 scan-sim-eco:
 	$(PYTHON) tests/scan/run.py hag_bank --build build/eco --chains build/hag_bank/reports/scan_chains.txt --work build/scan_sim/eco_hag_bank
-	$(PYTHON) tests/scan/run.py huqin_hag --build build/eco --chains build/huqin_hag/reports/scan_chains.txt --work build/scan_sim/eco_huqin_hag
+	$(PYTHON) tests/scan/run.py huqin_hag --build build/eco --chains build/huqin_hag/reports/scan_chains.txt \
+	  --bank-chains build/hag_bank/reports/scan_chains.txt --work build/scan_sim/eco_huqin_hag
 
 # The scan check seen failing on a chain list of wrong lengths
 scan-sim-case:

@@ -396,7 +396,7 @@ def run(args):
     netlists = []
     if level == "huqin_hag":
         netlists.append(build / "hag_bank" / "final.v")
-        bank_chains = read_chains(build / "hag_bank" / "reports" / "scan_chains.txt")
+        bank_chains = read_chains(args.bank_chains or build / "hag_bank" / "reports" / "scan_chains.txt")
     netlists.append(build / level / "final.v")
     for path in netlists:
         read_netlist(path, modules)
@@ -592,12 +592,14 @@ def main():
     parser.add_argument("level", choices=("hag_bank", "huqin_hag"))
     parser.add_argument("--build", type=Path, default=ROOT / "build", help="build folder of the flow")
     parser.add_argument("--chains", type=Path, help="chain list in place of BUILD/LEVEL/reports/scan_chains.txt")
+    parser.add_argument("--bank-chains", type=Path,
+                        help="the bank's chain list in place of BUILD/hag_bank/reports/scan_chains.txt (top only)")
     parser.add_argument("--work", type=Path, help="run folder, BUILD/scan_sim/LEVEL by default")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     # The simulators run inside the work folder, so every path is made
     # absolute first (a relative --work once left iverilog without its cells)
-    for name in ("build", "chains", "work"):
+    for name in ("build", "chains", "bank_chains", "work"):
         if getattr(args, name) is not None:
             setattr(args, name, getattr(args, name).resolve())
     try:
