@@ -17,16 +17,13 @@ GDS refer to it.
 
 The views exist in two sets. The frozen set comes from the last routed
 layouts, bank run 16 and top run 27 (``make bank-views top-views``), the
-top built on bank run 16's views. Top run 27 makes the same polish swaps
-as top run 26, whose sign-off stands for it. The ECO set comes from the same layouts after the kit-update
-ECO (Huqin-HAG specification, section 10). The bank's ECO (on bank run
-16) is complete. The top's ECO has routed results with no banned cell
-and every SRAM in place, but misses setup and slew at SS (section 8), and
-its hand-off views are not yet written.
-Figures
-below name the run behind them. Power and the pin and scan figures were
-taken on bank run 13 and top run 17, whose outlines, pins and chains the
-later runs keep. The design is not signed off (section 8).
+top built on bank run 16's views. The ECO set comes from the same layouts
+after the kit-update ECO (Huqin-HAG specification, section 10), the top's
+ending with round 4 (commit 73e6552). Both sets were signed off in the
+release run (``runs/release.rst``), and ``make handoff`` wrote the views of
+both. Figures below name the run behind them. Power and the pin and scan
+figures were taken on bank run 13 and top run 17, whose outlines, pins and
+chains the later runs keep. The design is not signed off (section 8).
 
 The levels are summarized below, with the outlines and pins of bank run
 13 and top run 17.
@@ -353,6 +350,8 @@ Top, in all                    407.8 mW   583 mA     sign-off run on top run 26
 Top, four banks                326.5 mW              bank run 16, 81.6 mW each
 Top, eight bloom SRAMs         50.5 mW               sign-off run on top run 26
 Top, own standard cells        30.8 mW               sign-off run on top run 26
+Bank after the ECO, in all     81.7 mW    117 mA     release run, bank ECO
+Top after the ECO, in all      408.8 mW   584 mA     release run, top ECO (round 4)
 =============================  =========  =========  ===============================
 
 6.2 IR-drop shares
@@ -369,6 +368,8 @@ Level      Share   At 0.7 V  Measured              Run
 =========  ======  ========  ====================  =================================
 Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 16
 Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 26
+Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  release run, bank ECO
+Top        2.5%    17.5 mV   1.49% VDD, 1.29% VSS  release run, top ECO (round 4)
 =========  ======  ========  ====================  =================================
 
 Both levels meet their shares. Sign-off joins each partition's supply to
@@ -410,10 +411,12 @@ derate in every mode and corner. These figures are:
 8. Open items
 =============
 
-The design is not signed off. The bank (run 16) and its kit-update ECO
-pass every sign-off group but the die-area goal. The open items are
-listed in ``signoff/pending`` with their figures, and the main ones are
-given below.
+The design is not signed off. In the release run (``make signoff`` at
+commit 73e6552, ``runs/release.rst``) the bank and its kit-update ECO pass
+every sign-off group but the die-area goal; the top and its ECO pass
+setup, hold, output budgets, IR drop, DRC, LVS, equivalence and routing,
+and miss slew at SS. The open items are listed in ``signoff/pending`` with
+their figures, and the main ones are given below.
 
 .. list-table::
    :header-rows: 1
@@ -427,21 +430,13 @@ given below.
      - The SRAM row sets the bank's outline, the strip's wire demand the
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
    * - Top slew at SS
-     - 2 pins at 348 ps, none at TT or FF, top run 26
+     - 2 pins at 348 ps, none at TT or FF, top run 27
      - One stream-input net whose port buffer drives 116 um; a stronger
        driver needs a route
-   * - Top ECO setup at SS, function mode
-     - -5.9 ps on 1 endpoint (round 3 at the flow's margin, sign-off's
-       slack group)
-     - One fan-out tree to the bank-0 distributor row registers whose
-       drivers are SLVT already (``runs/eco.rst``, section 9)
    * - Top ECO slew at SS
-     - 8 pins, worst 352.9 ps at a clock-gate SE pin
-     - Scan-enable and gate-enable loads of the distributor FIFOs; not
-       yet traced
-   * - Top ECO hand-off views
-     - not written
-     - They wait for an ECO database of the top that sign-off reads
+     - 7 pins, 321.2 to 326.1 ps, none at TT or FF, round 4
+     - Nets near the limit whose wires the ECO's last detailed route
+       changed (``runs/eco.rst``, section 10)
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

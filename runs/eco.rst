@@ -655,3 +655,108 @@ at SS on 1 of 22,034 endpoints, hold passes (+8.0 ps at FF), 8 slew pins
 at SS (worst 352.9 ps). Its routing group, and the whole sign-off with
 ``--record``, were not run in this session; the trial's routing marker
 is expected on it too, since its routed wire length is the same.
+
+10. Round 4: sizing in place on the routed extraction
+=====================================================
+
+Round 3 repairs setup by new cells alone, whose nets it estimates from
+placement; its estimates ran 44.6 ps short of the routed wires (section
+9). Round 4 (``eco/huqin_hag_round4.tcl``, commit 73e6552) reads the
+second polish's result (now ``polish2.odb``) on round 3's routed
+extraction and leaves every routed wire's extracted network in place: no
+estimate from placement is set, so a resized cell, which keeps its pin
+names, keeps its nets' extracted parasitics (OpenROAD warns EST-0027 for
+the few new nets, which have none until they are routed). It then
+
+- runs ``repair_design`` with the test pins freed, and puts a BUFx4f at
+  the driver of each net that the extraction still reads over the slew
+  limit (``repair_design`` judges its own buffering on estimated wires,
+  which is why round 3 found 4 misses where the extraction read 11);
+- repairs setup with the moves ``sizeup`` and ``vt_swap`` alone. A cell
+  of the frozen database keeps its origin: it may take a larger master
+  only where the free sites to its right hold the growth. One that grew
+  beyond them goes back to its own master and is held (``dont_touch``),
+  and the repair runs again, up to four passes;
+- repairs hold as round 3 does, legalizes with every frozen cell locked
+  (the script stops if one moves), and routes again the nets of new,
+  resized or moved cells, and ``net5138``, the net of section 9's routing
+  marker, with an M4 keep-out of 0.25 um round the marker during the
+  route (removed after it).
+
+``make eco-top`` on the build tree (top run 27's ECO, ``FLOW_THREADS=8``;
+the polish stage's result kept as ``polish2.odb`` with its own stamp,
+since its inputs are unchanged) ran round 4, finish, GDS and the ECO's
+own checks (``reports/round4.txt``, ``reports/final.txt``):
+
+- ``repair_design`` split one net (``net2677``, the scan-enable fan-out
+  of 24 loads at 50 fF behind ``fanout2677``, which held 4 of the 8 slew
+  pins); two slew buffers went on ``_08772_`` (a FIFO entry register's QN
+  that runs 33 um to ``u_bloom0.stage1_q[150]/SI``) and on the enable of
+  ``u_distributor.g_bank[1].u_fifo.g_entry[4].u_clock_gate`` (an AO21x1
+  that drives 26 fF over 55 um). The session's own count stays at 2,
+  since the extraction knows no new net and still gives the old load to
+  the driver;
+- four setup passes: 16 sizings of frozen cells had no room (among them
+  the BUFx2 and BUFx3 of the ``u_ctrl.level_active_q[0]`` fan-out, all
+  abutted) and went back; 4 frozen cells kept larger masters in place
+  (``_60468_`` BUFx2 to BUFx4f, ``_60517_`` BUFx2 to BUFx3, ``_63120_`` and
+  ``_63372_`` XNOR2x1 to XNOR2x2, the last the driver of
+  ``row_bloom_q[11]/D``). Setup at SS went from -5.9 ps to +2.0 ps on the
+  session's reading, where the worst path (``level_active_q[0]`` to
+  ``u_distributor.g_bank[2].row_part_q[0]``) has no changed cell; 13 hold
+  buffers; 0 frozen cells moved;
+- 43 nets routed again, 0 violations after 16 iterations, 765,177 um
+  (M2 119,478, M3 198,285, M4 182,597, M5 76,434, M6 101,241, M7 87,139);
+- the finish step's reading on the final extraction: setup +8.8 ps at
+  SS, hold +8.9 ps at FF, 7 slew pins at SS (``reports/final_limits.txt``,
+  321.2 to 326.1 ps), 0 capacitance misses; 404 cells added, 5 removed,
+  366 resized against the frozen top; ``make eco-top-check``: 0 banned
+  cells, all 8 SRAMs in place with their frozen connections.
+
+Every slew pin of round 3 is gone, and seven others are over the limit by
+1.2 to 6.1 ps: three loads of ``_07106_`` (``u_hash.out_key[195]``'s QN,
+8 loads), ``u_bloom2.stage1_q[153]/D`` and its driver ``_35111_``,
+``output675/A`` and ``u_distributor.g_bank[1].row_value_q[13]/D``. None
+of these nets changed pins or wires in round 4.
+
+**Sign-off of round 4**: the release run (``runs/release.rst``, ``make
+-k -j2 signoff`` from a clean checkout of commit 73e6552) signed off the
+build tree's result with ``--record``. ``huqin_hag_eco``: SIGNOFF FAIL,
+24 groups pass, among them frozen comparison, DRC, LVS, equivalence,
+gate-level simulation, mutants, IR drop and routing (no marker: the
+keep-out cleared section 9's). Setup passes at every corner (+8.8 ps at
+SS, on the path to ``u_distributor.g_bank[2].row_part_q[0]`` that round 4
+left unchanged), hold passes (+8.9 ps at FF), output budgets pass. The
+slack and routing groups failed only on their pending rows, which nothing
+fails under any more (both rows are now taken out); slew misses on the 7
+pins above at SS in both modes (worst 326.1 ps), none at TT or FF; the
+levels group carries the bank's OPEN, and the goals group the die area.
+``make flat-sta-eco`` passed all 12 sessions in the same run, and ``make
+scan-sim-eco`` (commit 279cabf) 20 of 20 top chains. The ECO's hand-off
+views were written (``make handoff-eco``, stream pin order PASS).
+
+The top's ECO figures before and after, in ps where not named. "Before"
+is the frozen top on the updated rules (section 8) and, for wire, IR drop
+and power, sign-off of top run 27 in the release run on the kit's rules;
+"Round 3" is section 9's result at the 60 ps margin; "Round 4" is the
+release run's sign-off.
+
+=============================  =================  =================  =================
+Figure                         Before             Round 3            Round 4
+=============================  =================  =================  =================
+Banned cells                   5 MAJx2 (3 SLVT,   0 of 159,408       0 of 159,421
+                               2 RVT)
+Cells added / removed /                           388 / 5 / 362      404 / 5 / 366
+resized
+Setup, func, SS (TNS)          -19.7 (-149.4)     -5.9 (-5.9)        +8.8 (0)
+Setup, func, FF                not read           +230.8             +229.7
+Hold, FF                       +8.8               +8.0               +8.9
+Slew pins over limit, SS       66                 8                  7
+Static IR drop VDD / VSS       1.49% / 1.28%      not run            1.49% / 1.29%
+Wire, all um                   760,745            765,221            765,178
+Power at the workload, mW      407.8              not run            408.8
+Routing markers                0                  1                  0
+=============================  =================  =================  =================
+
+Round 4's own per-layer wire lengths are given above; the FF setup figure
+of round 4 is the finish step's reading.

@@ -67,7 +67,7 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 24   see text, 8 threads top       GDS        +1.9              0            -75.5       0         0    n/m       n/m     polish dropped 32 wires
 25   see text, 8 threads top       polish     -35.8             -0.127       +6.2        n/m       0    n/m       n/m     broad slew screen, slower
 26   4335530, 8 threads  top       GDS        +1.8              0            +7.7        0         0    8,266     54,713  2 slew pins left
-27   8b84784, 6 threads  top       GDS        +1.8 (polish)     0            +7.7        0         0    8,266     54,713  polish split, same swaps
+27   8b84784, 6 threads  top       GDS        +1.808            0            +7.721      0         0    8,266     54,713  signed off: release run
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -134,9 +134,11 @@ the test pins free (hold), since it was not taken further. Top run 26 is
 run 23's fix result with the polish stage of commit 4335530; its row gives
 its whole sign-off run (``-j 8 --record``). All three are in
 ``closure.rst``, section 8. Top run 27 runs the same polish again from
-``flow/polish_swaps.tcl`` (commit 8b84784); its row gives the polish
-stage's own reading, the same as run 26's, and it was not signed off on
-its own (``closure.rst``, section 9).
+``flow/polish_swaps.tcl`` (commit 8b84784) and reads as run 26 did
+(``closure.rst``, section 9). Its row gives sign-off's figures from the
+release run, ``make signoff`` at commit 73e6552 (``release.rst``): SIGNOFF
+OPEN on 2 slew pins at SS, the bank's OPEN and the die-area goal. The
+kit-update ECOs of bank run 16 and top run 27 are recorded in ``eco.rst``.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced
