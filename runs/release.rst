@@ -30,9 +30,9 @@ should, on the own check ``flat-sta-eco``: ``FAIL flat_sta huqin_hag func
 SS: 1 misses``, the top ECO's -5.9 ps of section 9 of ``eco.rst``. Round 4
 (``eco.rst``, section 10) was made for that miss before this run.
 
-The lock group reads "there is no ../shared/lock, so nothing was
-compared" at every level, since the clone stood where no lock was beside
-it; CI compares the lock (``.ci/run``).
+The lock group is not applicable at every level in this run, since the
+clone stood where no locked copy of the limits was beside it; CI compares
+the lock (``.ci/run``).
 
 2. Verdicts
 ===========
