@@ -732,7 +732,11 @@ fails under any more (both rows are now taken out); slew misses on the 7
 pins above at SS in both modes (worst 326.1 ps), none at TT or FF; the
 levels group carries the bank's OPEN, and the goals group the die area.
 ``make flat-sta-eco`` passed all 12 sessions in the same run, and ``make
-scan-sim-eco`` (commit 279cabf) 20 of 20 top chains. The ECO's hand-off
+scan-sim-eco`` (commit 279cabf) 20 of 20 top chains. With the two rows
+taken out, ``signoff run signoff/huqin_hag_eco.toml --only
+slack,routing,electrical -j 6`` on the same database reads slack PASS (42
+of 42), routing PASS (7 of 7) and electrical OPEN on the restated slew row
+alone. The ECO's hand-off
 views were written (``make handoff-eco``, stream pin order PASS).
 
 The top's ECO figures before and after, in ps where not named. "Before"

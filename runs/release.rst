@@ -63,8 +63,10 @@ finds no marker. The tool's lines::
     SIGNOFF FAIL huqin_hag_eco (not signed off): 24 passed; failed: routing, slack; open: electrical, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
 
 Both rows were taken out of ``signoff/pending`` after the run, and the
-slew row restated for the 7 pins. With those rows the same results read
-SIGNOFF OPEN on electrical, levels and goals; no run was made to show it.
+slew row restated for the 7 pins. ``signoff run
+signoff/huqin_hag_eco.toml --only slack,routing,electrical`` on the same
+database then read slack PASS, routing PASS and electrical OPEN on that
+row alone; the whole configuration was not run again.
 
 The own checks of the same run:
 
