@@ -764,3 +764,15 @@ Routing markers                0                  1                  0
 
 Round 4's own per-layer wire lengths are given above; the FF setup figure
 of round 4 is the finish step's reading.
+
+**Trial of a slew margin** (not in the flow): round 4 run again on a copy
+of ``polish2.odb`` with ``set_max_transition 300 [current_design]`` after
+the SDC, so that nets 20 ps under the limit get buffers. The session read
+134 slew pins at 300 ps, and ``repair_design`` inserted 41 buffers in 85
+nets; the script then stopped with "no pin scan_out[5] in the slew
+report". The design-wide limit also bound the output ports, which the
+SDC's own limits leave out (``scan_out[5]`` read 1,061 ps at the port),
+and the script's parser of the slew report takes every entry as a cell
+pin. A limit on the cells' pins alone is the next form to try; the
+parser's want of port entries is a weakness of ``eco/huqin_hag_round4.tcl``
+(it stops with that message rather than skip the entry).
