@@ -479,6 +479,19 @@ foreach {side check} {max setup min hold} {
 }
 
 # ============================================================================
+# Slew at every pin, inside the banks too
+# ============================================================================
+
+# The bank's Liberty view gives its input pins no slew limit and its
+# outputs a modelled slew, so neither the top's flow nor a sign-off run on
+# the view sees a slow net that crosses the boundary. Flat, each pin is
+# judged against its own cell's limit.
+set slew_violations [sta::max_slew_violation_count]
+figure flat_slew_violations_${mode}_$corner $slew_violations
+expect {$slew_violations == 0} "no pin over its slew limit at $corner in $mode ($slew_violations pins)"
+report_check_types -max_slew -violators > $report_dir/slew.txt
+
+# ============================================================================
 # Paths across the bank boundary
 # ============================================================================
 
