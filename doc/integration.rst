@@ -19,7 +19,7 @@ The views exist in two sets. The frozen set comes from the last routed
 layouts, bank run 16 and top run 27 (``make bank-views top-views``), the
 top built on bank run 16's views. The ECO set comes from the same layouts
 after the kit-update ECO (Huqin-HAG specification, section 10), the top's
-ending with round 4 (commit 73e6552). Both sets were signed off in the
+ending with round 5 (commit 1d9bcec). Both sets were signed off in the
 release run (``runs/release.rst``), and ``make handoff`` wrote the views of
 both. Figures below name the run behind them. Power and the pin and scan
 figures were taken on bank run 13 and top run 17, whose outlines, pins and
@@ -351,7 +351,7 @@ Top, four banks                326.5 mW              bank run 16, 81.6 mW each
 Top, eight bloom SRAMs         50.5 mW               sign-off run on top run 26
 Top, own standard cells        30.8 mW               sign-off run on top run 26
 Bank after the ECO, in all     81.7 mW    117 mA     release run, bank ECO
-Top after the ECO, in all      408.8 mW   584 mA     release run, top ECO (round 4)
+Top after the ECO, in all      408.8 mW   584 mA     release run, top ECO (round 5)
 =============================  =========  =========  ===============================
 
 6.2 IR-drop shares
@@ -369,7 +369,7 @@ Level      Share   At 0.7 V  Measured              Run
 Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  sign-off run on bank run 16
 Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  sign-off run on top run 26
 Partition  0.5%    3.5 mV    0.28% VDD, 0.24% VSS  release run, bank ECO
-Top        2.5%    17.5 mV   1.49% VDD, 1.29% VSS  release run, top ECO (round 4)
+Top        2.5%    17.5 mV   1.49% VDD, 1.28% VSS  release run, top ECO (round 5)
 =========  ======  ========  ====================  =================================
 
 Both levels meet their shares. Sign-off joins each partition's supply to
@@ -412,10 +412,11 @@ derate in every mode and corner. These figures are:
 =============
 
 The design is not signed off. In the release run (``make signoff`` at
-commit 73e6552, ``runs/release.rst``) the bank and its kit-update ECO pass
+commit 1d9bcec, ``runs/release.rst``) the bank and its kit-update ECO pass
 every sign-off group but the die-area goal; the top and its ECO pass
-setup, hold, output budgets, IR drop, DRC, LVS, equivalence and routing,
-and miss slew at SS. The open items are listed in ``signoff/pending`` with
+setup, hold, output budgets, IR drop, DRC, LVS, equivalence and routing;
+the frozen top misses slew at SS on 2 pins, and the top ECO meets it.
+Flat, both tops miss slew behind the bank boundary (below). The open items are listed in ``signoff/pending`` with
 their figures, and the main ones are given below.
 
 .. list-table::
@@ -433,10 +434,17 @@ their figures, and the main ones are given below.
      - 2 pins at 348 ps, none at TT or FF, top run 27
      - One stream-input net whose port buffer drives 116 um; a stronger
        driver needs a route
-   * - Top ECO slew at SS
-     - 7 pins, 321.2 to 326.1 ps, none at TT or FF, round 4
-     - Nets near the limit whose wires the ECO's last detailed route
-       changed (``runs/eco.rst``, section 10)
+   * - Slew across the bank boundary, flat
+     - Frozen top: 16 pins at SS, 14 of them in the banks, worst 757 ps;
+       top ECO: 8 pins at SS, 7 in the banks, worst 853 ps; pins over at
+       TT and FF too (``make flat-sta`` and ``make flat-sta-eco`` at
+       commit fcef04e)
+     - The top's nets to the bank inputs ``ctl_flush`` and
+       ``ctl_occ_part[1]`` to ``[3]`` reach the banks' input buffers slowly,
+       and on the ECO one top buffer behind bank 0's output
+       ``sts_busy[0]`` reads 329 ps. The bank's Liberty view gives its
+       inputs no slew limit and its outputs a modelled slew, so the top's
+       flow and sign-off do not see these nets
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

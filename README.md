@@ -14,19 +14,21 @@ The picture is the final layout report of top run 26 (`build/huqin_hag/reports/f
 reduced with ImageMagick `convert` (`make pictures`); top run 27 and the
 ECO keep its floorplan and the placement of its cells.
 
-**Release 1.0** describes the design of commit 73e6552; the commits after
-it up to the release change only the scan check's script (279cabf) and the
-records. `make signoff` ran once from a clean checkout of that commit (`make -k -j2 signoff FLOW_THREADS=8
-SIGNOFF_CORES=6`, 1 h 40 min 38 s; `runs/release.rst` compares its
-verdicts and figures with this README line by line). The design is **not
-signed off**: no level reaches SIGNOFF PASS.
+**Release 1.0** describes the design of commit 1d9bcec, whose top ECO
+ends with round 5; the commits after it change the flat timing check
+(fcef04e, which now also judges slew) and the records. `make signoff` ran
+once from a clean checkout of that commit (`make -k -j2 signoff
+FLOW_THREADS=8 SIGNOFF_CORES=6`, 2 h 9 min 10 s; `runs/release.rst`
+compares its verdicts and figures with this README line by line, and
+records the earlier release run at 73e6552). The design is **not signed
+off**: no level reaches SIGNOFF PASS.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
 | `hag_bank` | bank run 16 | SIGNOFF OPEN on the die-area goal alone; 26 groups pass |
 | `hag_bank_eco` | kit-update ECO of bank run 16 | SIGNOFF OPEN on the die-area goal alone; 27 groups pass |
 | `huqin_hag` | top run 27 on bank run 16's views | SIGNOFF OPEN: 2 slew pins at SS, the bank's OPEN carried up, the die-area goal; 25 groups pass |
-| `huqin_hag_eco` | kit-update ECO of top run 27, round 4 | SIGNOFF FAIL on two pending rows that round 4 made untrue (setup and routing, both taken out after the run); open: 7 slew pins at SS, the bank's OPEN, the die-area goal; 24 groups pass |
+| `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -39,11 +41,11 @@ both ECOs:
 ## Status
 
 Targets of the specification against what the release run measured
-(commit 73e6552, `runs/release.rst`). The frozen column is bank run 16 and
+(commit 1d9bcec, `runs/release.rst`). The frozen column is bank run 16 and
 top run 27 (top run 27 rebuilt top run 26's database with the same 17
 polish swaps); the ECO column is the kit-update ECO of each (`make
-eco-bank`, `make eco-top`, the top's ending with round 4, `runs/eco.rst`,
-section 10). Figures not read by the sign-off command name their own
+eco-bank`, `make eco-top`, the top's ending with round 5, `runs/eco.rst`,
+section 11). Figures not read by the sign-off command name their own
 target and commit. Paths that touch an SRAM, and every power and IR figure,
 rest on the SRAM's typical-only view, so they are estimates. Runs are
 listed in `runs/runs.rst`, with records of the deciding runs beside it.
@@ -68,15 +70,16 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
 | Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
 | Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`) | pass at both levels (`make flat-sta-eco`) |
+| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)** | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
-| Top setup at SS, routed, func | 0 ps or better | +1.8 ps | +8.8 ps |
-| Top hold at FF, routed | 0 ps or better | +7.7 ps | +8.9 ps |
-| Top output budgets | 0 ps or better | pass (+12.8 ps at SS) | pass (+63.9 ps at SS) |
+| Top setup at SS, routed, func | 0 ps or better | +1.8 ps | +1.9 ps |
+| Top hold at FF, routed | 0 ps or better | +7.7 ps | +10.1 ps |
+| Top output budgets | 0 ps or better | pass (+12.8 ps at SS) | pass |
 | `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | pass |
-| Top slew at SS | at most 320 ps | **2 pins at 348 ps (open)**; none at TT or FF | **7 pins, worst 326.1 ps (open)**; none at TT or FF |
+| Top slew at SS | at most 320 ps | **2 pins at 348 ps (open)**; none at TT or FF | pass: no pin over at any corner |
 | Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass | pass |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS | 1.49% VDD, 1.29% VSS |
+| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS | 1.49% VDD, 1.28% VSS |
 | Top power at the workload | recorded | 407.8 mW | 408.8 mW |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | pass | pass |
 | Top DRC | pass | pass | pass |
@@ -89,13 +92,16 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Bank and its ECO: timing at every corner and mode, slew and
   capacitance, IR drop, DRC, LVS, equivalence, routing, crossings; the
   ECO keeps every start cell and SRAM in place and has no banned cell.
+- Top ECO slew: round 5 (`runs/eco.rst`, section 11) cleared round 4's 7
+  pins; sign-off reads no slew pin over the limit at any corner.
 - Top and its ECO: setup, hold, output budgets, the reset-to-port bound,
   clock-pin slew and port skew, IR drop with the bump assumptions of
   `doc/integration.rst`, DRC, LVS, equivalence, routing, exceptions; the
   ECO keeps its frozen ports, pins, outline and placement but the replaced
   cells, has no banned cell, and keeps every SRAM in place.
-- Own checks: flat timing, scan shift through every chain, clock reports,
-  floorplan and scan targets, frozen and ECO.
+- Own checks: flat timing slack, scan shift through every chain, clock
+  reports, floorplan and scan targets, frozen and ECO (the flat slew check
+  is open, below).
 - Hand-off views of both levels before and after the ECO (`make handoff`).
 
 ### Open
@@ -104,9 +110,15 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
 - Top slew at SS: 2 pins on the frozen top, on one stream-input net whose
-  port buffer drives 116 um; 7 pins on the top ECO, 1 to 6 ps over, on nets
-  whose wires round 4's detailed route changed although it touched none of
-  their pins (`runs/eco.rst`, section 10).
+  port buffer drives 116 um.
+- Slew across the bank boundary, seen only flat (`make flat-sta`, `make
+  flat-sta-eco`, which judge every pin's slew since commit fcef04e): the
+  top's nets to the bank inputs `ctl_flush` and `ctl_occ_part[1]` to `[3]`
+  reach the banks' input buffers at up to 757 ps (frozen, 14 pins in the
+  banks) and 853 ps (ECO, 7 pins) at SS, and pins are over at TT and FF
+  too. The bank's Liberty view gives its inputs no slew limit, so neither
+  the top's flow nor sign-off sees these nets; the mend is a limit in the
+  view, which the top's flow would then repair.
 - The levels group of the top carries the bank's die-area OPEN.
 
 Every open item stands in `signoff/pending` with its figure and cause.
@@ -164,6 +176,8 @@ count, since the ASAP7 scan flops have only QN. Only the logic that reaches
 a scan output in shift mode is simulated. `scripts/flat_sta.tcl` links every
 level's routed netlist, reads the top's SPEF and then each bank copy's with
 `read_spef -path`, and times each mode and corner in a session of its own.
+Each session also judges every pin's slew, inside the banks too, against
+its cell's limit, since the bank's Liberty view gives its input pins none.
 `scripts/clock_report.tcl` reports the insertion delay and skew at the
 registers and the arrival at the SRAM and partition clock pins. Each check
 fails when an input is missing or cannot be read. The floorplan and scan
