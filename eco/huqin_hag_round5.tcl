@@ -25,7 +25,11 @@
 # Hold is repaired after the swaps, should they have taken it under the
 # margin.
 # Ports and the bank's pins are outside the limit that sign-off reads
-# (it lists no port and no bank pin at 320 ps), and are left as they are.
+# (it lists no port and no bank pin at 320 ps), and the passes leave them
+# out. They are judged once the passes end, against the frozen boundary
+# stage's target ($bnd_target ps, flow/eco_top_boundary.tcl says why),
+# and a net with a bank pin or output port over it gets a chain of
+# repeaters as there (flow/boundary_repeaters.tcl).
 #
 # ECO_STEP=round5_extract extracts ROUND5_ODB (default route4.odb, round
 # 4's result) to ROUND5_SPEF (default route4.spef) in a session of its own;
@@ -35,6 +39,7 @@
 
 source eco/eco_common.tcl
 source flow/incremental_route.tcl
+source flow/boundary_repeaters.tcl
 
 set round5_odb    [expr {[info exists ::env(ROUND5_ODB)]    ? $::env(ROUND5_ODB)    : "$eco_dir/route4.odb"}]
 set round5_spef   [expr {[info exists ::env(ROUND5_SPEF)]   ? $::env(ROUND5_SPEF)   : "$eco_dir/route4.spef"}]
@@ -44,6 +49,9 @@ set round5_dry    [expr {[info exists ::env(ROUND5_DRY)] && $::env(ROUND5_DRY)}]
 set round5_hold_room 15
 set round5_passes 4
 set round5_buffer BUFx4f_ASAP7_75t_SL
+# Slew target at a bank pin or output port, ps, as in the frozen boundary
+# stage
+set bnd_target 250
 
 switch $step {
   round5_extract {
@@ -238,6 +246,40 @@ if {$hold < $eco_margin} {
 }
 set_case_analysis 0 $test_pins
 
+# Bank pins and output ports over the boundary target, read before any
+# buffer goes in, so that every net read has its extraction. Cell pins are
+# the passes' work and are left out here. A bank output pin over the
+# target drives too long a net from inside the bank: its net gets a
+# repeater at the pin, which takes every load (a chain would need loads).
+set boundary [dict create]
+set bank_driven {}
+dict for {net_name objects} [bnd_pins_over $block $bnd_target {}] {
+  set kept {}
+  foreach object $objects {
+    set name [get_full_name $object]
+    if {[string first / $name] < 0} {
+      lappend kept $object
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $object]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend bank_driven [list $net_name $object]
+      puts $handle "boundary bank output over: $name"
+    } else {
+      lappend kept $object
+    }
+  }
+  if {[llength $kept]} {
+    dict set boundary $net_name $kept
+    puts $handle "boundary over $net_name: [lmap o $kept {get_full_name $o}]"
+  }
+}
+set_max_transition $round5_target [current_design]
+puts $handle [format "boundary_nets   %6d" [dict size $boundary]]
+
 global_route -start_incremental
 foreach entry $pending_buffers {
   lassign $entry net_name name pin_name slew setup
@@ -249,6 +291,16 @@ foreach entry $pending_buffers {
   puts $handle "buffer round5_slew_$buffered on $net_name at $name for $pin_name $slew setup $setup"
 }
 puts $handle [format "slew_buffers    %6d" $buffered]
+set boxes [bnd_macro_boxes $block]
+foreach entry $bank_driven {
+  lassign $entry net_name object
+  lassign [bnd_free_spot $block $boxes {*}[bnd_pin_xy $block $object]] x y
+  set repeater [insert_buffer -net [get_nets $net_name] -buffer_cell $bnd_cell \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name bndrep -net_name bndrep_net]
+  puts $handle "repeater [get_full_name $repeater] at bank output [get_full_name $object]"
+}
+puts $handle [format "boundary_repeaters %6d" [expr {[llength $bank_driven] + [bnd_insert_chains $block $boundary $handle]}]]
 unset_dont_touch $sram_nets
 timing_figures $handle repaired
 report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1 > $reports/round5_setup.txt

@@ -127,7 +127,7 @@ eco-top-round4: eco-top-polish
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round4 ROUND4_OUT=$(ECO_TOP)/route4.odb,eco/huqin_hag_round4.tcl,$(ECO_TOP)/logs/round4.log))
 
 eco-top-round5: eco-top-round4
-	$(call stage,$(ECO_TOP)/eco2.odb,$(ECO_TOP)/route4.odb.sha256 eco/huqin_hag_round5.tcl,\
+	$(call stage,$(ECO_TOP)/eco2.odb,$(ECO_TOP)/route4.odb.sha256 eco/huqin_hag_round5.tcl flow/boundary_repeaters.tcl,\
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round5_extract,eco/huqin_hag_round5.tcl,$(ECO_TOP)/logs/round5_extract.log) && \
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round5,eco/huqin_hag_round5.tcl,$(ECO_TOP)/logs/round5.log))
 

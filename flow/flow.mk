@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -241,13 +241,35 @@ top-eco-fix: top-eco-last
 	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/eco4.odb)
 
 # Threshold swaps alone on the fix stage's routed result, read on its own
-# fresh extraction (flow/eco_top_polish.tcl); no wire moves
+# fresh extraction (flow/eco_top_polish.tcl); no wire moves. Its result is
+# kept as polish.odb for the boundary stage.
 top-eco-polish: top-eco-fix
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/eco4.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
+	$(call stage,$(TOP_DIR)/polish.odb,$(TOP_DIR)/eco4.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
 	  $(call openroad_run,$(top_env) POLISH_STEP=extract,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract5.log) && \
-	  $(call openroad_run,$(top_env) POLISH_STEP=swap,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish.log))
+	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_OUT=$(TOP_DIR)/polish.odb,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish.log))
 
-top-route: top-eco-polish
+# Repeater chains to the banks' pins and the output ports, whose slew
+# nothing else judges, and to any pin left over its cell's limit, on the
+# polish result's own extraction (flow/eco_top_boundary.tcl); the nets of
+# added and moved cells are routed again. Its eco.odb is kept as
+# boundary.odb.
+top-eco-boundary: top-eco-polish
+	$(call stage,$(TOP_DIR)/boundary.odb,$(TOP_DIR)/polish.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_boundary.tcl flow/boundary_repeaters.tcl flow/incremental_route.tcl,\
+	  $(call openroad_run,$(top_env) BOUNDARY_STEP=extract,flow/eco_top_boundary.tcl,$(TOP_DIR)/logs/extract6.log) && \
+	  $(call openroad_run,$(top_env) BOUNDARY_STEP=repair,flow/eco_top_boundary.tcl,$(TOP_DIR)/logs/boundary.log) && \
+	  mv $(TOP_DIR)/eco.odb $(TOP_DIR)/boundary.odb)
+
+# The boundary stage's route moves wires beside the nets that it touches:
+# on its result 12 pins of 6 stream-input nets read 321 to 341 ps at SS,
+# which had read under the limit before. The polish stage's swaps run once
+# more on the routed result's own extraction (flow/eco_top_polish.tcl with
+# the boundary result as its input); no wire moves.
+top-eco-polish2: top-eco-boundary
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/boundary.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
+	  $(call openroad_run,$(top_env) POLISH_STEP=extract POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract7.log) && \
+	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef POLISH_OUT=$(TOP_DIR)/eco.odb POLISH_REPORT=polish2.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish2.log))
+
+top-route: top-eco-polish2
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
