@@ -296,6 +296,30 @@ set delays again on ports that these files constrain. The SDC constrains
 the block on its own. The chip's timing on the Liberty views uses the
 chip's own constraints, which must meet the budgets above.
 
+4.4 Transitions at the boundary
+-------------------------------
+
+The bank's Liberty views give its pins no max_transition, and the top's
+ports have no cell, so no view or SDC of this hand-off bounds the slew at
+either. The kit's cells are characterized up to 320 ps.
+
+* **Bank inputs.** From commit 649fb9f the frozen top's boundary stage
+  keeps every bank input at or under 250 ps at SS (top run 28: worst
+  249.95 ps at ``u_bank0/row_value[0]``), since the bank's own wire from
+  its pin to its input buffer adds 50 to 60 ps at SS. A chip that places
+  ``hag_bank`` on its own must keep the bank's inputs at or under 250 ps
+  at SS. In release 1.0 (top run 27 and its ECO) the top's nets into
+  ``ctl_flush`` and ``ctl_occ_part[1]`` to ``[3]`` reached the banks'
+  input buffers at up to 757 ps (frozen) and 853 ps (ECO) at SS.
+* **Top outputs.** Into the 4 fF of the port budgets, every output of top
+  run 28 is at or under 250 ps at SS. In release 1.0 the APB, interrupt
+  and scan outputs, whose buffers stand 260 to 340 um from their pins,
+  read up to 972 ps at SS (``scan_out[15]``), within their 4 ns and 2 ns
+  budgets but over the kit's 320 ps at a receiving cell.
+
+The kit-update ECO's last round chains the same nets where the updated
+wires take them over 250 ps; it has not yet run on top run 28.
+
 5. Scan and modes
 =================
 
@@ -416,8 +440,14 @@ commit 1d9bcec, ``runs/release.rst``) the bank and its kit-update ECO pass
 every sign-off group but the die-area goal; the top and its ECO pass
 setup, hold, output budgets, IR drop, DRC, LVS, equivalence and routing;
 the frozen top misses slew at SS on 2 pins, and the top ECO meets it.
-Flat, both tops miss slew behind the bank boundary (below). The open items are listed in ``signoff/pending`` with
-their figures, and the main ones are given below.
+Flat, both tops miss slew behind the bank boundary (below). After the
+release, top run 28 (commit 649fb9f, ``runs/closure.rst``, section 10)
+mends the boundary and the output ports on the frozen top and is signed
+off OPEN on setup (-0.3 ps at SS, one endpoint) and 4 slew pins at SS
+(327.5 ps), besides the die-area rows. The frozen top's flow now ends
+with a size stage for those (top run 29, not yet signed off), and the
+kit-update ECO has not yet run on the new frozen top. The open items are listed in ``signoff/pending`` with their
+figures, and the main ones are given below.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +460,13 @@ their figures, and the main ones are given below.
      - 32.4% and 9,932 um2; 37.95% and 79,191 um2
      - The SRAM row sets the bank's outline, the strip's wire demand the
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
-   * - Top slew at SS
-     - 2 pins at 348 ps, none at TT or FF, top run 27
-     - One stream-input net whose port buffer drives 116 um; a stronger
-       driver needs a route
+   * - Top slew and setup at SS
+     - Release (top run 27): 2 slew pins at 348 ps, none at TT or FF.
+       Top run 28: 4 slew pins at 327.5 ps and setup -0.3 ps
+     - Run 27: one stream-input net whose port buffer drives 116 um. Run
+       28: its boundary stage's route moved wires beside two stream-input
+       nets and one setup path, all with SLVT cells; the size stage (top
+       run 29) gives them stronger buffers, not yet signed off
    * - Slew across the bank boundary, flat
      - Frozen top: 16 pins at SS, 14 of them in the banks, worst 757 ps;
        top ECO: 8 pins at SS, 7 in the banks, worst 853 ps; pins over at
@@ -444,7 +477,8 @@ their figures, and the main ones are given below.
        and on the ECO one top buffer behind bank 0's output
        ``sts_busy[0]`` reads 329 ps. The bank's Liberty view gives its
        inputs no slew limit and its outputs a modelled slew, so the top's
-       flow and sign-off do not see these nets
+       flow and sign-off do not see these nets. Mended on the frozen top
+       by top run 28 (section 4.4); not yet on the ECO
 
 The views of ``make handoff`` are written from these databases, so every
 timing figure that they carry includes the misses above.

@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-eco-size top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -263,13 +263,23 @@ top-eco-boundary: top-eco-polish
 # on its result 12 pins of 6 stream-input nets read 321 to 341 ps at SS,
 # which had read under the limit before. The polish stage's swaps run once
 # more on the routed result's own extraction (flow/eco_top_polish.tcl with
-# the boundary result as its input); no wire moves.
+# the boundary result as its input); no wire moves. Its result is kept as
+# polish2.odb.
 top-eco-polish2: top-eco-boundary
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/boundary.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
+	$(call stage,$(TOP_DIR)/polish2.odb,$(TOP_DIR)/boundary.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
 	  $(call openroad_run,$(top_env) POLISH_STEP=extract POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract7.log) && \
-	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef POLISH_OUT=$(TOP_DIR)/eco.odb POLISH_REPORT=polish2.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish2.log))
+	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef POLISH_OUT=$(TOP_DIR)/polish2.odb POLISH_REPORT=polish2.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish2.log))
 
-top-route: top-eco-polish2
+# What the second polish leaves (SLVT drivers over the slew limit, a setup
+# path of SLVT buffers) takes stronger buffers, on its own extraction, and
+# the nets of the resized and moved cells are routed again
+# (flow/eco_top_size.tcl)
+top-eco-size: top-eco-polish2
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/polish2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_size.tcl flow/incremental_route.tcl,\
+	  $(call openroad_run,$(top_env) SIZE_STEP=extract,flow/eco_top_size.tcl,$(TOP_DIR)/logs/extract8.log) && \
+	  $(call openroad_run,$(top_env) SIZE_STEP=repair,flow/eco_top_size.tcl,$(TOP_DIR)/logs/size.log))
+
+top-route: top-eco-size
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. closure.rst : bank run 16, top runs 19 to 22
+.. closure.rst : bank run 16, top runs 19 to 29
 .. ===========================================================================
 
 ==========================================
-Run record: bank run 16, top runs 19 to 22
+Run record: bank run 16, top runs 19 to 29
 ==========================================
 
 Bank run 15 and top run 18 left the misses listed in section 1. Each was
@@ -679,3 +679,107 @@ Flat hold at FF at the top, +2.9 ps, is below sign-off's +7.7 ps: the
 worst flat hold path crosses a bank boundary, which the top's timing
 reads through the bank's Liberty view. The row ``flat_sta_huqin_hag`` was
 taken out of ``signoff/pending``.
+
+10. Top runs 28 and 29: repeaters to the bank pins and the output ports
+=======================================================================
+
+**What was seen.** Flat timing, which since commit fcef04e judges every
+pin's slew against its cell's limit, read 14 pins over 320 ps at SS inside
+the banks on top run 27: the input buffers behind ``ctl_flush`` and
+``ctl_occ_part[1]`` to ``[3]``, worst 757 ps at ``u_bank2/input4/A``. The
+bank's Liberty view gives its pins no max_transition and a port has no
+cell, so neither the flow's repairs nor sign-off's slew check judge the
+slew at a bank pin or an output port. An OpenROAD session on run 27's
+final database and extraction at SS, with ``set_max_transition 320`` on
+the design, listed 11 bank pins and 46 output ports over 320 ps, worst
+972 ps at ``scan_out[15]``; the 35 APB and interrupt outputs read 398 to
+815 ps and 12 scan outputs 323 to 972 ps.
+
+**Cause.** The wires, not the drivers. The nets into banks 0 and 2 each
+run from one driver at x = 210 to 254 um some 170 to 213 um west to a pair
+of bank pins at x = 40 um (a BUFx24 reads 35 ps at its output and 708 ps
+at the bank pin, with 235 ps of wire delay). The APB and scan output
+buffers stand beside their registers in the strip's middle, 260 to 340 um
+(x and y) from their pins on the west edge. Comparing the top's reading at
+the bank pin with the flat reading at the bank's input buffer gives the
+bank's own wire from pin to buffer: 50 to 60 ps more at these slews.
+
+**The boundary stage** (``flow/eco_top_boundary.tcl``, commit 649fb9f)
+reads the polish result on its own extraction and gives each net with a
+bank pin or output port over 250 ps, or a cell pin over its own limit, a
+chain of repeaters (``flow/boundary_repeaters.tcl``): a BUFx6f at the
+centre of the pins over the target and one every 80 um back towards the
+driver, each at the nearest spot outside the banks and SRAMs. 250 ps
+leaves room for the bank's own 50 to 60 ps and for the kit update's wire
+capacitance. Top run 28 (``make top-gds FLOW_THREADS=8``) inserted 215
+repeaters on 56 nets: 17 on 8 nets into 15 bank pins, 196 on 47 output
+ports (35 APB and interrupt, 12 scan), 2 on ``net402``. Legalization moved
+176 cells; 674 nets were routed again (0 violations, 760,613 um of wire,
+2 h 24 min of detailed route at 8 threads, of which about 80 min on a
+last single violation). On placement estimates alone, before and after
+the repeaters, setup at SS went from -32.8 to -22.1 ps and hold at FF
+stayed at -1.3 ps (same estimate both times, so the change is the
+chains').
+
+The route moved wires beside the nets it touched. On the result's own
+extraction, 12 pins of 6 stream-input nets read 321 to 341 ps at SS; they
+had read 277 to 312 ps before (``net241`` went from 277 to 341 ps). The
+frozen top had 92 cell pins between 300 and 320 ps at SS before this
+stage, so a route that moves wires can take some of them over. Setup
+went from +1.8 to -1.0 ps.
+
+**Second polish.** The polish swaps run once more on the boundary result
+(stage ``top-eco-polish2``, the same scripts): 4 slew swaps on stream
+input buffers (RVT to LVT, hold 61 to 90 ps) and 3 setup swaps; setup
+-0.3 ps, hold +6.4 ps, 4 slew pins left on two nets whose drivers are SLVT
+(``net398``, 327.5 ps; ``_21448_``, 323.6 ps). The header comments of
+both stage scripts were corrected after the run (the bank-pin and port
+counts); the code is unchanged, so the stage stamps were written again
+from the corrected files rather than running the stage again.
+
+**Sign-off of top run 28** (``signoff run signoff/huqin_hag.toml -j 6
+--record``, 61 min, commit 649fb9f with the pending rows of the commit
+after it): SIGNOFF OPEN, 25 groups pass, among them DRC, LVS,
+equivalence, routing (0 router violations, 760,613 um), IR drop (1.49%),
+power (407.9 mW), clocks and exceptions. Open are:
+
+======================  ==================  ==================
+Figure                  Top run 27          Top run 28
+======================  ==================  ==================
+Setup, func, SS         +1.8 ps             -0.3 ps (1 of
+                                            22,034 endpoints)
+Hold, FF                +7.7 ps             +6.4 ps
+Slew pins over 320 ps   2 (348 ps,          4 (327.5 ps,
+at SS                   ``net402``)         ``net398`` and
+                                            ``_21448_``)
+Bank pins over 250 ps   15 (11 over 320)    0 (worst 249.95 ps)
+at SS, top's reading
+Output ports over       47 (46 over 320)    0 (worst 218 ps)
+250 ps at SS
+Cell area               8,266.0 um2         8,297.3 um2
+Placed cells            54,713              54,928
+======================  ==================  ==================
+
+The setup miss is the path from ``u_ctrl.level_active_q[0]`` through
+four SLVT buffers of fan-out 10 to
+``u_distributor.g_bank[0].row_bloom_q[11]``, whose wires the route moved;
+the levels and goals rows are those of run 27. The slew and setup rows
+are in ``signoff/pending`` with these figures.
+
+**The size stage** (``flow/eco_top_size.tcl``, stage ``top-eco-size``)
+takes what the second polish leaves: the buffer that drives a pin over
+the slew limit takes the next stronger size of its flavor, and on each
+path that misses setup by less than 5 ps each buffer on the path is tried
+one size up and the step that gains the path the most is kept, all read
+on the extracted wires with only the pin capacitances changed; the wider
+cells are legalized and only the nets of resized and moved cells are
+routed again. A dry run on the second polish's result read: 2 slew
+steps (``input398`` and ``_48244_``, BUFx2 to BUFx3, SLVT, hold 114.6
+and 125.1 ps at their outputs), 0 slew pins; 2 setup steps (``_60466_``
+BUFx4f to BUFx6f, the missing path from -0.3 to +18.0 ps; ``_60499_``
+BUFx3 to BUFx4f, another path from +1.9 to +11.1 ps); setup +6.9 ps,
+hold +6.4 ps; 4 cells resized, 17 moved, 42 nets to route. Top run 29 is
+that stage's run with the route (8 threads, in a build folder of its own
+with the same inputs); it had not ended when this record was written, and
+neither it nor the kit-update ECO on it is signed off.
+

@@ -23,12 +23,24 @@ compares its verdicts and figures with this README line by line, and
 records the earlier release run at 73e6552). The design is **not signed
 off**: no level reaches SIGNOFF PASS.
 
+**After the release** the frozen top's flow gained three stages after its
+polish (commit 649fb9f and the commit after it, `runs/closure.rst`,
+section 10): a boundary stage that puts repeater chains on every net into
+a bank pin or output port over 250 ps at SS, whose slew nothing else
+judges, a second polish, and a size stage for what the second polish
+leaves. Top run 28 (the first two) brings every bank input and output
+port under 250 ps at SS, but its route took 4 pins of two other nets over
+the slew limit and setup to -0.3 ps; its sign-off is in the last row
+below. Top run 29 (the size stage) had not ended at this commit, and the
+kit-update ECO has not yet run on the new frozen top.
+
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
 | `hag_bank` | bank run 16 | SIGNOFF OPEN on the die-area goal alone; 26 groups pass |
 | `hag_bank_eco` | kit-update ECO of bank run 16 | SIGNOFF OPEN on the die-area goal alone; 27 groups pass |
 | `huqin_hag` | top run 27 on bank run 16's views | SIGNOFF OPEN: 2 slew pins at SS, the bank's OPEN carried up, the die-area goal; 25 groups pass |
 | `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
+| `huqin_hag`, after the release | top run 28 (commit 649fb9f), `signoff run -j 6 --record` | SIGNOFF OPEN: setup -0.3 ps at SS on 1 endpoint, 4 slew pins at SS (327.5 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -109,16 +121,25 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
-- Top slew at SS: 2 pins on the frozen top, on one stream-input net whose
-  port buffer drives 116 um.
+- Top slew at SS: in the release, 2 pins on the frozen top, on one
+  stream-input net whose port buffer drives 116 um. Top run 28 mends that
+  net with repeaters, but its route takes 4 pins of two other nets to
+  327.5 ps and setup to -0.3 ps on one path; the size stage (top run 29)
+  is for those, and its result is not yet read.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
-  flat-sta-eco`, which judge every pin's slew since commit fcef04e): the
-  top's nets to the bank inputs `ctl_flush` and `ctl_occ_part[1]` to `[3]`
-  reach the banks' input buffers at up to 757 ps (frozen, 14 pins in the
-  banks) and 853 ps (ECO, 7 pins) at SS, and pins are over at TT and FF
-  too. The bank's Liberty view gives its inputs no slew limit, so neither
-  the top's flow nor sign-off sees these nets; the mend is a limit in the
-  view, which the top's flow would then repair.
+  flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
+  the release the top's nets to the bank inputs `ctl_flush` and
+  `ctl_occ_part[1]` to `[3]` reach the banks' input buffers at up to
+  757 ps (frozen, 14 pins in the banks) and 853 ps (ECO, 7 pins) at SS,
+  and pins are over at TT and FF too. The bank's Liberty view gives its
+  inputs no slew limit, so neither the top's flow nor sign-off sees these
+  nets. Top run 28's boundary stage keeps every bank input at or under
+  250 ps at SS on the top's own reading; the ECO's round 5 now does the
+  same, and has not yet run on it.
+- Output ports: in the release the APB, interrupt and scan outputs read
+  up to 972 ps at SS (found after the release by a read with a limit on
+  every port; no check of the project or of sign-off judges a port's
+  slew); top run 28 keeps them under 250 ps.
 - The levels group of the top carries the bank's die-area OPEN.
 
 Every open item stands in `signoff/pending` with its figure and cause.
