@@ -766,6 +766,13 @@ four SLVT buffers of fan-out 10 to
 the levels and goals rows are those of run 27. The slew and setup rows
 are in ``signoff/pending`` with these figures.
 
+**Flat timing of top run 28** (``make flat-sta STA_LEVELS=huqin_hag`` on
+that sign-off run's exports and extraction): at TT and FF in both modes
+every session passes with no pin over its cell's slew limit (run 27 had
+10 pins at each). At SS both modes fail on the same 4 top pins that
+sign-off reads, and func mode on the same -0.3 ps setup endpoint; no pin
+inside a bank is over its limit at any corner.
+
 **The size stage** (``flow/eco_top_size.tcl``, stage ``top-eco-size``)
 takes what the second polish leaves: the buffer that drives a pin over
 the slew limit takes the next stronger size of its flavor, and on each

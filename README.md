@@ -82,7 +82,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
 | Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
 | Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`) | pass at both levels (`make flat-sta-eco`) |
-| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)** | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
+| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
 | Top setup at SS, routed, func | 0 ps or better | +1.8 ps | +1.9 ps |
@@ -106,7 +106,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   ECO keeps every start cell and SRAM in place and has no banned cell.
 - Top ECO slew: round 5 (`runs/eco.rst`, section 11) cleared round 4's 7
   pins; sign-off reads no slew pin over the limit at any corner.
-- Top and its ECO: setup, hold, output budgets, the reset-to-port bound,
+- Top and its ECO, in the release (top run 28 misses setup by 0.3 ps,
+  under Open): setup, hold, output budgets, the reset-to-port bound,
   clock-pin slew and port skew, IR drop with the bump assumptions of
   `doc/integration.rst`, DRC, LVS, equivalence, routing, exceptions; the
   ECO keeps its frozen ports, pins, outline and placement but the replaced
