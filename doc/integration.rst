@@ -444,8 +444,10 @@ Flat, both tops miss slew behind the bank boundary (below). After the
 release, top run 28 (commit 649fb9f, ``runs/closure.rst``, section 10)
 mends the boundary and the output ports on the frozen top and is signed
 off OPEN on setup (-0.3 ps at SS, one endpoint) and 4 slew pins at SS
-(327.5 ps), besides the die-area rows. The frozen top's flow now ends
-with a size stage for those (top run 29, not yet signed off), and the
+(327.5 ps), besides the die-area rows. Top run 29 adds a size stage for
+those and is signed off with setup met (+2.4 ps) and 9 slew pins at SS
+(339.7 ps) on other nets, whose wires its route moved; the stage now
+aims 40 ps under the slew limit (top run 30, not yet made). The
 kit-update ECO has not yet run on the new frozen top. The open items are listed in ``signoff/pending`` with their
 figures, and the main ones are given below.
 
@@ -462,11 +464,14 @@ figures, and the main ones are given below.
        top's (Huqin-HAG specification, sections 7.6 and 7.7)
    * - Top slew and setup at SS
      - Release (top run 27): 2 slew pins at 348 ps, none at TT or FF.
-       Top run 28: 4 slew pins at 327.5 ps and setup -0.3 ps
+       Top run 28: 4 slew pins at 327.5 ps and setup -0.3 ps. Top run
+       29: setup +2.4 ps, 9 slew pins at 321 to 340 ps
      - Run 27: one stream-input net whose port buffer drives 116 um. Run
        28: its boundary stage's route moved wires beside two stream-input
-       nets and one setup path, all with SLVT cells; the size stage (top
-       run 29) gives them stronger buffers, not yet signed off
+       nets and one setup path, all with SLVT cells. Run 29's size stage
+       mends them, but its route moves other nets' wires by up to 44 ps;
+       the stage now aims at 280 ps with repeater chains on long nets
+       (top run 30, not yet made)
    * - Slew across the bank boundary, flat
      - Frozen top: 16 pins at SS, 14 of them in the banks, worst 757 ps;
        top ECO: 8 pins at SS, 7 in the banks, worst 853 ps; pins over at

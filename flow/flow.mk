@@ -271,11 +271,13 @@ top-eco-polish2: top-eco-boundary
 	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/boundary.odb POLISH_SPEF=$(TOP_DIR)/boundary.spef POLISH_OUT=$(TOP_DIR)/polish2.odb POLISH_REPORT=polish2.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish2.log))
 
 # What the second polish leaves (SLVT drivers over the slew limit, a setup
-# path of SLVT buffers) takes stronger buffers, on its own extraction, and
-# the nets of the resized and moved cells are routed again
-# (flow/eco_top_size.tcl)
+# path of SLVT buffers) takes stronger buffers, on its own extraction; pins
+# within 40 ps of the slew limit take a stronger buffer or, on nets of
+# 60 um or more, a chain of repeaters (flow/boundary_repeaters.tcl), so
+# that the route's movement of wires keeps them under it; the nets of the
+# added, resized and moved cells are routed again (flow/eco_top_size.tcl)
 top-eco-size: top-eco-polish2
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/polish2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_size.tcl flow/incremental_route.tcl,\
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/polish2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_size.tcl flow/incremental_route.tcl flow/boundary_repeaters.tcl,\
 	  $(call openroad_run,$(top_env) SIZE_STEP=extract,flow/eco_top_size.tcl,$(TOP_DIR)/logs/extract8.log) && \
 	  $(call openroad_run,$(top_env) SIZE_STEP=repair,flow/eco_top_size.tcl,$(TOP_DIR)/logs/size.log))
 

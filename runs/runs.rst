@@ -69,6 +69,7 @@ B    1dd535c, see text   top       GR         -52.1             -1.18        -7.
 26   4335530, 8 threads  top       GDS        +1.8              0            +7.7        0         0    8,266     54,713  2 slew pins left
 27   8b84784, 6 threads  top       GDS        +1.808            0            +7.721      0         0    8,266     54,713  signed off: release run
 28   649fb9f, 8 threads  top       GDS        -0.279            -0.0003      +6.355      0         0    8,297     54,928  boundary chains; 4 slew
+29   cbd1af6, 8 threads  top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
 ===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -145,9 +146,12 @@ Top run 28 (``make top-gds FLOW_THREADS=8``, commit 649fb9f) adds the
 boundary stage and the second polish to run 27's polish result
 (``closure.rst``, section 10); its row gives its whole sign-off run (``-j
 6 --record``), and ``runs/signoff.csv`` now holds that run's figures for
-``huqin_hag`` (the other configurations' rows are the release run's). Top
-run 29, the size stage on run 28's second polish, had not ended when
-these records were written.
+``huqin_hag`` (the other configurations' rows are the release run's).
+Top run 29 (``make top-gds FLOW_THREADS=8``, commit cbd1af6) adds the size
+stage to run 28's second polish; its row gives its whole sign-off run
+(``-j 6 --record``), whose figures ``runs/signoff.csv`` now holds for
+``huqin_hag``: setup met, 9 slew pins at SS on nets that the stage did
+not touch (``closure.rst``, section 10).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

@@ -32,19 +32,19 @@ hag_bank_eco,wire_length_um,114015
 huqin_hag,bench_rows_per_kcycle,4000
 huqin_hag,bench_same_key_rows_per_kcycle,1000
 huqin_hag,bench_uniform_rows_per_kcycle,3527
-huqin_hag,cell_area_um2,8297.3
+huqin_hag,cell_area_um2,8297.39
 huqin_hag,core_area_um2,76722.4
 huqin_hag,die_area_um2,79191.4
 huqin_hag,excepted_endpoints,1284
 huqin_hag,exceptions,22
-huqin_hag,hold_slack_ns,0.006355
+huqin_hag,hold_slack_ns,0.008473
 huqin_hag,max_delays_ns,11
 huqin_hag,period_ns,1
-huqin_hag,power_mw,407.858
-huqin_hag,setup_slack_ns,-0.000279
+huqin_hag,power_mw,407.856
+huqin_hag,setup_slack_ns,0.002407
 huqin_hag,synth_cells,41387
 huqin_hag,timed_endpoints,45382
-huqin_hag,wire_length_um,760613
+huqin_hag,wire_length_um,760376
 huqin_hag_eco,bench_rows_per_kcycle,4000
 huqin_hag_eco,bench_same_key_rows_per_kcycle,1000
 huqin_hag_eco,bench_uniform_rows_per_kcycle,3527

@@ -30,9 +30,14 @@ a bank pin or output port over 250 ps at SS, whose slew nothing else
 judges, a second polish, and a size stage for what the second polish
 leaves. Top run 28 (the first two) brings every bank input and output
 port under 250 ps at SS, but its route took 4 pins of two other nets over
-the slew limit and setup to -0.3 ps; its sign-off is in the last row
-below. Top run 29 (the size stage) had not ended at this commit, and the
-kit-update ECO has not yet run on the new frozen top.
+the slew limit and setup to -0.3 ps. Top run 29 (the size stage) meets
+setup (+2.4 ps) and mends those 4 pins, but its route moved the wires of
+nets it did not touch by up to +44 ps, and 9 pins of 5 of them read over
+the limit at SS. The size stage now aims 40 ps under the limit, with
+repeater chains on long nets (`runs/closure.rst`, section 10); its run
+(top run 30) had not been made at this commit. The sign-offs of runs 28
+and 29 are in the last rows below. The kit-update ECO has not yet run on
+the new frozen top.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -41,6 +46,7 @@ kit-update ECO has not yet run on the new frozen top.
 | `huqin_hag` | top run 27 on bank run 16's views | SIGNOFF OPEN: 2 slew pins at SS, the bank's OPEN carried up, the die-area goal; 25 groups pass |
 | `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
 | `huqin_hag`, after the release | top run 28 (commit 649fb9f), `signoff run -j 6 --record` | SIGNOFF OPEN: setup -0.3 ps at SS on 1 endpoint, 4 slew pins at SS (327.5 ps), the bank's OPEN, the die-area goal; 25 groups pass |
+| `huqin_hag`, after the release | top run 29 (commit cbd1af6), `signoff run -j 6 --record` | SIGNOFF FAIL on one pending row that run 29 made untrue (setup, taken out after the run; with it out, `--only electrical,slack` gives slack PASS and electrical OPEN); open: 9 slew pins at SS (339.7 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -82,7 +88,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
 | Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
 | Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`) | pass at both levels (`make flat-sta-eco`) |
-| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
+| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
 | Top setup at SS, routed, func | 0 ps or better | +1.8 ps | +1.9 ps |
@@ -106,8 +112,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   ECO keeps every start cell and SRAM in place and has no banned cell.
 - Top ECO slew: round 5 (`runs/eco.rst`, section 11) cleared round 4's 7
   pins; sign-off reads no slew pin over the limit at any corner.
-- Top and its ECO, in the release (top run 28 misses setup by 0.3 ps,
-  under Open): setup, hold, output budgets, the reset-to-port bound,
+- Top and its ECO, in the release (top run 28 missed setup by 0.3 ps;
+  top run 29 meets it by 2.4 ps): setup, hold, output budgets, the reset-to-port bound,
   clock-pin slew and port skew, IR drop with the bump assumptions of
   `doc/integration.rst`, DRC, LVS, equivalence, routing, exceptions; the
   ECO keeps its frozen ports, pins, outline and placement but the replaced
@@ -125,8 +131,11 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Top slew at SS: in the release, 2 pins on the frozen top, on one
   stream-input net whose port buffer drives 116 um. Top run 28 mends that
   net with repeaters, but its route takes 4 pins of two other nets to
-  327.5 ps and setup to -0.3 ps on one path; the size stage (top run 29)
-  is for those, and its result is not yet read.
+  327.5 ps and setup to -0.3 ps on one path. Top run 29's size stage
+  mends both, but its route moves other nets' wires, and 9 pins of 5
+  nets read 321 to 340 ps. The size stage now aims at 280 ps, with
+  repeater chains on nets of 60 um or more (`runs/closure.rst`, section
+  10); its run (top run 30) is not yet made.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
   flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
