@@ -68,7 +68,7 @@ set_input_delay  {*}$outside -max 400 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 
 # Function mode runs with scan disabled, so scan_en is held low here. Its
-# paths are timed at the shift period in the shift mode, where it is held high.
+# paths are timed in shift mode at the shift period.
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay  {*}$outside -max 200 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0   [get_ports scan_en]

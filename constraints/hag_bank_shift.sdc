@@ -14,13 +14,6 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Shift: every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Variation
 # ============================================================================
 
@@ -51,6 +44,11 @@ set outside [at_mean_arrival clk]
 set data_inputs [get_ports -filter "direction == input" {row_* out_* ctl_* scan_in*}]
 set_input_delay  {*}$outside -max 200 $data_inputs
 set_input_delay  {*}$outside -min 0   $data_inputs
+
+# scan_en is left free in this mode, so that its paths to every SE pin and
+# clock-gate test enable are timed at the shift period, setup and hold
+set_input_delay  {*}$outside -max 200 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 
 set_input_delay  {*}$outside -max 400 [get_ports rst_n]
 set_input_delay  {*}$outside -min 0   [get_ports rst_n]

@@ -76,12 +76,15 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # ============================================================================
 
 # Function mode runs with scan and test disabled, so scan_en and test_mode
-# are held low here. Their paths are timed at the shift period in the shift
-# mode, where both are held high.
+# are held low here. The paths of scan_en are timed in shift mode at the
+# shift period, and test_mode is a constant in both modes. The budgets
+# below serve the flow's hold repair, which frees both pins.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -max 100 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
 set_input_delay  {*}$core_outside 0 [get_ports test_mode]
 
 # Chains run from and to the tester through the pad ring. Chains 0 to 18

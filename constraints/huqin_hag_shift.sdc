@@ -18,9 +18,9 @@ set_clock_uncertainty -hold  8  [get_clocks {clk apb_clk}]
 # Mode
 # ============================================================================
 
-# Shift: every scan flop takes SI, every clock gate is open and the reset
-# synchronizers pass the reset pins straight through
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds test_mode high for the whole test, so the reset
+# synchronizers pass the reset pins straight through. scan_en stays free,
+# so that its paths are timed at the shift period.
 set_case_analysis 1 [get_ports test_mode]
 
 # ============================================================================
@@ -87,6 +87,12 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 set apb_scan_in   [get_ports {scan_in[19]}]
 set apb_scan_out  [get_ports {scan_out[19]}]
+# scan_en reaches the scan flops and clock gates of both domains
+set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -max 100 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
+
 set_input_delay  {*}$core_outside -max 2000 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in
 set_output_delay {*}$core_outside -max 2000 $core_scan_out

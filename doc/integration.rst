@@ -93,8 +93,10 @@ read in place of the kit's.
 Each Liberty view is written from the routed database in an OpenROAD
 session that loads only its own corner, so that no view takes another
 corner's clock-to-output. The session reads the function-mode SDC with the
-clock tree propagated. The views therefore hold ``scan_en`` and
-``test_mode`` low and do not describe scan shift. Cell and net derates are
+clock tree propagated, with ``scan_en`` freed. The views therefore hold
+``test_mode`` low and carry the setup and hold of ``scan_en`` at its pin,
+which the chip times in its shift mode. Other arcs are those of function
+mode. Cell and net derates are
 set to 1.0 in the session, so the chip applies its own on-chip variation to
 the views' arcs, and only the SRAM's 10% derate stays inside them. The
 clock ports carry no driving cell in the session, so the chip's clock
@@ -223,9 +225,9 @@ budgets are given below (ps, maximum and minimum).
      - in and out 200, 0
      - in and out 2,000, 0
    * - ``scan_en``
-     - ``clk``
+     - ``clk`` and ``apb_clk``
      - in 100, 0, held low
-     - held high
+     - in 100, 0
    * - ``test_mode``
      - ``clk``
      - in 0, held low
@@ -270,8 +272,7 @@ section 9). The shift mode keeps the same budgets at its 10 ns period.
    * - ``rst_n``
      - in
      - 400, 0
-   * - ``scan_en`` (held low in function mode, high in shift),
-       ``scan_in``
+   * - ``scan_en`` (held low in function mode), ``scan_in``
      - in
      - 200, 0
    * - ``scan_out``

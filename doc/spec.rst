@@ -356,10 +356,12 @@ its phase, and at least two of them sample it cleanly on the APB side.
 ------------------
 
 In function mode ``scan_en`` and ``test_mode`` are low, and the
-function-mode constraints hold them there, so their paths are timed only at
-the shift period. In shift mode both
-are high, ``clk`` runs at 100 MHz, the clock gates are enabled through their
-test pin and the reset synchronizers are bypassed. Each bank has four chains
+function-mode constraints hold them there. In shift mode ``test_mode`` is
+high and the reset synchronizers are bypassed, ``clk`` runs at 100 MHz, and
+``scan_en`` is high while the chains shift. It also opens the clock gates
+through their test pin. Its paths to every scan enable and clock-gate test
+pin are timed in shift mode at the 10 ns period, from its port budget
+(Huqin-HAG integration notes, section 4.1). Each bank has four chains
 and the top has twenty (Huqin-HAG interface, section 9). Chains never mix
 clock domains, and no chain ends on the first stage of a synchronizer.
 

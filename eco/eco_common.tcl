@@ -695,6 +695,11 @@ proc run_step {step reroute_all} {
       set ::clock_tree_built 1
       read_sdc $sdc_func
       set_propagated_clock [all_clocks]
+
+      # scan_en is freed so that the view carries its setup and hold for the
+      # shift mode above. In function mode the level above holds it low.
+      unset_case_analysis [get_ports scan_en]
+
       set_timing_derate -early 1.0 -cell_delay
       set_timing_derate -late  1.0 -cell_delay
       set_timing_derate -early 1.0 -net_delay

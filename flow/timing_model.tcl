@@ -19,6 +19,10 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
+# scan_en is freed so that the view carries its setup and hold for the
+# shift mode above. In function mode the level above holds it low.
+unset_case_analysis [get_ports scan_en]
+
 # The top derates the bank's arcs as it derates its own cells, so only the
 # SRAM's own derate stays inside the view
 set_timing_derate -early 1.0 -cell_delay

@@ -45,8 +45,7 @@ the banks' ``scan_en`` pins::
                             -142.8   slack (VIOLATED)
 
 Function mode runs with scan disabled, so run 3 holds ``scan_en`` and
-``test_mode`` low by case analysis in the function-mode SDC. The shift-mode
-SDC holds them high and times their paths at 10 ns. Run 3 met timing, but
+``test_mode`` low by case analysis in the function-mode SDC. Run 3 met timing, but
 the held nets were left out of the electrical repair, and the bank's
 ``scan_en`` net reached a slew of 28 ns. Run 4 frees the test pins for
 ``repair_design`` alone and holds them again for timing repair. The bank then
