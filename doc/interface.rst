@@ -57,9 +57,9 @@ CONTROL, STATUS.PASS_DONE,          Kept                                      Cl
 STATUS.DROPPED
 ``apb_pready``                      Not affected                              Low while ``apb_rst_n`` is low
 An APB access to a core register    Completes with ``apb_pslverr`` and        Dropped, and not completed
-in flight or started during the     ``apb_prdata`` of 0, and sets             (the APB master is reset too)
-reset                               STATUS.DROPPED, unless the core had
-                                    already answered it
+in flight or started during the     ``apb_prdata`` of 0, and sets             (the APB master is reset too).
+reset                               STATUS.DROPPED, unless the core had       A LEVEL write that had reached
+                                    already answered it                       the core still takes effect.
 ``irq``                             Follows STATUS and CONTROL                Low
 ==================================  ========================================  ==============================
 
@@ -67,11 +67,13 @@ No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` is released, the engine runs the initialization walk and then raises
 ``s_axis_tready``. It rises no later than 140 ``clk`` cycles after the first
 rising edge of ``clk`` at which ``rst_n`` is high. The first beat offered in
-that cycle is accepted. If ``rst_n`` falls within about one ``apb_clk``
-period after the core has answered a core-register access, the answer can be
-lost. The access then ends with ``apb_pslverr`` and sets STATUS.DROPPED even
-though a write had reached the core, whose reset then clears it. An APB
-access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` is
+that cycle is accepted. A core-register access in flight when ``rst_n``
+falls ends either normally or with ``apb_pslverr``, ``apb_prdata`` of 0 and
+STATUS.DROPPED set. In the latter case a write may have reached the core,
+whose reset then clears it. A pass that ends while ``apb_rst_n`` is low or
+within three ``apb_clk`` cycles after its release, or less than two
+``apb_clk`` cycles before ``rst_n`` falls, may leave STATUS.PASS_DONE clear.
+An APB access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` is
 released. An access to a core register that
 starts while the core is still in reset, or during its initialization walk,
 completes with ``apb_pslverr`` only while ``rst_n`` is low, as seen through
@@ -142,8 +144,9 @@ slots, records and ``tuser`` bits are zero. A row beat carries one to four
 rows and a group beat zero to three records. Only the beat with
 ``m_axis_tlast`` may carry zero records.
 
-A group record is final when no row of its key spilled in this pass. A group
-marked partial may or may not have spilled rows, since the bloom filter can
+A group record is partial when both bloom bits of its key (section 4.1) are
+set in its bank's filter, and final otherwise. A group marked partial may or
+may not have spilled rows, since the bloom filter can
 give false positives but never false negatives. SUM wraps modulo 2^64 and
 COUNT modulo 2^32.
 
@@ -176,8 +179,9 @@ Hash    Polynomial  Reflected form  Initial value   Final XOR
 
 The seeds are ``SEED[0..3]`` = ``0xFFFFFFFF``, ``0x9E3779B9``,
 ``0x7F4A7C15`` and ``0xF39CC060``. At level 0, ``h1`` is the standard
-CRC-32C of the eight bytes and ``h2`` the standard CRC-32. The fields are
-taken as follows.
+CRC-32C of the eight bytes and ``h2`` the standard CRC-32. ``SEED[L]`` is
+loaded as is into the shift-right register of the reflected form. The fields
+are taken as follows.
 
 =============  ===============  ===========================================
 Field          Bits             Use
@@ -244,7 +248,7 @@ DRAIN ends when the ingress, the hash stage, every bank FIFO, every bank and
 every bloom write stage are empty. Every spilled row of the pass has then set
 its bloom bits. During FLUSH each bank scans its buckets in order and sends
 each valid way as a group, clearing the valid bits behind it. After the last
-group beat, which carries ``m_axis_tlast``, CLEAR zeroes the bloom arrays and
+group beat, which carries ``m_axis_tlast``, has been taken, CLEAR zeroes the bloom arrays and
 the frozen bits and occupancy counts of every bank. The pending level then
 becomes active, PASS_COUNT rises by one, STATUS.PASS_DONE is set, and the
 engine returns to RUN. Each pass is flushed exactly once, after its last row.
@@ -256,9 +260,11 @@ carries ``m_axis_tlast``.
 
 The APB slave runs on ``apb_clk``. Addresses are byte addresses of 32-bit
 registers. Writes apply byte lanes whose ``apb_pstrb`` bit is set. Registers
-held in the APB domain answer with no wait state. Registers held in the core
-domain are reached through a request and acknowledge handshake and answer
-after a few ``apb_clk`` cycles. An address outside the table answers with
+held in the APB domain answer with no wait state, but for one wait state on
+an access that starts in the first ``apb_clk`` cycle after ``apb_rst_n`` is
+released. Registers held in the core domain are reached through a request
+and acknowledge handshake and answer after four or five wait states with
+``clk`` at 1.0 GHz. An address outside the table answers with
 ``apb_pslverr`` and ``apb_prdata`` of 0, and a write to it has no effect. A
 write to a read-only register is ignored without error.
 
@@ -283,7 +289,9 @@ Address           Name          Domain  Fields
                                         in bank ``b``
 ================  ============  ======  ====================================================
 
-Counters are 32 bits wide and wrap. ``irq`` is high while STATUS.PASS_DONE
+Bits outside the listed fields read as 0, and writes to them are ignored.
+Counters are 32 bits wide and wrap. ROWS_SPILLED and GROUPS_OUT count rows
+and records as they are taken on ``m_axis``. ``irq`` is high while STATUS.PASS_DONE
 and CONTROL.IRQ_ENABLE are both set, and is driven by a register on
 ``apb_clk``. STATUS.CORE_RESET is ``rst_n`` as seen through the APB
 synchronizer.
@@ -293,8 +301,9 @@ synchronizer.
 
 A LEVEL write updates the pending level in the core. The active level changes
 only at the end of a pass, in CLEAR, so every row of a pass is hashed at one
-level. A write that completes while the engine is in RUN, DRAIN or FLUSH
-applies to the next pass. A write that completes during CLEAR applies to the
+level. A write that completes in DRAIN or FLUSH, or in RUN after its first
+four ``apb_clk`` cycles, applies to the next pass. A write that completes
+during CLEAR, or in the first four ``apb_clk`` cycles of RUN, applies to the
 next pass or to the one after, and LEVEL shows which. Writes to LEVEL while a
 pass runs are allowed and never disturb it.
 
@@ -398,8 +407,8 @@ low.
 =============  ===  =====  ==========================================================
 Port           Dir  Width  Description
 =============  ===  =====  ==========================================================
-``scan_en``    in   1      Shift enable
-``test_mode``  in   1      Bypasses the reset synchronizers, enables clock gates
+``scan_en``    in   1      Shift enable, also the clock-gate test enable
+``test_mode``  in   1      Bypasses the reset synchronizers
 ``scan_in``    in   20     Chains 0 to 15: bank ``b`` owns chains ``4b`` to ``4b+3``.
                            Chains 16 to 18: top core logic. Chain 19: APB logic.
 ``scan_out``   out  20     Chain outputs, low until chains are stitched
