@@ -224,7 +224,7 @@ never stall a bank, which takes one row per ``clk`` cycle.
 With ``m_axis_tready`` high, the engine accepts four rows per cycle when the
 four keys of every beat go to four different banks ("spread evenly"), and one
 row per cycle when all rows go to one bank. Each bank FIFO holds eight rows.
-With uniformly random keys the accepted rate is about 3.5 rows per cycle,
+With uniformly random keys the accepted rate is about 3.47 rows per cycle,
 reported as a bench figure and not bound.
 
 5. Passes

@@ -277,28 +277,34 @@ at level 2 and none at level 3.
 
 With keys spread evenly (the four keys of each beat in four different banks)
 each bank gets one row per beat and drains one per cycle, so the engine takes
-four rows per cycle at any depth. With one key it takes one row per cycle. A
-beat whose four rows go to one bank can enter only if the FIFO holds at least
-four rows, which sets the minimum depth.
+four rows per cycle at any depth. A beat whose four rows go to one bank can
+enter only if the FIFO holds at least four rows, which sets the minimum
+depth. With one key the engine takes one row per cycle from a depth of five.
+At a depth of four such a beat waits for an empty FIFO, so four rows take
+five cycles.
 
 With uniformly random keys each bank is loaded at one row per cycle on
 average, so no finite depth reaches four rows per cycle. A queue model was
 used to choose the depth. It offers a beat every cycle, draws each key's bank
-at random, accepts a beat only when all of its rows fit, and drains one row
-per bank per cycle. Its results (``python3 -m model queue``) are given below.
+at random, and accepts a beat only when all of its rows fit on the
+occupancy at the start of the cycle. Each FIFO drains one row per cycle if
+it held one at the start of the cycle, so a row leaves no earlier than the
+cycle after its write, as in the RTL. Its results (``python3 -m model
+queue``) are given below.
 
 =====  ======================  =====================
 Depth  Uniform keys, rows per  Flops per bank FIFO
        cycle                   (128-bit rows)
 =====  ======================  =====================
-4      3.13                    512
-8      3.53                    1,024
-16     3.76                    2,048
+4      2.88                    512
+8      3.47                    1,024
+16     3.74                    2,048
 =====  ======================  =====================
 
-Depth 8 is used. Doubling it to 16 would add 0.23 rows per cycle for another
+Depth 8 is used. Doubling it to 16 would add 0.27 rows per cycle for another
 4,096 flops at the top, about a quarter of the top's cell estimate. The
-testbench records the uniform-key rate as ``uniform_rows_per_kcycle``.
+testbench records the uniform-key rate as ``uniform_rows_per_kcycle``, over
+30,000 cycles.
 
 6. Clocks, resets and modes
 ===========================

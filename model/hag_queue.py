@@ -45,9 +45,11 @@ PATTERNS = {
 def accepted_rate(depth, pattern="uniform", cycles=100_000, seed=1):
     """Rows accepted per cycle with per-bank FIFOs of the given depth.
 
-    A beat is taken only when every FIFO has room for all of its rows that
-    go to it, judged on the occupancy at the start of the cycle, and each
-    FIFO sends one row to its bank per cycle. Full beats are always offered.
+    A full beat is offered every cycle. It is taken only when every FIFO has
+    room for all of its rows, judged on the occupancy at the start of the
+    cycle. A FIFO sends one row to its bank in a cycle only if it held a row
+    at the start of that cycle, so a row leaves no earlier than the cycle
+    after it is written.
     """
     rng = random.Random(seed)
     beats = PATTERNS[pattern](rng)
@@ -60,6 +62,7 @@ def accepted_rate(depth, pattern="uniform", cycles=100_000, seed=1):
         load = [0] * BANKS
         for bank in beat:
             load[bank] += 1
+        drain = [1 if occupancy[bank] else 0 for bank in range(BANKS)]
 
         if all(occupancy[bank] + load[bank] <= depth for bank in range(BANKS)):
             for bank in range(BANKS):
@@ -69,8 +72,7 @@ def accepted_rate(depth, pattern="uniform", cycles=100_000, seed=1):
             beat = next(beats)
 
         for bank in range(BANKS):
-            if occupancy[bank]:
-                occupancy[bank] -= 1
+            occupancy[bank] -= drain[bank]
 
     return accepted / cycles
 

@@ -1553,14 +1553,16 @@ module huqin_hag_tb;
     row_t row;
     int   per_kcycle;
 
+    // Measure over 30,000 cycles, because a 4,000-cycle window moved the
+    // figure by about 25 rows per 1,000 cycles between seeds.
     ready_mode = READY_ALWAYS;
-    for (int i = 0; i < 18000; i++) begin
+    for (int i = 0; i < 120000; i++) begin
       row.key   = random64();
       row.value = random64();
       rows.push_back(row);
     end
     queue_rows(rows, 4, 4, 0, 0, 1'b1, 1'b0);
-    measure_rate(rows_accepted + 1000, 4000, per_kcycle);
+    measure_rate(rows_accepted + 1000, 30000, per_kcycle);
     $display("FIGURE uniform_rows_per_kcycle %0d", per_kcycle);
     wait_passes_done();
     check_idle("after the uniform pass");

@@ -146,12 +146,15 @@ def test_distributor_rates():
     table = hag_queue.rate_table(cycles=40_000)
     print()
     print(hag_queue.format_rate_table(table))
-    assert table[("uniform", 4)] == pytest.approx(3.13, abs=0.03)
-    assert table[("uniform", hag_queue.FIFO_DEPTH)] == pytest.approx(3.53, abs=0.03)
+    assert table[("uniform", 4)] == pytest.approx(2.88, abs=0.03)
+    assert table[("uniform", hag_queue.FIFO_DEPTH)] == pytest.approx(3.47, abs=0.03)
     assert table[("uniform", 8)] < table[("uniform", 16)] < 4.0
     for depth in (4, 8, 16):
         assert table[("spread even", depth)] == 4.0
-        assert table[("one key", depth)] == 1.0
+
+    # At depth 4 a one-key beat waits for an empty FIFO, so four rows take five cycles
+    assert table[("one key", 4)] == 0.8
+    assert table[("one key", 8)] == table[("one key", 16)] == 1.0
 
 
 def test_distributor_depth_too_small_for_one_key():

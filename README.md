@@ -73,7 +73,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 |---|---|---|---|
 | Rows per 1,000 cycles, keys spread evenly | at least 3,990 | 4,000 (bench `workload`) | 4,000 |
 | Rows per 1,000 cycles, one key | at least 990 | 1,000 (bench `same_key`) | 1,000 |
-| Rows per 1,000 cycles, uniform keys | recorded | 3,527 (bench `uniform`) | 3,527 |
+| Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
