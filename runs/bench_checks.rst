@@ -136,7 +136,36 @@ every stage (lock 2 of 2, design 14 of 14, bench 16 of 16) in 68 s, with
 together, against 9.1 s in the same command on the bench before these
 changes, both on a loaded machine.
 
-5. Not checked
+5. Uniform-key rate over 30,000 cycles
+======================================
+
+Over the 4,000-cycle window of the first ``uniform`` run the figure moved
+from 3,436 to 3,527 rows per 1,000 cycles across ``+seed=1`` to ``10``
+(3,527 at seed 1). The queue model had given 3.53 rows per cycle, but it
+let a row leave its FIFO in the cycle of its write, which the distributor's
+FIFO cannot do (``count_q + need <= FIFO_DEPTH`` on the registered count,
+head valid from the next cycle). With the drain of the RTL the model gives
+3.47. The run now offers 120,000 rows and measures over 30,000 cycles. The
+bench built with the flags of ``tests/bench.mk`` gave the figures below
+(``+verilator+seed`` does not change the keys, which follow ``+seed``).
+
+=======  ========================  =========
+Seed     Rows per 1,000 cycles     Run time
+=======  ========================  =========
+1        3,465                     1.02 s
+2        3,460                     1.02 s
+3        3,468                     1.00 s
+4        3,469                     1.00 s
+5        3,473                     1.01 s
+=======  ========================  =========
+
+``signoff run --only design,bench,coverage,mutants -j 2`` took 10 min 50 s
+with the longer run against 10 min 36 s without it, with the same verdicts,
+coverage and surviving mutants. Gate-level simulation repeats the run on
+each netlist, about 9 s longer on the synthesized netlist (measured from
+one random start and from all ones) and not measured on the final netlist.
+
+6. Not checked
 ==============
 
 Gate-level simulation was not run on this bench. The older 1 ps checks
