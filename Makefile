@@ -131,6 +131,10 @@ flat-sta-case:
 	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
 	echo "$$out" | grep '^FAIL'; \
 	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*has no at_mean_arrival'
+	@out=$$(STA_OUT=build/flat_sta/cases STA_LEVEL=hag_bank STA_MODE=shift STA_SDC=tests/cases/hag_bank_shift_scan_en_held.sdc \
+	  $(STA) -no_init -exit scripts/flat_sta.tcl 2>&1); rc=$$?; \
+	echo "$$out" | grep '^FAIL'; \
+	[ $$rc -ne 0 ] && echo "$$out" | grep -q '^FAIL flat_sta .*no setup path from scan_en in shift mode'
 
 # The polish stage's wire guard seen failing: with a global route loaded
 # before its swaps, the stage must stop on the count of nets without wires.

@@ -3,7 +3,9 @@
 # ============================================================================
 
 # Seen failing on tests/cases/flat_sta_spefs_without_u_bank3.txt, a bank
-# SPEF list without u_bank3, which stops the run before any SPEF is read.
+# SPEF list without u_bank3, which stops the run before any SPEF is read,
+# and on tests/cases/hag_bank_shift_scan_en_held.sdc, whose shift mode
+# times no path from scan_en.
 
 sta::set_thread_count 4
 suppress_msg 1212
@@ -520,6 +522,43 @@ if {$level eq "hag_bank"} {
     puts "note: worst $check path across a bank boundary runs from $start_pin to $end_pin"
     report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
       -fields {slew cap fanout} -digits 1 > $report_dir/cross_$check.txt
+  }
+}
+
+# ============================================================================
+# Scan enable in shift mode
+# ============================================================================
+
+# scan_en is a timed input in shift mode, so its paths must reach the scan
+# enables and clock-gate test pins. A case analysis left on it would time
+# none of them.
+if {$mode eq "shift"} {
+  set scan_en [get_ports scan_en]
+  set enable_pins [llength [get_pins -hierarchical -quiet */SE]]
+  figure flat_scan_en_enable_pins_$corner $enable_pins
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $side -from $scan_en -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {![llength $ends]} {
+      stop "no $check path from scan_en in shift mode"
+    }
+    set worst ""
+    set enables 0
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {[get_property [get_property $end endpoint] lib_pin_name] eq "SE"} {
+        incr enables
+      }
+    }
+    figure flat_scan_en_${check}_slack_shift_${corner}_ns [in_ns $worst]
+    figure flat_scan_en_${check}_endpoints_shift_$corner [llength $ends]
+    figure flat_scan_en_${check}_enable_pins_shift_$corner $enables
+    expect {$enables == $enable_pins} "scan_en times its $check path to every SE pin ($enables of $enable_pins)"
+    report_checks -path_delay $side -from $scan_en -group_path_count 1 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $report_dir/scan_en_$check.txt
   }
 }
 
