@@ -92,6 +92,12 @@ set_input_delay  {*}$core_outside -max 100 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min 0   [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -max 100 -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb_outside  -min 0   -add_delay [get_ports scan_en]
+# Each budget serves the flops of its own clock. The tester holds scan_en
+# for whole shift periods of both clocks, so a path that starts on one
+# clock's budget and ends on the other's flops gets one shift period, not
+# the 1 ns of the handshake crossings below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]     -through [get_ports scan_en] -to [get_clocks apb_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 set_input_delay  {*}$core_outside -max 2000 $core_scan_in
 set_input_delay  {*}$core_outside -min 0    $core_scan_in

@@ -542,19 +542,23 @@ if {$mode eq "shift"} {
     if {![llength $ends]} {
       stop "no $check path from scan_en in shift mode"
     }
+    # At the top the pin has a budget on each clock, so an endpoint can
+    # close more than one path
     set worst ""
-    set enables 0
+    set reached {}
     foreach end $ends {
       set slack [get_property $end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
       }
-      if {[get_property [get_property $end endpoint] lib_pin_name] eq "SE"} {
-        incr enables
+      set pin [get_property $end endpoint]
+      if {[get_property $pin lib_pin_name] eq "SE"} {
+        dict set reached [get_full_name $pin] 1
       }
     }
+    set enables [dict size $reached]
     figure flat_scan_en_${check}_slack_shift_${corner}_ns [in_ns $worst]
-    figure flat_scan_en_${check}_endpoints_shift_$corner [llength $ends]
+    figure flat_scan_en_${check}_paths_shift_$corner [llength $ends]
     figure flat_scan_en_${check}_enable_pins_shift_$corner $enables
     expect {$enables == $enable_pins} "scan_en times its $check path to every SE pin ($enables of $enable_pins)"
     report_checks -path_delay $side -from $scan_en -group_path_count 1 -endpoint_path_count 1 \
