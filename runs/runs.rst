@@ -22,55 +22,57 @@ the router's violations at the end of detailed routing.
 
 The runs are listed below.
 
-===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
-Run  Sources             Level     Stage      WNS ps            TNS ns       Hold ps     Overflow  DRC  Area um2  Cells   Decided
-===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
-A    before c05c4fe      hag_bank  placement  0 (0)             0            n/m         n/m       n/m  1,635     11,566  bank meets timing
-A    before c05c4fe      top       placement  -286 (-811)       -9.1         n/m         n/m       n/m  8,420     43,833  reset path into the banks
-1    3dc9330             hag_bank  placement  0 (0)             0            n/m         n/m       n/m  1,635     11,566  bank reset register works
-1    3dc9330             top       placement  0 (-314)          0            n/m         n/m       n/m  6,760     44,188  top meets timing
-2    3dc9330, no MCP     top       placement  -143 (-360)       -0.3         n/m         n/m       n/m  6,773     44,200  scan_en cannot take 1 ns
-3    3dc9330, case 0     both      placement  0 (-342)          0            27.7, 42.7  n/m       n/m  6,773     44,212  scan_en held in func mode
-4    50c6248             hag_bank  placement  0 (0)             0            27.7        n/m       n/m  1,653     11,839  test-pin nets repaired
-4    50c6248             top       placement  0 (-342)          0            42.7        n/m       n/m  6,773     44,212  33 port slew misses left
-5a   c23fee8, see text   hag_bank  CTS        -98               -1.2         -13.6       n/m       n/m  n/m       n/m     SRAM clock on far leaves
-5b   c23fee8, see text   hag_bank  CTS        -259              -31.0        -433        n/m       n/m  n/m       n/m     two leaves drive 24 pins
-5c   c23fee8, see text   hag_bank  route      -42               -0.2         +9.9        542       n/m  n/m       n/m     3 SRAMs to one buffer
-5d   c23fee8             hag_bank  GDS        +9.7              0            +2.1        0         0    2,082     9,732   one buffer per SRAM, 40 ps lead
-6    c23fee8, M5 2.7 um  hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
-7    79c3696, weight .5  hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
-8    79c3696, M5 2.7 um  hag_bank  GDS        -33               -0.1         -16         0         1    n/m       n/m     IR 0.68%, SRAM feed far
-9    b55b1f3, no ECO     hag_bank  route      -38               -0.2         +4.4        0         3    n/m       n/m     routed setup needs ECO
-10   b55b1f3             hag_bank  GDS        +0.04             0            +5.2        0         0    2,057     n/m     ECO: 34 nets, sign-off run
-10   2328d6e             top       CTS        -10.2             -0.05        +4.3        n/m       n/m  n/m       n/m     bank clocks within 23 ps
-11   18079e5, 6 threads  hag_bank  GDS        -29.3             -0.08        +1.7        0         0    2,061     10,797  ECO repairs slew, not setup
-11   18079e5             top       route      -2.6              -0.005       +2.6        157,224   n/m  n/m       n/m     overflow over the banks
-12   a65b13d             top       route      0                 0            +3.3        41,731    n/m  n/m       n/m     strip too low at the SRAMs
-13   df9010d             top       route      -2.3              -0.007       +2.4        1,013     n/m  n/m       n/m     44% outline: M6 over banks
-14   f460860             top       route      -2.3              -0.007       +2.4        1,691     n/m  n/m       n/m     no M6 reserve: worse
-12   b091614, 6 threads  hag_bank  GDS        +5.4              0            +4.1        0         n/m  n/m       n/m     two ECO rounds: setup met
-15   6c5db4b             top       route      -273              -34.7        -272        0         0    n/m       n/m     44%: detours, ECO stopped
-16   3a61203             top       GR         -44.6             -0.41        -18.2       0         n/m  n/m       n/m     38%: routes straight
-13   f621949, 6 threads  hag_bank  GDS        +3.2              0            +5.2        0         0    2,062     n/m     SIGNOFF OPEN: IR drop only
-17   f621949             top       GDS        -8.3              -0.047       -7.3        0         0    7,876     49,710  routes; IR drop 11.9%
-14   bb2a48c, 6 threads  hag_bank  route      n/m               n/m          n/m         24        n/m  n/m       n/m     full-length channel straps
-A    1dd535c, see text   top       GR         -71.6             -1.86        -43.0       0         n/m  n/m       n/m     side SRAM columns: no gain
-B    1dd535c, see text   top       GR         -52.1             -1.18        -7.1        0         n/m  n/m       n/m     76 um strip: setup worse
-15   477a55a, 6 threads  hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
-18   e1a1eb2, 68efed6    top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
-16   60c2167, 6 threads  hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
-19   60c2167             top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
-20   20592db, 10 threads top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO round 2 at -1,350 ps
-21   309f51a, 12 threads top       GDS        -65.8             -1.254       -31.3       0         0    8,223     54,209  full-route ECO; new misses
-22   d7bb305, 8 threads  top       GDS        -12.9             -0.031       +6.2        0         0    8,262     n/m     last round on kept wires
-23   d7bb305, 10 threads top       GDS        -28.4             -0.068       -5.3        0         0    8,266     54,713  fix stage moved new paths
-24   see text, 8 threads top       GDS        +1.9              0            -75.5       0         0    n/m       n/m     polish dropped 32 wires
-25   see text, 8 threads top       polish     -35.8             -0.127       +6.2        n/m       0    n/m       n/m     broad slew screen, slower
-26   4335530, 8 threads  top       GDS        +1.8              0            +7.7        0         0    8,266     54,713  2 slew pins left
-27   8b84784, 6 threads  top       GDS        +1.808            0            +7.721      0         0    8,266     54,713  signed off: release run
-28   649fb9f, 8 threads  top       GDS        -0.279            -0.0003      +6.355      0         0    8,297     54,928  boundary chains; 4 slew
-29   cbd1af6, 8 threads  top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
-===  ==================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
+===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
+Run  Sources              Level     Stage      WNS ps            TNS ns       Hold ps     Overflow  DRC  Area um2  Cells   Decided
+===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
+A    before c05c4fe       hag_bank  placement  0 (0)             0            n/m         n/m       n/m  1,635     11,566  bank meets timing
+A    before c05c4fe       top       placement  -286 (-811)       -9.1         n/m         n/m       n/m  8,420     43,833  reset path into the banks
+1    3dc9330              hag_bank  placement  0 (0)             0            n/m         n/m       n/m  1,635     11,566  bank reset register works
+1    3dc9330              top       placement  0 (-314)          0            n/m         n/m       n/m  6,760     44,188  top meets timing
+2    3dc9330, no MCP      top       placement  -143 (-360)       -0.3         n/m         n/m       n/m  6,773     44,200  scan_en cannot take 1 ns
+3    3dc9330, case 0      both      placement  0 (-342)          0            27.7, 42.7  n/m       n/m  6,773     44,212  scan_en held in func mode
+4    50c6248              hag_bank  placement  0 (0)             0            27.7        n/m       n/m  1,653     11,839  test-pin nets repaired
+4    50c6248              top       placement  0 (-342)          0            42.7        n/m       n/m  6,773     44,212  33 port slew misses left
+5a   c23fee8, see text    hag_bank  CTS        -98               -1.2         -13.6       n/m       n/m  n/m       n/m     SRAM clock on far leaves
+5b   c23fee8, see text    hag_bank  CTS        -259              -31.0        -433        n/m       n/m  n/m       n/m     two leaves drive 24 pins
+5c   c23fee8, see text    hag_bank  route      -42               -0.2         +9.9        542       n/m  n/m       n/m     3 SRAMs to one buffer
+5d   c23fee8              hag_bank  GDS        +9.7              0            +2.1        0         0    2,082     9,732   one buffer per SRAM, 40 ps lead
+6    c23fee8, M5 2.7 um   hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
+7    79c3696, weight .5   hag_bank  route      n/m               n/m          n/m         0         n/m  n/m       n/m     stopped in global route
+8    79c3696, M5 2.7 um   hag_bank  GDS        -33               -0.1         -16         0         1    n/m       n/m     IR 0.68%, SRAM feed far
+9    b55b1f3, no ECO      hag_bank  route      -38               -0.2         +4.4        0         3    n/m       n/m     routed setup needs ECO
+10   b55b1f3              hag_bank  GDS        +0.04             0            +5.2        0         0    2,057     n/m     ECO: 34 nets, sign-off run
+10   2328d6e              top       CTS        -10.2             -0.05        +4.3        n/m       n/m  n/m       n/m     bank clocks within 23 ps
+11   18079e5, 6 threads   hag_bank  GDS        -29.3             -0.08        +1.7        0         0    2,061     10,797  ECO repairs slew, not setup
+11   18079e5              top       route      -2.6              -0.005       +2.6        157,224   n/m  n/m       n/m     overflow over the banks
+12   a65b13d              top       route      0                 0            +3.3        41,731    n/m  n/m       n/m     strip too low at the SRAMs
+13   df9010d              top       route      -2.3              -0.007       +2.4        1,013     n/m  n/m       n/m     44% outline: M6 over banks
+14   f460860              top       route      -2.3              -0.007       +2.4        1,691     n/m  n/m       n/m     no M6 reserve: worse
+12   b091614, 6 threads   hag_bank  GDS        +5.4              0            +4.1        0         n/m  n/m       n/m     two ECO rounds: setup met
+15   6c5db4b              top       route      -273              -34.7        -272        0         0    n/m       n/m     44%: detours, ECO stopped
+16   3a61203              top       GR         -44.6             -0.41        -18.2       0         n/m  n/m       n/m     38%: routes straight
+13   f621949, 6 threads   hag_bank  GDS        +3.2              0            +5.2        0         0    2,062     n/m     SIGNOFF OPEN: IR drop only
+17   f621949              top       GDS        -8.3              -0.047       -7.3        0         0    7,876     49,710  routes; IR drop 11.9%
+14   bb2a48c, 6 threads   hag_bank  route      n/m               n/m          n/m         24        n/m  n/m       n/m     full-length channel straps
+A    1dd535c, see text    top       GR         -71.6             -1.86        -43.0       0         n/m  n/m       n/m     side SRAM columns: no gain
+B    1dd535c, see text    top       GR         -52.1             -1.18        -7.1        0         n/m  n/m       n/m     76 um strip: setup worse
+15   477a55a, 6 threads   hag_bank  GDS        -0.39             -0.0004      +3.1        0         0    2,061     14,994  IR: channel strap copies
+18   e1a1eb2, 68efed6     top       GDS        -13.8             -0.028       -9.8        0         0    8,013     50,591  IR 1.49%; new misses
+16   60c2167, 6 threads   hag_bank  GDS        +6.8              0            +3.9        0         0    2,062     14,996  SIGNOFF OPEN: die area only
+19   60c2167              top       GR         n/m               n/m          n/m         0         n/m  n/m       n/m     stopped by machine loss
+20   20592db, 10 threads  top       GR         -90.0             -2.66        -29.4       0         n/m  n/m       n/m     ECO round 2 at -1,350 ps
+21   309f51a, 12 threads  top       GDS        -65.8             -1.254       -31.3       0         0    8,223     54,209  full-route ECO; new misses
+22   d7bb305, 8 threads   top       GDS        -12.9             -0.031       +6.2        0         0    8,262     n/m     last round on kept wires
+23   d7bb305, 10 threads  top       GDS        -28.4             -0.068       -5.3        0         0    8,266     54,713  fix stage moved new paths
+24   see text, 8 threads  top       GDS        +1.9              0            -75.5       0         0    n/m       n/m     polish dropped 32 wires
+25   see text, 8 threads  top       polish     -35.8             -0.127       +6.2        n/m       0    n/m       n/m     broad slew screen, slower
+26   4335530, 8 threads   top       GDS        +1.8              0            +7.7        0         0    8,266     54,713  2 slew pins left
+27   8b84784, 6 threads   top       GDS        +1.808            0            +7.721      0         0    8,266     54,713  signed off: release run
+28   649fb9f, 8 threads   top       GDS        -0.279            -0.0003      +6.355      0         0    8,297     54,928  boundary chains; 4 slew
+29   cbd1af6, 8 threads   top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
+17   ca7a459, 6 threads   hag_bank  GDS        +6.849            0            +3.896      0         0    2,062     14,996  rebuilt: run 16's figures
+30   see text, 8 threads  top       route      n/m               n/m          n/m         n/m       n/m  n/m       n/m     scan_en bound across clocks
+===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
 TNS and hold are after the tree with placement parasitics, and run 14
@@ -152,6 +154,18 @@ stage to run 28's second polish; its row gives its whole sign-off run
 (``-j 6 --record``), whose figures ``runs/signoff.csv`` now holds for
 ``huqin_hag``: setup met, 9 slew pins at SS on nets that the stage did
 not touch (``closure.rst``, section 10).
+
+Bank run 17 (``make bank-views FLOW_THREADS=6``, commit ca7a459) was built
+from the checkout after the build folder was lost, with ``scan_en`` free in
+the shift-mode SDC and in the Liberty views. Its row gives its whole
+sign-off run (``-j 6 --record``), which reads every figure of bank run 16
+again, and the cells of the floorplan check on its final database. Its
+kit-update ECO (``make eco-bank``) also reads the release run's figures.
+Top run 30 (``make top-gds FLOW_THREADS=8`` on bank run 17's views) is the
+first top on these constraints. It was stopped once in its first routed
+ECO stage and started again on the same stage stamps, and its row gives
+no figure yet. Its detailed route was read in shift mode outside the flow
+(``scan_enable.rst``, section 5).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

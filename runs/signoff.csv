@@ -1,33 +1,33 @@
 name,figure,value
 hag_bank,bench_rows_per_kcycle,4000
 hag_bank,bench_same_key_rows_per_kcycle,1000
-hag_bank,bench_uniform_rows_per_kcycle,3527
+hag_bank,bench_uniform_rows_per_kcycle,3465
 hag_bank,cell_area_um2,2061.74
 hag_bank,core_area_um2,9037.41
 hag_bank,die_area_um2,9932.04
 hag_bank,excepted_endpoints,0
-hag_bank,exceptions,2
+hag_bank,exceptions,1
 hag_bank,hold_slack_ns,0.003896
 hag_bank,period_ns,1
 hag_bank,power_mw,81.6342
 hag_bank,setup_slack_ns,0.006849
 hag_bank,synth_cells,10797
-hag_bank,timed_endpoints,11856
+hag_bank,timed_endpoints,14244
 hag_bank,wire_length_um,113729
 hag_bank_eco,bench_rows_per_kcycle,4000
 hag_bank_eco,bench_same_key_rows_per_kcycle,1000
-hag_bank_eco,bench_uniform_rows_per_kcycle,3527
+hag_bank_eco,bench_uniform_rows_per_kcycle,3465
 hag_bank_eco,cell_area_um2,2066.69
 hag_bank_eco,core_area_um2,9037.41
 hag_bank_eco,die_area_um2,9932.04
 hag_bank_eco,excepted_endpoints,0
-hag_bank_eco,exceptions,2
+hag_bank_eco,exceptions,1
 hag_bank_eco,hold_slack_ns,0.005232
 hag_bank_eco,period_ns,1
 hag_bank_eco,power_mw,81.7351
 hag_bank_eco,setup_slack_ns,0.001253
 hag_bank_eco,synth_cells,10797
-hag_bank_eco,timed_endpoints,11856
+hag_bank_eco,timed_endpoints,14244
 hag_bank_eco,wire_length_um,114015
 huqin_hag,bench_rows_per_kcycle,4000
 huqin_hag,bench_same_key_rows_per_kcycle,1000

@@ -73,14 +73,14 @@ and ``cts_gate_balance.txt``::
 The chains grew by 18 mm of wire. Balancing alone, tried first on the run 10
 tree, did not reduce the hold misses, since the scan hops dominated them.
 
-=============  ===========  ===========
-Figure         Run 10       Run 11
-=============  ===========  ===========
-Hold endpoints 7,234        1,296
-Hold buffers   10,469       1,609
-WNS at SS      -10.2 ps     -2.6 ps
-Hold at FF     +4.3 ps      +2.6 ps
-=============  ===========  ===========
+==============  ===========  ===========
+Figure          Run 10       Run 11
+==============  ===========  ===========
+Hold endpoints  7,234        1,296
+Hold buffers    10,469       1,609
+WNS at SS       -10.2 ps     -2.6 ps
+Hold at FF      +4.3 ps      +2.6 ps
+==============  ===========  ===========
 
 The run 11 tree was also built without non-default rules. On the run 10
 database the global router had dropped them one clock net at a time and
@@ -279,12 +279,12 @@ violation after 22 minutes at 8 threads.
 Both ECO rounds rerouted every signal wire (51,111 and 51,220 nets), and
 each detailed route ended with no violation in about 21 minutes:
 
-=====  ===========  ==========  ============  ============  ================
-Round  Slew pins    Hold ps     Setup         Hold buffers  Setup after, ps
-=====  ===========  ==========  ============  ============  ================
-1      610          -26.2       137 endpoints 316           +5.0
-2      235          -3.6        53 endpoints  85            +5.3
-=====  ===========  ==========  ============  ============  ================
+=====  ===========  ==========  =============  ============  ================
+Round  Slew pins    Hold ps     Setup          Hold buffers  Setup after, ps
+=====  ===========  ==========  =============  ============  ================
+1      610          -26.2       137 endpoints  316           +5.0
+2      235          -3.6        53 endpoints   85            +5.3
+=====  ===========  ==========  =============  ============  ================
 
 The ECO's ``setup_before`` line reads about -4,060 ps in both rounds. It is
 measured with the test pins' case analysis removed, so it times the shift
