@@ -35,14 +35,28 @@ the slew limit and setup to -0.3 ps. Top run 29 (the size stage) meets
 setup (+2.4 ps) and mends those 4 pins, but its route moved the wires of
 nets it did not touch by up to +44 ps, and 9 pins of 5 of them read over
 the limit at SS. The size stage now aims 40 ps under the limit, with
-repeater chains on long nets (`runs/closure.rst`, section 10); its run
-(top run 30) had not been made at this commit. The sign-offs of runs 28
-and 29 are in the last rows below. The kit-update ECO has not yet run on
-the new frozen top.
+repeater chains on long nets (`runs/closure.rst`, section 10). The
+sign-offs of runs 28 and 29 are in the rows below. The kit-update ECO has
+not yet run on the new frozen top.
+
+**Scan enable in shift mode** (commit ca7a459 and the two after it,
+`runs/scan_enable.rst`). The shift-mode SDCs of both levels had held
+`scan_en` high, so no path from it was timed in any mode. They now leave
+it free with its port budget, and the Liberty views carry its setup and
+hold. The build folder was lost before this change, so both levels are
+being built again from the checkout. Bank run 17 and its kit-update ECO
+read every sign-off figure of bank run 16 and of the release's bank ECO
+again, and time `scan_en` to all 2,388 SE pins of the bank. Top run 30
+(`make top-gds FLOW_THREADS=8`, on bank run 17's views) had reached its
+first routed ECO stage at this commit. Until it is signed off, the top's
+figures below are those of runs 27 to 29, made with `scan_en` held high,
+whose databases are gone.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
 | `hag_bank` | bank run 16 | SIGNOFF OPEN on the die-area goal alone; 26 groups pass |
+| `hag_bank`, after the release | bank run 17 (commit ca7a459), `signoff run -j 6 --record` | SIGNOFF OPEN on the die-area goal alone; 27 groups pass |
+| `hag_bank_eco`, after the release | kit-update ECO of bank run 17, `signoff run -j 6 --record` | SIGNOFF OPEN on the die-area goal alone; 28 groups pass |
 | `hag_bank_eco` | kit-update ECO of bank run 16 | SIGNOFF OPEN on the die-area goal alone; 27 groups pass |
 | `huqin_hag` | top run 27 on bank run 16's views | SIGNOFF OPEN: 2 slew pins at SS, the bank's OPEN carried up, the die-area goal; 25 groups pass |
 | `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
@@ -76,6 +90,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; **top not yet signed off** (top run 30's detailed route, before its routed ECO: +8,243 ps, +17.0 ps, 19,664 of 19,664 SE pins, `make flat-sta` read by hand) | bank: +8,933 ps, +15.9 ps; top not yet run |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -126,6 +141,9 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 
 ### Open
 
+- `scan_en` at the top: timed in shift mode since commit ca7a459, but top
+  run 30, the first top built on that SDC, and its kit-update ECO have not
+  yet been signed off, nor read by the own checks.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
@@ -210,6 +228,8 @@ level's routed netlist, reads the top's SPEF and then each bank copy's with
 `read_spef -path`, and times each mode and corner in a session of its own.
 Each session also judges every pin's slew, inside the banks too, against
 its cell's limit, since the bank's Liberty view gives its input pins none.
+In shift mode it times `scan_en` to every SE pin of the level and fails
+when one is not reached.
 `scripts/clock_report.tcl` reports the insertion delay and skew at the
 registers and the arrival at the SRAM and partition clock pins. Each check
 fails when an input is missing or cannot be read. The floorplan and scan
