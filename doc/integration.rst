@@ -234,6 +234,9 @@ budgets are given below (ps, maximum and minimum).
      - held high
 
 ``irq`` leaves a register on ``apb_clk`` and takes the APB output budget.
+``scan_en`` has its budget on both clocks, since it reaches the scan flops of
+both domains. In shift mode a path that starts on one clock's budget and
+ends at the other clock's flops is bounded by one shift period (10,000 ps).
 The resets have an input delay of 0 and are bounded by maximum delays
 instead, with no hold check from either.
 
