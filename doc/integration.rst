@@ -337,8 +337,10 @@ Function     0              0                1.0 GHz          100 MHz
 Shift        1              1                100 MHz          100 MHz
 ===========  =============  ===============  ===============  ============
 
-In shift mode every scan flop takes its scan input, every clock gate is
-enabled through its test pin, and the reset synchronizers are bypassed.
+While ``scan_en`` is high in shift mode, every scan flop takes its scan
+input and every clock gate is enabled through its test pin. The
+shift-mode SDC times the paths of ``scan_en`` at the 10 ns period (section
+4.1), and holds ``test_mode`` high, which bypasses the reset synchronizers.
 The chains are listed below (bank run 13 and top run 17). Every ASAP7 scan
 flop has only an inverted output, so a chain with an odd number of flops
 returns its input inverted. A shift simulation through every chain of
