@@ -39,7 +39,7 @@ repeater chains on long nets (`runs/closure.rst`, section 10). The
 sign-offs of runs 28 and 29 are in the rows below. The kit-update ECO has
 not yet run on the new frozen top.
 
-**Scan enable in shift mode** (commit ca7a459 and the two after it,
+**Scan enable in shift mode** (commits ca7a459, 9a4adef and 08551b3,
 `runs/scan_enable.rst`). The shift-mode SDCs of both levels had held
 `scan_en` high, so no path from it was timed in any mode. They now leave
 it free with its port budget, and the Liberty views carry its setup and
