@@ -90,7 +90,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; **top not yet signed off** (top run 30's detailed route, before its routed ECO: +8,243 ps, +17.0 ps, 19,664 of 19,664 SE pins, `make flat-sta` read by hand) | bank: +8,933 ps, +15.9 ps; top not yet run |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; **top not yet signed off** (`scripts/flat_sta.tcl` run by hand on top run 30's detailed route, before its routed ECO: +8,243 ps, +17.0 ps, 19,664 of 19,664 SE pins) | bank: +8,933 ps, +15.9 ps; top not yet run |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
