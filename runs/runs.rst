@@ -71,7 +71,7 @@ B    1dd535c, see text    top       GR         -52.1             -1.18        -7
 28   649fb9f, 8 threads   top       GDS        -0.279            -0.0003      +6.355      0         0    8,297     54,928  boundary chains; 4 slew
 29   cbd1af6, 8 threads   top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
 17   ca7a459, 6 threads   hag_bank  GDS        +6.849            0            +3.896      0         0    2,062     14,996  rebuilt: run 16's figures
-30   see text, 8 threads  top       route      n/m               n/m          n/m         n/m       n/m  n/m       n/m     scan_en bound across clocks
+30   see text, 8 threads  top       ECO        n/m               n/m          n/m         n/m       n/m  n/m       n/m     scan_en bound across clocks
 ===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,

@@ -150,8 +150,9 @@ FF      19,664                      +8,969.8 ps          +17.0 ps
 6. Not done
 ===========
 
-Top run 30 had reached its first routed ECO stage when these records were
-written. Its sign-off, frozen and kit-update ECO (``signoff/huqin_hag.toml``
+Top run 30 had finished its two-round routed ECO (round 1: slew pins 816
+to 8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers) and begun
+its last round when these records were written. Its sign-off, frozen and kit-update ECO (``signoff/huqin_hag.toml``
 and ``signoff/huqin_hag_eco.toml``), its flat timing, scan shift, clock
 report and hand-off views are not yet made, so the top's ``scan_en`` has
 no sign-off figure. The hand-off views of the bank (``make handoff``) were

@@ -47,8 +47,9 @@ hold. The build folder was lost before this change, so both levels are
 being built again from the checkout. Bank run 17 and its kit-update ECO
 read every sign-off figure of bank run 16 and of the release's bank ECO
 again, and time `scan_en` to all 2,388 SE pins of the bank. Top run 30
-(`make top-gds FLOW_THREADS=8`, on bank run 17's views) had reached its
-first routed ECO stage at this commit. Until it is signed off, the top's
+(`make top-gds FLOW_THREADS=8`, on bank run 17's views) had finished its
+two-round routed ECO and begun the last round at this commit. Until it is
+signed off, the top's
 figures below are those of runs 27 to 29, made with `scan_en` held high,
 whose databases are gone.
 
