@@ -13,6 +13,8 @@
 #
 # This stage reads the second polish's result on its own extraction, as
 # sign-off does, and:
+# - on each path that misses setup by less than $size_margin ps, removes
+#   the hold buffers that hold no longer needs (section below);
 # - mends the pins over its slew target, as below; a buffer takes the next
 #   stronger size of its flavor only where hold at its output keeps
 #   $size_hold_room ps beyond the margin;
@@ -212,6 +214,204 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ---------------------------------------------------------------------------
+# Setup: hold buffers that hold no longer needs
+# ---------------------------------------------------------------------------
+
+# The hold repairs of the tree and of the routed rounds insert buffers
+# named hold* (and holdport*, flow/eco_top.tcl) on the paths they judge at
+# the time. Later rounds move wires, swap flavors and add repeaters, and a
+# buffer can then stay on a path whose hold has grown far beyond the
+# margin. On top run 30's first polish, setup missed by 18.2 ps at SS on
+# the path from m_axis_tready to the enable of u_egress.u_out_gate.u_icg,
+# which runs through seven such buffers (about 165 ps at SS) while its
+# hold kept 107.5 ps (runs/closure.rst, section 11). Every cell on it is
+# SLVT already, so no flavor swap is left, and a stronger buffer gains a
+# few ps at most.
+#
+# On each path that misses setup by less than the margin, every buffer
+# named hold* is a candidate, largest cell delay at SS first. A candidate
+# is removed (one at a time, through odb: hb_remove) where the hold
+# slack through its output, read with the test pins free at every corner,
+# less its cell delay at SS (which bounds its delay at FF), keeps the
+# margin and $size_hold_room ps; a buffer with a port on either of its
+# nets is kept. Removal merges the output net into the input net, which
+# keeps the input net's extracted wire until the route: the figures read
+# after it lack the removed buffer's output wire, optimistic for setup
+# and pessimistic for hold by that wire's delay, and the merged nets are
+# routed again with the others.
+
+# Worst arrival at PIN over both edges and every corner, ps (late or early)
+proc hb_arrival {pin min_max} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path $vertex $min_max]
+    if {$path eq "NULL" || $path eq ""} {
+      continue
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$worst eq "" || ($min_max eq "max" ? $arrival > $worst : $arrival < $worst)} {
+      set worst $arrival
+    }
+  }
+  if {$worst eq ""} {
+    error "eco_top_size.tcl: no arrival at [get_full_name $pin]"
+  }
+  return $worst
+}
+
+# 1 if NET (an STA net) has a top-level port on it
+proc hb_has_port {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[$pin is_top_level_port]} {
+      return 1
+    }
+  }
+  return [expr {[get_ports -quiet -of_objects $net] ne ""}]
+}
+
+# Removes buffer NAME through odb: its loads move to its input net, and the
+# buffer and its output net are deleted. The wires of both nets are
+# destroyed, and the connections mark the merged net for the incremental
+# global route. remove_buffers would instead merge the two nets' global
+# routes, which stops with GRT-0703 where the route has no segment end at
+# the buffer's pin (seen on top run 30's first polish); it also strips
+# every buffer when its argument matches none.
+proc hb_remove {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco_top_size.tcl: no instance $name to remove"
+  }
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    error "eco_top_size.tcl: $name has an unconnected pin"
+  }
+  foreach net [list $in_net $out_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+}
+
+# Removes the hold buffers that the failing paths no longer need. Returns
+# {removed_count {load_pin_name ...}}, one former load of each removed
+# buffer, by which the merged net is found once the removals end (a later
+# removal can merge that net again); writes one line per decision to
+# HANDLE. TEST_PINS are held at 0 for setup and freed for hold.
+proc hb_bypass {block handle margin room test_pins} {
+  set removed 0
+  set loads {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set_case_analysis 0 $test_pins
+    set paths [find_timing_paths -path_delay max -slack_max $margin \
+                 -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # The paths are read in full before any cell changes, since a change
+    # frees them
+    set ends {}
+    foreach path $paths {
+      set names {}
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+          continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[regexp {^hold} $name]} {
+          lappend names $name
+        }
+      }
+      lappend ends [list [get_full_name [$path pin]] [$path pin] $names]
+    }
+    set changed 0
+    foreach end $ends {
+      lassign $end endpoint end_pin names
+      set_case_analysis 0 $test_pins
+      set slack [get_property $end_pin slack_max]
+      if {$slack >= $margin} {
+        continue
+      }
+      # The candidates still in the design, with their delay at SS
+      set candidates {}
+      foreach name $names {
+        set cell [get_cells -quiet $name]
+        if {$cell eq "" || ![regexp {^BUF} [get_property $cell ref_name]]} {
+          continue
+        }
+        set in  [get_pins -quiet $name/A]
+        set out [get_pins -quiet $name/Y]
+        if {$in eq "" || $out eq ""} {
+          continue
+        }
+        set delay [expr {[hb_arrival $out max] - [hb_arrival $in max]}]
+        lappend candidates [list $name $delay]
+      }
+      foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate name delay
+        set_case_analysis 0 $test_pins
+        set slack [get_property $end_pin slack_max]
+        if {$slack >= $margin} {
+          break
+        }
+        set in_net  [get_nets -of_objects [get_pins $name/A]]
+        set out_net [get_nets -of_objects [get_pins $name/Y]]
+        if {[hb_has_port $in_net] || [hb_has_port $out_net]} {
+          puts $handle [format "bypass_kept %s for %s: a port on its nets" $name $endpoint]
+          continue
+        }
+        unset_case_analysis $test_pins
+        set hold [get_property [get_pins $name/Y] slack_min]
+        set_case_analysis 0 $test_pins
+        if {$hold - $delay < $margin + $room} {
+          puts $handle [format "bypass_kept %s for %s: hold %.1f less delay %.1f" $name $endpoint $hold $delay]
+          continue
+        }
+        # A load of the buffer finds the merged net after the removal
+        set load [get_full_name [lindex [get_pins -of_objects $out_net -filter "direction == input"] 0]]
+        hb_remove $block $name
+        if {[get_cells -quiet $name] ne ""} {
+          error "eco_top_size.tcl: $name is still in the design after its removal"
+        }
+        set merged [get_full_name [get_nets -of_objects [get_pins $load]]]
+        lappend loads $load
+        set_case_analysis 0 $test_pins
+        set after [get_property $end_pin slack_max]
+        puts $handle [format "bypass_removed %s delay %.1f hold %.1f for %s %.1f to %.1f, net %s" \
+          $name $delay $hold $endpoint $slack $after $merged]
+        incr removed
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  set_case_analysis 0 $test_pins
+  return [list $removed $loads]
+}
+
+lassign [hb_bypass $block $handle $size_margin $size_hold_room $test_pins] bypass_removed bypass_loads
+puts $handle [format "bypass_removed  %6d" $bypass_removed]
+size_figures bypass
+
+# ---------------------------------------------------------------------------
 # Slew: a stronger driver on short nets
 # ---------------------------------------------------------------------------
 
@@ -388,6 +588,20 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# The nets that the removed hold buffers merged, found by a former load
+# that is still in the design (a load that was itself removed leaves its
+# own entry)
+foreach load $bypass_loads {
+  set pin [get_pins -quiet $load]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL"} {
+    error "eco_top_size.tcl: no net at $load after the hold buffer removals"
+  }
+  dict set touched [$net getName] $net
 }
 puts $handle [format "cells_resized   %6d" $resized]
 puts $handle [format "cells_moved     %6d" $moved]
