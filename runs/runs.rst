@@ -163,9 +163,13 @@ again, and the cells of the floorplan check on its final database. Its
 kit-update ECO (``make eco-bank``) also reads the release run's figures.
 Top run 30 (``make top-gds FLOW_THREADS=8`` on bank run 17's views) is the
 first top on these constraints. It was stopped once in its first routed
-ECO stage and started again on the same stage stamps, and its row gives
-no figure yet. Its detailed route was read in shift mode outside the flow
-(``scan_enable.rst``, section 5).
+ECO stage and started again on the same stage stamps, and it ended with
+the session in its last round; a new session resumed it from that round
+(the stamps of the stages before it matched). The size stage gained a
+first step before it ran (commit 4ce8473, ``closure.rst``, section 11).
+Its row gives no figure yet: the size stage's detailed route was running
+when this record was written. Its detailed route was read in shift mode
+outside the flow (``scan_enable.rst``, section 5).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

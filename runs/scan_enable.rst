@@ -150,10 +150,19 @@ FF      19,664                      +8,969.8 ps          +17.0 ps
 6. Not done
 ===========
 
-Top run 30 had finished its two-round routed ECO (round 1: slew pins 816
-to 8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers) and begun
-its last round when these records were written. Its sign-off, frozen and kit-update ECO (``signoff/huqin_hag.toml``
+Top run 30 finished its two-round routed ECO (round 1: slew pins 816 to
+8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers), its last
+round, fix stage, polish, boundary stage and second polish, and was in the
+detailed route of its size stage when these records were written
+(``closure.rst``, section 11). Its sign-off, frozen and kit-update ECO (``signoff/huqin_hag.toml``
 and ``signoff/huqin_hag_eco.toml``), its flat timing, scan shift, clock
 report and hand-off views are not yet made, so the top's ``scan_en`` has
-no sign-off figure. The hand-off views of the bank (``make handoff``) were
-not written again either, since that target builds both levels.
+no sign-off figure.
+
+The bank's hand-off views, frozen and after the kit-update ECO, were
+written again on bank run 17 and its ECO with the bank's side of the
+target alone (``make handoff-frozen-bank handoff-eco-bank
+HANDOFF_NEEDS=bank-views ECO_NEEDS="eco-bank eco-bank-views"``, while
+the top was being built). Their Liberty views are the bank's own, byte
+for byte at FF (``cmp``), and carry the ``scan_en`` setup and hold checks
+of section 2. The top's side (``make handoff``) needs the finished top.

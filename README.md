@@ -47,11 +47,14 @@ hold. The build folder was lost before this change, so both levels are
 being built again from the checkout. Bank run 17 and its kit-update ECO
 read every sign-off figure of bank run 16 and of the release's bank ECO
 again, and time `scan_en` to all 2,388 SE pins of the bank. Top run 30
-(`make top-gds FLOW_THREADS=8`, on bank run 17's views) had finished its
-two-round routed ECO and begun the last round at this commit. Until it is
-signed off, the top's
-figures below are those of runs 27 to 29, made with `scan_en` held high,
-whose databases are gone.
+(`make top-gds FLOW_THREADS=8`, on bank run 17's views) was in the
+detailed route of its size stage at this commit, every stage before it
+made. Its first polish left setup at -18.2 ps on a path through seven
+hold buffers whose hold kept 107.5 ps; the size stage now removes such
+buffers first (commit 4ce8473, `runs/closure.rst`, section 11), and read
++5.0 ps on its extraction before its route. Until the top is signed off,
+the top's figures below are those of runs 27 to 29, made with `scan_en`
+held high, whose databases are gone.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -155,7 +158,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   mends both, but its route moves other nets' wires, and 9 pins of 5
   nets read 321 to 340 ps. The size stage now aims at 280 ps, with
   repeater chains on nets of 60 um or more (`runs/closure.rst`, section
-  10); its run (top run 30) is not yet made.
+  10); top run 30, its first run, had not reached sign-off at this commit.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
   flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
