@@ -71,7 +71,7 @@ B    1dd535c, see text    top       GR         -52.1             -1.18        -7
 28   649fb9f, 8 threads   top       GDS        -0.279            -0.0003      +6.355      0         0    8,297     54,928  boundary chains; 4 slew
 29   cbd1af6, 8 threads   top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
 17   ca7a459, 6 threads   hag_bank  GDS        +6.849            0            +3.896      0         0    2,062     14,996  rebuilt: run 16's figures
-30   see text, 8 threads  top       ECO        n/m               n/m          n/m         n/m       n/m  n/m       n/m     scan_en bound across clocks
+30   4ce8473, 8 threads   top       GDS        -18.3             -0.067       +4.6        0         0    n/m       n/m     size stage; 14 slew pins
 ===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -167,9 +167,12 @@ ECO stage and started again on the same stage stamps, and it ended with
 the session in its last round; a new session resumed it from that round
 (the stamps of the stages before it matched). The size stage gained a
 first step before it ran (commit 4ce8473, ``closure.rst``, section 11).
-Its row gives no figure yet: the size stage's detailed route was running
-when this record was written. Its detailed route was read in shift mode
-outside the flow (``scan_enable.rst``, section 5).
+Its row gives sign-off's timing figures (``signoff run
+signoff/huqin_hag.toml -j 6 --record``, whose remaining groups were still
+running when this record was written): setup -18.3 ps at SS on 7
+endpoints, hold +4.6 ps at FF, 14 slew pins at SS (``closure.rst``,
+section 11). Its detailed route was read in shift mode outside the flow
+(``scan_enable.rst``, section 5).
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

@@ -151,13 +151,22 @@ FF      19,664                      +8,969.8 ps          +17.0 ps
 ===========
 
 Top run 30 finished its two-round routed ECO (round 1: slew pins 816 to
-8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers), its last
-round, fix stage, polish, boundary stage and second polish, and was in the
-detailed route of its size stage when these records were written
-(``closure.rst``, section 11). Its sign-off, frozen and kit-update ECO (``signoff/huqin_hag.toml``
-and ``signoff/huqin_hag_eco.toml``), its flat timing, scan shift, clock
-report and hand-off views are not yet made, so the top's ``scan_en`` has
-no sign-off figure.
+8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers) and every
+later stage to its GDS (``closure.rst``, section 11). Its sign-off
+(``signoff run signoff/huqin_hag.toml -j 6 --record``, still running
+its DRC and the groups after it when these records were written) times
+``scan_en`` in shift mode: setup +8,371.6 ps at SS, +8,820.5 ps at TT and
++9,055.9 ps at FF, hold +58.0, +35.5 and +14.9 ps. Its closest hold, at
+FF (``timing/shift/FF/sta.tsv`` of the run)::
+
+    slack  min  hold  0  0.014858  u_bloom0.stage1_q[186]$_DFF_P_/SE  scan_en
+
+The run is not signed off: it misses setup in function mode by 18.3 ps
+and has 14 slew pins at SS (``signoff/pending``). Its kit-update ECO
+(``make eco-top``, begun after the frozen top's GDS) and that ECO's
+sign-off (``signoff/huqin_hag_eco.toml``), the frozen top's flat timing,
+scan shift and clock report, and the top's hand-off views had not been
+made when these records were written.
 
 The bank's hand-off views, frozen and after the kit-update ECO, were
 written again on bank run 17 and its ECO with the bank's side of the

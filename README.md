@@ -47,14 +47,18 @@ hold. The build folder was lost before this change, so both levels are
 being built again from the checkout. Bank run 17 and its kit-update ECO
 read every sign-off figure of bank run 16 and of the release's bank ECO
 again, and time `scan_en` to all 2,388 SE pins of the bank. Top run 30
-(`make top-gds FLOW_THREADS=8`, on bank run 17's views) was in the
-detailed route of its size stage at this commit, every stage before it
-made. Its first polish left setup at -18.2 ps on a path through seven
-hold buffers whose hold kept 107.5 ps; the size stage now removes such
-buffers first (commit 4ce8473, `runs/closure.rst`, section 11), and read
-+5.0 ps on its extraction before its route. Until the top is signed off,
-the top's figures below are those of runs 27 to 29, made with `scan_en`
-held high, whose databases are gone.
+(`make top-gds FLOW_THREADS=8`, on bank run 17's views) reached its GDS.
+Its first polish left setup at -18.2 ps on a path through seven hold
+buffers whose hold kept 107.5 ps; the size stage now removes such buffers
+first (commit 4ce8473, `runs/closure.rst`, section 11) and read +5.0 ps
+on its extraction before its route. Sign-off of run 30 (`signoff run
+signoff/huqin_hag.toml -j 6 --record`, whose DRC and later groups were
+still running at this commit) times `scan_en` in shift mode (setup
++8,371.6 ps at SS, hold +14.9 ps at FF), but misses setup in function
+mode by 18.3 ps on 7 stream-input endpoints and reads 14 slew pins at SS
+(371.9 ps), both in `signoff/pending`. Its kit-update ECO had begun. The
+top's figures below are those of runs 27 to 29, made with `scan_en` held
+high, whose databases are gone, except where they name run 30.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -66,6 +70,7 @@ held high, whose databases are gone.
 | `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
 | `huqin_hag`, after the release | top run 28 (commit 649fb9f), `signoff run -j 6 --record` | SIGNOFF OPEN: setup -0.3 ps at SS on 1 endpoint, 4 slew pins at SS (327.5 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 | `huqin_hag`, after the release | top run 29 (commit cbd1af6), `signoff run -j 6 --record` | SIGNOFF FAIL on one pending row that run 29 made untrue (setup, taken out after the run; with it out, `--only electrical,slack` gives slack PASS and electrical OPEN); open: 9 slew pins at SS (339.7 ps), the bank's OPEN, the die-area goal; 25 groups pass |
+| `huqin_hag`, after the release | top run 30 (commit 4ce8473), `signoff run -j 6 --record`, groups read before its DRC ended | not yet given: slack FAIL (setup -18.3 ps at SS, 7 endpoints; listed in `signoff/pending` after the run), electrical OPEN (14 slew pins at SS, 371.9 ps); crossings, equivalence, parasitics, corners pass |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -94,7 +99,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; **top not yet signed off** (`scripts/flat_sta.tcl` run by hand on top run 30's detailed route, before its routed ECO: +8,243 ps, +17.0 ps, 19,664 of 19,664 SE pins) | bank: +8,933 ps, +15.9 ps; top not yet run |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 30's sign-off: +8,371.6 ps, +14.9 ps, **top not signed off** (run 30 misses setup and slew in function mode) | bank: +8,933 ps, +15.9 ps; top not yet run |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -145,9 +150,13 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 
 ### Open
 
-- `scan_en` at the top: timed in shift mode since commit ca7a459, but top
-  run 30, the first top built on that SDC, and its kit-update ECO have not
-  yet been signed off, nor read by the own checks.
+- `scan_en` at the top: timed in shift mode since commit ca7a459; top
+  run 30's sign-off reads +8,371.6 ps of setup and +14.9 ps of hold, but
+  run 30 is not signed off and its kit-update ECO had not reached
+  sign-off; the own checks have not read it.
+- Top setup at SS, top run 30: -18.3 ps on 7 stream-input endpoints,
+  through hold buffers, after the size stage's chains and route
+  (`runs/closure.rst`, section 11).
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
@@ -158,7 +167,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   mends both, but its route moves other nets' wires, and 9 pins of 5
   nets read 321 to 340 ps. The size stage now aims at 280 ps, with
   repeater chains on nets of 60 um or more (`runs/closure.rst`, section
-  10); top run 30, its first run, had not reached sign-off at this commit.
+  10); top run 30, its first run, reads 14 pins at SS (371.9 ps) in
+  sign-off.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
   flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
