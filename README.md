@@ -10,10 +10,10 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 29 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 30 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (the commands of `make pictures`, run
-by hand since that target would first run the changed size stage); its
-outline is the one in the table below.
+by hand while the top's kit-update ECO was running); its outline is the
+one in the table below.
 
 **Release 1.0** describes the design of commit 1d9bcec, whose top ECO
 ends with round 5; the commits after it change the flat timing check
