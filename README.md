@@ -70,7 +70,7 @@ high, whose databases are gone, except where they name run 30.
 | `huqin_hag_eco` | kit-update ECO of top run 27, round 5 | SIGNOFF FAIL on one pending row that round 5 made untrue (slew, taken out after the run, after which `--only electrical` passes 13 of 13 items); open: the bank's OPEN, the die-area goal; 26 groups pass |
 | `huqin_hag`, after the release | top run 28 (commit 649fb9f), `signoff run -j 6 --record` | SIGNOFF OPEN: setup -0.3 ps at SS on 1 endpoint, 4 slew pins at SS (327.5 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 | `huqin_hag`, after the release | top run 29 (commit cbd1af6), `signoff run -j 6 --record` | SIGNOFF FAIL on one pending row that run 29 made untrue (setup, taken out after the run; with it out, `--only electrical,slack` gives slack PASS and electrical OPEN); open: 9 slew pins at SS (339.7 ps), the bank's OPEN, the die-area goal; 25 groups pass |
-| `huqin_hag`, after the release | top run 30 (commit 4ce8473), `signoff run -j 6 --record`, groups read before its DRC ended | not yet given: slack FAIL (setup -18.3 ps at SS, 7 endpoints; listed in `signoff/pending` after the run), electrical OPEN (14 slew pins at SS, 371.9 ps), clocks FAIL (port skew 54.7 ps against 50 ps at SS, 8 of 1,591 port registers; listed after the run); the other groups read by then pass |
+| `huqin_hag`, after the release | top run 30 (commit 4ce8473), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -18.3 ps at SS, 7 endpoints; listed in `signoff/pending` after the run), electrical OPEN (14 slew pins at SS, 371.9 ps), clocks FAIL (port skew 54.7 ps against 50 ps at SS, 8 of 1,591 port registers; listed after the run); open: electrical, the bank's OPEN, the die-area goal |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
