@@ -168,8 +168,8 @@ the session in its last round; a new session resumed it from that round
 (the stamps of the stages before it matched). The size stage gained a
 first step before it ran (commit 4ce8473, ``closure.rst``, section 11).
 Its row gives sign-off's timing figures (``signoff run
-signoff/huqin_hag.toml -j 6 --record``, whose remaining groups were still
-running when this record was written): setup -18.3 ps at SS on 7
+signoff/huqin_hag.toml -j 6 --record``, SIGNOFF FAIL on slack and
+clocks): setup -18.3 ps at SS on 7
 endpoints, hold +4.6 ps at FF, 14 slew pins at SS (``closure.rst``,
 section 11). Its detailed route was read in shift mode outside the flow
 (``scan_enable.rst``, section 5).

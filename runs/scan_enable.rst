@@ -153,8 +153,8 @@ FF      19,664                      +8,969.8 ps          +17.0 ps
 Top run 30 finished its two-round routed ECO (round 1: slew pins 816 to
 8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers) and every
 later stage to its GDS (``closure.rst``, section 11). Its sign-off
-(``signoff run signoff/huqin_hag.toml -j 6 --record``, still running
-its DRC and the groups after it when these records were written) times
+(``signoff run signoff/huqin_hag.toml -j 6 --record``, SIGNOFF FAIL on
+slack and clocks) times
 ``scan_en`` in shift mode: setup +8,371.6 ps at SS, +8,820.5 ps at TT and
 +9,055.9 ps at FF, hold +58.0, +35.5 and +14.9 ps. Its closest hold, at
 FF (``timing/shift/FF/sta.tsv`` of the run)::

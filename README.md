@@ -52,8 +52,8 @@ Its first polish left setup at -18.2 ps on a path through seven hold
 buffers whose hold kept 107.5 ps; the size stage now removes such buffers
 first (commit 4ce8473, `runs/closure.rst`, section 11) and read +5.0 ps
 on its extraction before its route. Sign-off of run 30 (`signoff run
-signoff/huqin_hag.toml -j 6 --record`, whose DRC and later groups were
-still running at this commit) times `scan_en` in shift mode (setup
+signoff/huqin_hag.toml -j 6 --record`, SIGNOFF FAIL, 24 groups pass)
+times `scan_en` in shift mode (setup
 +8,371.6 ps at SS, hold +14.9 ps at FF), but misses setup in function
 mode by 18.3 ps on 7 stream-input endpoints and reads 14 slew pins at SS
 (371.9 ps), both in `signoff/pending`. Its kit-update ECO had begun. The
