@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-eco-size top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-eco-size top-eco-trim top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -277,11 +277,21 @@ top-eco-polish2: top-eco-boundary
 # that the route's movement of wires keeps them under it; the nets of the
 # added, resized and moved cells are routed again (flow/eco_top_size.tcl)
 top-eco-size: top-eco-polish2
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/polish2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_size.tcl flow/incremental_route.tcl flow/boundary_repeaters.tcl,\
+	$(call stage,$(TOP_DIR)/size.odb,$(TOP_DIR)/polish2.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_size.tcl flow/incremental_route.tcl flow/boundary_repeaters.tcl,\
 	  $(call openroad_run,$(top_env) SIZE_STEP=extract,flow/eco_top_size.tcl,$(TOP_DIR)/logs/extract8.log) && \
-	  $(call openroad_run,$(top_env) SIZE_STEP=repair,flow/eco_top_size.tcl,$(TOP_DIR)/logs/size.log))
+	  $(call openroad_run,$(top_env) SIZE_STEP=repair SIZE_OUT=$(TOP_DIR)/size.odb,flow/eco_top_size.tcl,$(TOP_DIR)/logs/size.log))
 
-top-route: top-eco-size
+# Trim stage: on the size stage's own extraction, the clock buffers above
+# early port registers take a slower flavor, the drivers of pins over the
+# slew target a faster flavor or a stronger size, and hold buffers that
+# hold no longer needs leave the paths that miss setup; only the nets of
+# resized, moved and merged cells are routed again (flow/eco_top_trim.tcl)
+top-eco-trim: top-eco-size
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/size.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_trim.tcl flow/hold_bypass.tcl flow/incremental_route.tcl,\
+	  $(call openroad_run,$(top_env) TRIM_STEP=extract,flow/eco_top_trim.tcl,$(TOP_DIR)/logs/extract9.log) && \
+	  $(call openroad_run,$(top_env) TRIM_STEP=repair,flow/eco_top_trim.tcl,$(TOP_DIR)/logs/trim.log))
+
+top-route: top-eco-trim
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
