@@ -56,9 +56,18 @@ signoff/huqin_hag.toml -j 6 --record`, SIGNOFF FAIL, 24 groups pass)
 times `scan_en` in shift mode (setup
 +8,371.6 ps at SS, hold +14.9 ps at FF), but misses setup in function
 mode by 18.3 ps on 7 stream-input endpoints and reads 14 slew pins at SS
-(371.9 ps), both in `signoff/pending`. Its kit-update ECO had begun. The
-top's figures below are those of runs 27 to 29, made with `scan_en` held
-high, whose databases are gone, except where they name run 30.
+(371.9 ps), both in `signoff/pending`, and fails port-register skew at
+SS (54.7 ps against 50 ps on 8 registers). A trim stage now follows the
+size stage on the routed top (commit 662ebd4, `runs/closure.rst`,
+section 12): it slows three clock buffers above the early port
+registers, gives 14 slew drivers a faster flavor and 5 a stronger size,
+and removes 25 hold buffers from stream-input paths whose hold kept 45
+to 139 ps. On its own extraction before its route it reads setup
++10.0 ps, port skew 38.2 ps and no slew pin over the limit. Top run 31
+(run 30 resumed at its size stage's result) was routing the stage's 51
+nets at this commit; it is not yet signed off. The top's figures below
+are those of runs 27 to 29, made with `scan_en` held high, whose
+databases are gone, except where they name run 30.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -155,10 +164,15 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   run 30 is not signed off and its kit-update ECO had not reached
   sign-off; the own checks have not read it.
 - Top port-register skew at SS, top run 30: 54.7 ps against 50 ps on 8
-  of 1,591 port registers (run 29 passed); cause not yet traced.
+  of 1,591 port registers (run 29 passed), on two early leaves of the
+  control registers' clock tree. Top run 31's trim stage reads 38.2 ps
+  before its route (`runs/closure.rst`, section 12); not yet signed off.
 - Top setup at SS, top run 30: -18.3 ps on 7 stream-input endpoints,
   through hold buffers, after the size stage's chains and route
-  (`runs/closure.rst`, section 11).
+  (`runs/closure.rst`, section 11). Top run 31's trim stage reads
+  +10.0 ps before its route; not yet signed off.
+- The kit-update ECO has not run on top runs 30 or 31 past its first
+  round (`make eco-top` takes about 8 h).
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
@@ -170,7 +184,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   nets read 321 to 340 ps. The size stage now aims at 280 ps, with
   repeater chains on nets of 60 um or more (`runs/closure.rst`, section
   10); top run 30, its first run, reads 14 pins at SS (371.9 ps) in
-  sign-off.
+  sign-off. Top run 31's trim stage reads none over the limit before its
+  route.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
   flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
