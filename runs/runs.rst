@@ -72,7 +72,8 @@ B    1dd535c, see text    top       GR         -52.1             -1.18        -7
 29   cbd1af6, 8 threads   top       GDS        +2.407            0            +8.473      0         0    8,297     54,928  size stage; 9 slew pins
 17   ca7a459, 6 threads   hag_bank  GDS        +6.849            0            +3.896      0         0    2,062     14,996  rebuilt: run 16's figures
 30   4ce8473, 8 threads   top       GDS        -18.3             -0.067       +4.6        0         0    n/m       n/m     size stage; 14 slew pins
-31   662ebd4, 8 threads   top       trim       +10.0             0            +4.5        n/m       n/m  n/m       n/m     trim stage, before route
+31   662ebd4, 8 threads   top       GDS        -9.0              -0.014       -3.0        0         0    n/m       n/m     trim stage; slew, skew met
+32   c19aa9f, 8 threads   top       GDS        -5.4              -0.005       +5.8        0         n/m  n/m       n/m     third polish; 1 setup path
 ===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -176,10 +177,13 @@ section 11). Its detailed route was read in shift mode outside the flow
 (``scan_enable.rst``, section 5).
 Top run 31 (``make top-gds FLOW_THREADS=8``, commit 662ebd4) resumes
 run 30 at its size stage's result and adds the trim stage
-(``closure.rst``, section 12). Its row gives the stage's own readings
-on its extraction before its route (port skew 38.2 ps, no pin over the
-slew limit); the route, the finish and sign-off had not ended at this
-commit.
+(``closure.rst``, section 12). Its row gives its whole sign-off run
+(``-j 6 --record``): slew and port skew met, setup -9.0 ps on 2
+endpoints, hold -3.0 ps at FF on 2 scan paths. Top run 32 (commit
+c19aa9f) resumes run 31 at the trim stage's result and adds a third
+polish; its row gives sign-off's slack, clocks and electrical groups
+(``--only``, SIGNOFF PARTIAL): setup -5.4 ps on 1 endpoint, hold +5.8 ps,
+no slew pin over the limit. Its DRC was not run.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

@@ -162,11 +162,16 @@ FF (``timing/shift/FF/sta.tsv`` of the run)::
     slack  min  hold  0  0.014858  u_bloom0.stage1_q[186]$_DFF_P_/SE  scan_en
 
 The run is not signed off: it misses setup in function mode by 18.3 ps
-and has 14 slew pins at SS (``signoff/pending``). Its kit-update ECO
-(``make eco-top``, begun after the frozen top's GDS) and that ECO's
-sign-off (``signoff/huqin_hag_eco.toml``), the frozen top's flat timing,
-scan shift and clock report, and the top's hand-off views had not been
-made when these records were written.
+and has 14 slew pins at SS (``signoff/pending``). Top runs 31 and 32 add
+a trim stage and a third polish (``closure.rst``, section 12). Sign-off's
+timing groups on run 32 (``--only slack,clocks,electrical``) time
+``scan_en`` in shift mode at +8,579.7 ps of setup at SS
+(``u_bloom3.stage2_q[85]/SE``) and +15.7 ps of hold at FF
+(``u_bloom0.stage1_q[186]/SE``), and read setup in function mode at
+-5.4 ps on one path. The kit-update ECO of the current top (``make
+eco-top``) and its sign-off (``signoff/huqin_hag_eco.toml``), the
+current top's flat timing, scan shift and clock report, and the top's
+hand-off views had not been made when these records were written.
 
 The bank's hand-off views, frozen and after the kit-update ECO, were
 written again on bank run 17 and its ECO with the bank's side of the

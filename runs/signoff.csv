@@ -32,19 +32,19 @@ hag_bank_eco,wire_length_um,114015
 huqin_hag,bench_rows_per_kcycle,4000
 huqin_hag,bench_same_key_rows_per_kcycle,1000
 huqin_hag,bench_uniform_rows_per_kcycle,3465
-huqin_hag,cell_area_um2,8341.41
+huqin_hag,cell_area_um2,8339.47
 huqin_hag,core_area_um2,76722.4
 huqin_hag,die_area_um2,79191.4
 huqin_hag,excepted_endpoints,31632
 huqin_hag,exceptions,23
-huqin_hag,hold_slack_ns,0.00456
+huqin_hag,hold_slack_ns,-0.003008
 huqin_hag,max_delays_ns,11
 huqin_hag,period_ns,1
-huqin_hag,power_mw,408.12
-huqin_hag,setup_slack_ns,-0.018257
+huqin_hag,power_mw,408.116
+huqin_hag,setup_slack_ns,-0.009003
 huqin_hag,synth_cells,41387
 huqin_hag,timed_endpoints,55498
-huqin_hag,wire_length_um,770552
+huqin_hag,wire_length_um,770716
 huqin_hag_eco,bench_rows_per_kcycle,4000
 huqin_hag_eco,bench_same_key_rows_per_kcycle,1000
 huqin_hag_eco,bench_uniform_rows_per_kcycle,3527

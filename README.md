@@ -10,7 +10,7 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 30 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 32 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (the commands of `make pictures`, run
 by hand while the top's kit-update ECO was running); its outline is the
 one in the table below.
@@ -61,11 +61,19 @@ SS (54.7 ps against 50 ps on 8 registers). A trim stage now follows the
 size stage on the routed top (commit 662ebd4, `runs/closure.rst`,
 section 12): it slows three clock buffers above the early port
 registers, gives 14 slew drivers a faster flavor and 5 a stronger size,
-and removes 25 hold buffers from stream-input paths whose hold kept 45
-to 139 ps. On its own extraction before its route it reads setup
-+10.0 ps, port skew 38.2 ps and no slew pin over the limit. Top run 31
-(run 30 resumed at its size stage's result) was routing the stage's 51
-nets at this commit; it is not yet signed off. The top's figures below
+removes 25 hold buffers from stream-input paths, and routes again. Top
+run 31 (run 30 resumed at its size stage's result) meets slew and port
+skew in sign-off, but misses setup by 9.0 ps on the two paths whose
+removed buffer had driven a long wire, and hold by 3.0 ps at FF on two
+scan paths that its route moved. That route, like the size and
+boundary stages' routes, gave every net of the design new wires, which
+is why these stages move nets that they do not touch. A third polish
+(flavor swaps only, commit c19aa9f) follows the trim stage; top run 32,
+with it, reads setup -5.4 ps at SS on one path of SLVT cells from
+`m_axis_tready`, hold +5.8 ps and no slew pin over the limit in
+sign-off's timing groups (`--only`, the rest not run). The top is not
+signed off, and its kit-update ECO had begun on run 32 at this commit.
+The top's figures below
 are those of runs 27 to 29, made with `scan_en` held high, whose
 databases are gone, except where they name run 30.
 
@@ -80,6 +88,8 @@ databases are gone, except where they name run 30.
 | `huqin_hag`, after the release | top run 28 (commit 649fb9f), `signoff run -j 6 --record` | SIGNOFF OPEN: setup -0.3 ps at SS on 1 endpoint, 4 slew pins at SS (327.5 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 | `huqin_hag`, after the release | top run 29 (commit cbd1af6), `signoff run -j 6 --record` | SIGNOFF FAIL on one pending row that run 29 made untrue (setup, taken out after the run; with it out, `--only electrical,slack` gives slack PASS and electrical OPEN); open: 9 slew pins at SS (339.7 ps), the bank's OPEN, the die-area goal; 25 groups pass |
 | `huqin_hag`, after the release | top run 30 (commit 4ce8473), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -18.3 ps at SS, 7 endpoints; listed in `signoff/pending` after the run), electrical OPEN (14 slew pins at SS, 371.9 ps), clocks FAIL (port skew 54.7 ps against 50 ps at SS, 8 of 1,591 port registers; listed after the run); open: electrical, the bank's OPEN, the die-area goal |
+| `huqin_hag`, after the release | top run 31 (commit 662ebd4), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -9.0 ps at SS on 2 endpoints, hold -3.0 ps at FF on 2 scan paths); electrical and clocks FAIL only on pending rows that run 31 made untrue (slew and port skew met, rows taken out after the run); open: the bank's OPEN, the die-area goal |
+| `huqin_hag`, after the release | top run 32 (commit c19aa9f), `signoff run --only slack,clocks,electrical -j 6` | SIGNOFF PARTIAL: slack OPEN (setup -5.4 ps at SS on 1 endpoint, listed; hold +5.8 ps), electrical PASS, clocks PASS; the other groups not run |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -108,7 +118,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 30's sign-off: +8,371.6 ps, +14.9 ps, **top not signed off** (run 30 misses setup and slew in function mode) | bank: +8,933 ps, +15.9 ps; top not yet run |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 32's sign-off timing groups: +8,579.7 ps, +15.7 ps, **top not signed off** (run 32 misses setup by 5.4 ps in function mode) | bank: +8,933 ps, +15.9 ps; top not yet run |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -156,23 +166,28 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   reports, floorplan and scan targets, frozen and ECO (the flat slew check
   is open, below).
 - Hand-off views of both levels before and after the ECO (`make handoff`).
+- Top port-register skew after the release: top run 30 read 54.7 ps
+  against 50 ps; top runs 31 and 32 meet it after the trim stage's three
+  clock-buffer swaps (`runs/closure.rst`, section 12).
+- Top slew after the release: top runs 31 and 32 read no pin over the
+  limit at any corner in sign-off.
 
 ### Open
 
 - `scan_en` at the top: timed in shift mode since commit ca7a459; top
-  run 30's sign-off reads +8,371.6 ps of setup and +14.9 ps of hold, but
-  run 30 is not signed off and its kit-update ECO had not reached
-  sign-off; the own checks have not read it.
-- Top port-register skew at SS, top run 30: 54.7 ps against 50 ps on 8
-  of 1,591 port registers (run 29 passed), on two early leaves of the
-  control registers' clock tree. Top run 31's trim stage reads 38.2 ps
-  before its route (`runs/closure.rst`, section 12); not yet signed off.
-- Top setup at SS, top run 30: -18.3 ps on 7 stream-input endpoints,
-  through hold buffers, after the size stage's chains and route
-  (`runs/closure.rst`, section 11). Top run 31's trim stage reads
-  +10.0 ps before its route; not yet signed off.
-- The kit-update ECO has not run on top runs 30 or 31 past its first
-  round (`make eco-top` takes about 8 h).
+  run 32's sign-off timing groups read +8,579.7 ps of setup and +15.7 ps
+  of hold, but run 32 is not signed off and its kit-update ECO had not
+  reached sign-off; the own checks have not read it.
+- Top setup at SS: top run 30 missed by 18.3 ps on 7 stream-input
+  endpoints, run 31 by 9.0 ps on 2, and run 32 by 5.4 ps on the path from
+  `m_axis_tready` to the enable of `u_egress.u_out_gate.u_icg`, whose
+  cells are all SLVT (`runs/closure.rst`, sections 11 and 12). The
+  routes of the boundary, size and trim stages give every net new wires,
+  and the trim stage judged a hold buffer's removal without the merged
+  net's new wire.
+- The kit-update ECO has not run on the current top past its first
+  round (`make eco-top` takes about 8 h); it had begun on run 32 at this
+  commit.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
@@ -184,8 +199,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   nets read 321 to 340 ps. The size stage now aims at 280 ps, with
   repeater chains on nets of 60 um or more (`runs/closure.rst`, section
   10); top run 30, its first run, reads 14 pins at SS (371.9 ps) in
-  sign-off. Top run 31's trim stage reads none over the limit before its
-  route.
+  sign-off. Top runs 31 and 32, after the trim stage, read none over
+  the limit at any corner in sign-off.
 - Slew across the bank boundary, seen only flat (`make flat-sta`, `make
   flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
