@@ -70,7 +70,7 @@ gds_run = $(KLAYOUT) -zz -rd design=$(1) -rd def_file=$(2)/final.def -rd lefs="$
 
 .PHONY: bank-kit top-kit bank-synth bank-floorplan bank-pdn bank-place-global bank-place bank-scan bank-cts \
         bank-route-global bank-route-detail bank-eco bank-route bank-gds bank-abstract bank-views bank-check \
-        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-eco-size top-eco-trim top-eco-polish3 top-route \
+        top-synth top-floorplan top-pdn top-place-global top-place top-scan top-cts top-route-global top-route-detail top-eco top-eco-last top-eco-fix top-eco-polish top-eco-boundary top-eco-polish2 top-eco-size top-eco-trim top-eco-polish3 top-eco-gates top-route \
         top-gds top-views top-check ci-flow ci-floorplan
 
 # ---------------------------------------------------------------------------
@@ -295,11 +295,18 @@ top-eco-trim: top-eco-size
 # the boundary stage's does, so a third polish reads its result on a new
 # extraction and swaps flavors only (flow/eco_top_polish.tcl)
 top-eco-polish3: top-eco-trim
-	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/trim.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
+	$(call stage,$(TOP_DIR)/polish3.odb,$(TOP_DIR)/trim.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_polish.tcl flow/polish_swaps.tcl,\
 	  $(call openroad_run,$(top_env) POLISH_STEP=extract POLISH_ODB=$(TOP_DIR)/trim.odb POLISH_SPEF=$(TOP_DIR)/trim.spef,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/extract10.log) && \
-	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/trim.odb POLISH_SPEF=$(TOP_DIR)/trim.spef POLISH_OUT=$(TOP_DIR)/eco.odb POLISH_REPORT=polish3.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish3.log))
+	  $(call openroad_run,$(top_env) POLISH_STEP=swap POLISH_ODB=$(TOP_DIR)/trim.odb POLISH_SPEF=$(TOP_DIR)/trim.spef POLISH_OUT=$(TOP_DIR)/polish3.odb POLISH_REPORT=polish3.txt,flow/eco_top_polish.tcl,$(TOP_DIR)/logs/polish3.log))
 
-top-route: top-eco-polish3
+# Clock gates whose enable misses setup take LVT, on the third polish's
+# extraction, which holds for its result since swaps move no wire
+# (flow/eco_top_gates.tcl)
+top-eco-gates: top-eco-polish3
+	$(call stage,$(TOP_DIR)/eco.odb,$(TOP_DIR)/polish3.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/eco_top_gates.tcl,\
+	  $(call openroad_run,$(top_env) GATES_ODB=$(TOP_DIR)/polish3.odb GATES_SPEF=$(TOP_DIR)/trim.spef GATES_OUT=$(TOP_DIR)/eco.odb,flow/eco_top_gates.tcl,$(TOP_DIR)/logs/gates.log))
+
+top-route: top-eco-gates
 	$(call stage,$(TOP_DIR)/final.odb,$(TOP_DIR)/eco.odb.sha256 $(TOP_SETTINGS) $(OPEN_CORNERS) constraints/huqin_hag_func.sdc flow/finish.tcl,\
 	  $(call openroad_run,$(top_env),flow/finish.tcl,$(TOP_DIR)/logs/finish.log))
 
