@@ -74,6 +74,7 @@ B    1dd535c, see text    top       GR         -52.1             -1.18        -7
 30   4ce8473, 8 threads   top       GDS        -18.3             -0.067       +4.6        0         0    n/m       n/m     size stage; 14 slew pins
 31   662ebd4, 8 threads   top       GDS        -9.0              -0.014       -3.0        0         0    n/m       n/m     trim stage; slew, skew met
 32   c19aa9f, 8 threads   top       GDS        -5.4              -0.005       +5.8        0         n/m  n/m       n/m     third polish; 1 setup path
+33   15366e0, 8 threads   top       GDS        +7.7              0            +5.8        0         0    8,340     n/m     LVT clock gate; met
 ===  ===================  ========  =========  ================  ===========  ==========  ========  ===  ========  ======  ==========================
 
 Top runs 10 to 14 end at the clock tree or the global route, so their WNS,
@@ -183,7 +184,12 @@ endpoints, hold -3.0 ps at FF on 2 scan paths. Top run 32 (commit
 c19aa9f) resumes run 31 at the trim stage's result and adds a third
 polish; its row gives sign-off's slack, clocks and electrical groups
 (``--only``, SIGNOFF PARTIAL): setup -5.4 ps on 1 endpoint, hold +5.8 ps,
-no slew pin over the limit. Its DRC was not run.
+no slew pin over the limit. Its DRC was not run. Top run 33 (commit
+15366e0) resumes run 32 at the third polish's result and adds the gate
+stage, which gives one clock gate the LVT flavor (``closure.rst``, section
+13). Its row gives its whole sign-off run (``-j 6 --record``), whose only
+miss is the pending setup row that it made untrue; its area is sign-off's
+cell area.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced

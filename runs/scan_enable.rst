@@ -147,8 +147,8 @@ SS      19,664                      +8,242.7 ps          +53.5 ps
 FF      19,664                      +8,969.8 ps          +17.0 ps
 ======  ==========================  ===================  ================
 
-6. Not done
-===========
+6. Top runs 30 to 32
+====================
 
 Top run 30 finished its two-round routed ECO (round 1: slew pins 816 to
 8, 2,043 hold buffers; round 2: 309 to 22, 286 hold buffers) and every
@@ -170,8 +170,8 @@ timing groups on run 32 (``--only slack,clocks,electrical``) time
 (``u_bloom0.stage1_q[186]/SE``), and read setup in function mode at
 -5.4 ps on one path. The kit-update ECO of the current top (``make
 eco-top``) and its sign-off (``signoff/huqin_hag_eco.toml``), the
-current top's flat timing, scan shift and clock report, and the top's
-hand-off views had not been made when these records were written.
+flat timing, scan shift and clock report of run 32, and the top's
+hand-off views were not made.
 
 The bank's hand-off views, frozen and after the kit-update ECO, were
 written again on bank run 17 and its ECO with the bank's side of the
@@ -180,3 +180,34 @@ HANDOFF_NEEDS=bank-views ECO_NEEDS="eco-bank eco-bank-views"``, while
 the top was being built). Their Liberty views are the bank's own, byte
 for byte at FF (``cmp``), and carry the ``scan_en`` setup and hold checks
 of section 2. The top's side (``make handoff``) needs the finished top.
+
+7. Top run 33
+=============
+
+Top run 33 (commit 15366e0) gives the one clock gate whose enable missed
+setup in run 32 the LVT flavor (``closure.rst``, section 13). Its
+sign-off (``signoff run signoff/huqin_hag.toml -j 6 --record``) passes
+every timing, electrical and clock check in both modes, and times
+``scan_en`` in shift mode as follows (``timing/shift/CORNER/sta.tsv`` of
+the run, the closest pin at each corner):
+
+======  ===================================  =====================================
+Corner  ``scan_en`` setup                    ``scan_en`` hold
+======  ===================================  =====================================
+SS      +8,367.5 ps (``u_bank1/scan_en``)    +58.8 ps (``u_bloom0.stage1_q[5]``)
+TT      +8,817.0 ps (``u_bank1/scan_en``)    +34.4 ps (``u_bloom0.stage1_q[186]``)
+FF      +9,052.8 ps (``u_bank1/scan_en``)    +16.5 ps (``u_bloom0.stage1_q[186]``)
+======  ===================================  =====================================
+
+Flat timing across the hierarchy (``make flat-sta STA_LEVELS=huqin_hag``),
+which reaches the SE pins inside the banks as well, reads +8,230.7 ps of
+setup at SS and +16.5 ps of hold at FF from ``scan_en``, and passes at
+every corner of both modes. ``make scan-sim`` shifts all 20 top chains.
+
+8. Not done
+===========
+
+The kit-update ECO of run 33 (``make eco-top FLOW_THREADS=8``) was running
+when these records were written; its sign-off
+(``signoff/huqin_hag_eco.toml``), ``make flat-sta-eco``, ``make
+scan-sim-eco`` and the top's hand-off views wait on it.

@@ -37,11 +37,11 @@ huqin_hag,core_area_um2,76722.4
 huqin_hag,die_area_um2,79191.4
 huqin_hag,excepted_endpoints,31632
 huqin_hag,exceptions,23
-huqin_hag,hold_slack_ns,-0.003008
+huqin_hag,hold_slack_ns,0.00582
 huqin_hag,max_delays_ns,11
 huqin_hag,period_ns,1
 huqin_hag,power_mw,408.116
-huqin_hag,setup_slack_ns,-0.009003
+huqin_hag,setup_slack_ns,0.007719
 huqin_hag,synth_cells,41387
 huqin_hag,timed_endpoints,55498
 huqin_hag,wire_length_um,770716

@@ -71,11 +71,19 @@ is why these stages move nets that they do not touch. A third polish
 (flavor swaps only, commit c19aa9f) follows the trim stage; top run 32,
 with it, reads setup -5.4 ps at SS on one path of SLVT cells from
 `m_axis_tready`, hold +5.8 ps and no slew pin over the limit in
-sign-off's timing groups (`--only`, the rest not run). The top is not
-signed off, and its kit-update ECO had begun on run 32 at this commit.
-The top's figures below
-are those of runs 27 to 29, made with `scan_en` held high, whose
-databases are gone, except where they name run 30.
+sign-off's timing groups (`--only`, the rest not run). That enable
+belongs to a clock gate, and every clock gate came from synthesis in
+RVT; a gate stage after the third polish now gives such a gate the LVT
+flavor, whose setup time is 21 ps shorter, with no route (commit
+15366e0, `runs/closure.rst`, section 13). Top run 33, with it, meets
+every timing, electrical, clock, DRC and LVS check of sign-off (setup
++7.7 ps at SS, hold +5.8 ps at FF); its verdict is FAIL only on the
+setup row that it made untrue in `signoff/pending` (taken out after
+the run, after which `--only slack` passes), and OPEN on the die-area
+goal and the bank's OPEN. Flat
+timing, clock report and scan shift pass on it. The kit-update ECO of
+run 33 (`make eco-top`, about 8 h) was running at this commit; the top
+is signed off in neither form.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -90,6 +98,7 @@ databases are gone, except where they name run 30.
 | `huqin_hag`, after the release | top run 30 (commit 4ce8473), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -18.3 ps at SS, 7 endpoints; listed in `signoff/pending` after the run), electrical OPEN (14 slew pins at SS, 371.9 ps), clocks FAIL (port skew 54.7 ps against 50 ps at SS, 8 of 1,591 port registers; listed after the run); open: electrical, the bank's OPEN, the die-area goal |
 | `huqin_hag`, after the release | top run 31 (commit 662ebd4), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -9.0 ps at SS on 2 endpoints, hold -3.0 ps at FF on 2 scan paths); electrical and clocks FAIL only on pending rows that run 31 made untrue (slew and port skew met, rows taken out after the run); open: the bank's OPEN, the die-area goal |
 | `huqin_hag`, after the release | top run 32 (commit c19aa9f), `signoff run --only slack,clocks,electrical -j 6` | SIGNOFF PARTIAL: slack OPEN (setup -5.4 ps at SS on 1 endpoint, listed; hold +5.8 ps), electrical PASS, clocks PASS; the other groups not run |
+| `huqin_hag`, after the release | top run 33 (commit 15366e0), `signoff run -j 6 --record` | SIGNOFF FAIL, 26 groups pass: slack FAIL only on the pending setup row that run 33 made untrue (setup +7.7 ps at SS, hold +5.8 ps at FF; row taken out after the run, after which `--only slack` passes 42 of 42 items); open: the bank's OPEN, the die-area goal |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -106,7 +115,11 @@ Targets of the specification against what the release run measured
 top run 27 (top run 27 rebuilt top run 26's database with the same 17
 polish swaps); the ECO column is the kit-update ECO of each (`make
 eco-bank`, `make eco-top`, the top's ending with round 5, `runs/eco.rst`,
-section 11). Figures not read by the sign-off command name their own
+section 11). Top rows that name run 33 give the current frozen top, top
+run 33 (commit 15366e0), in its sign-off (`signoff run
+signoff/huqin_hag.toml -j 6 --record`) and its own checks, with the
+release's figure after it; the top's ECO column is still the release's.
+Figures not read by the sign-off command name their own
 target and commit. Paths that touch an SRAM, and every power and IR figure,
 rest on the SRAM's typical-only view, so they are estimates. Runs are
 listed in `runs/runs.rst`, with records of the deciding runs beside it.
@@ -118,7 +131,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 32's sign-off timing groups: +8,579.7 ps, +15.7 ps, **top not signed off** (run 32 misses setup by 5.4 ps in function mode) | bank: +8,933 ps, +15.9 ps; top not yet run |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 33: +8,367.5 ps, +16.5 ps in sign-off, +8,230.7 ps, +16.5 ps flat | bank: +8,933 ps, +15.9 ps; **top not yet run** (the top's ECO on run 33 was running) |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -130,21 +143,21 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 bank SRAMs, 8 of 8 top SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
-| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`) | pass at both levels (`make flat-sta-eco`) |
-| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
+| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`; run 33: 20 of 20) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
+| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`; run 33: pass, setup +7.7 ps at SS, hold +4.5 ps at FF) | pass at both levels (`make flat-sta-eco`) |
+| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF; run 33: none at any corner | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
-| Top setup at SS, routed, func | 0 ps or better | +1.8 ps | +1.9 ps |
-| Top hold at FF, routed | 0 ps or better | +7.7 ps | +10.1 ps |
-| Top output budgets | 0 ps or better | pass (+12.8 ps at SS) | pass |
+| Top setup at SS, routed, func | 0 ps or better | run 33: +7.7 ps (release: +1.8 ps) | +1.9 ps |
+| Top hold at FF, routed | 0 ps or better | run 33: +5.8 ps (release: +7.7 ps) | +10.1 ps |
+| Top output budgets | 0 ps or better | run 33: pass (+31.2 ps at SS; release: +12.8 ps) | pass |
 | `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | pass |
-| Top slew at SS | at most 320 ps | **2 pins at 348 ps (open)**; none at TT or FF | pass: no pin over at any corner |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | pass | pass |
-| Top static IR drop per rail | at most 2.5% | 1.49% VDD, 1.28% VSS | 1.49% VDD, 1.28% VSS |
-| Top power at the workload | recorded | 407.8 mW | 408.8 mW |
-| Top LVS, equivalence, crossings, routing, exceptions | pass | pass | pass |
-| Top DRC | pass | pass | pass |
+| Top slew at SS | at most 320 ps | run 33: pass, worst 311.9 ps (release: **2 pins at 348 ps**) | pass: no pin over at any corner |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | run 33: pass, 58.4 ps, 34.8 ps at SS (release: pass) | pass |
+| Top static IR drop per rail | at most 2.5% | run 33: 1.49% VDD, 1.28% VSS (release: the same) | 1.49% VDD, 1.28% VSS |
+| Top power at the workload | recorded | run 33: 408.1 mW (release: 407.8 mW) | 408.8 mW |
+| Top LVS, equivalence, crossings, routing, exceptions | pass | run 33: pass | pass |
+| Top DRC | pass | run 33: pass | pass |
 
 ### Closed
 
@@ -167,54 +180,43 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
   is open, below).
 - Hand-off views of both levels before and after the ECO (`make handoff`).
 - Top port-register skew after the release: top run 30 read 54.7 ps
-  against 50 ps; top runs 31 and 32 meet it after the trim stage's three
+  against 50 ps; top runs 31 to 33 meet it after the trim stage's three
   clock-buffer swaps (`runs/closure.rst`, section 12).
-- Top slew after the release: top runs 31 and 32 read no pin over the
-  limit at any corner in sign-off.
+- Top slew after the release: top runs 31 to 33 read no pin over the
+  limit at any corner in sign-off (run 33: worst 311.9 ps at SS), and
+  flat timing of run 33 reads none in the banks either.
+- Top setup after the release: top run 30 missed by 18.3 ps, run 31 by
+  9.0 ps and run 32 by 5.4 ps (`runs/closure.rst`, sections 11 and 12);
+  run 33 meets it by 7.7 ps after the gate stage (section 13).
 
 ### Open
 
-- `scan_en` at the top: timed in shift mode since commit ca7a459; top
-  run 32's sign-off timing groups read +8,579.7 ps of setup and +15.7 ps
-  of hold, but run 32 is not signed off and its kit-update ECO had not
-  reached sign-off; the own checks have not read it.
-- Top setup at SS: top run 30 missed by 18.3 ps on 7 stream-input
-  endpoints, run 31 by 9.0 ps on 2, and run 32 by 5.4 ps on the path from
-  `m_axis_tready` to the enable of `u_egress.u_out_gate.u_icg`, whose
-  cells are all SLVT (`runs/closure.rst`, sections 11 and 12). The
-  routes of the boundary, size and trim stages give every net new wires,
-  and the trim stage judged a hold buffer's removal without the merged
-  net's new wire.
-- The kit-update ECO has not run on the current top past its first
-  round (`make eco-top` takes about 8 h); it had begun on run 32 at this
-  commit.
+- The kit-update ECO of the current frozen top (top run 33): `make
+  eco-top FLOW_THREADS=8` was running at this commit (its first round
+  had ended), and its sign-off (`signoff/huqin_hag_eco.toml`),
+  `make flat-sta-eco`, `make scan-sim-eco` and the top's hand-off views
+  wait on it. Until then the ECO column gives the release's ECO of top
+  run 27, whose frozen SDC held `scan_en` high.
+- `scan_en` at the top after the ECO: the frozen top times it in sign-off
+  and flat (run 33, the status table); the ECO has not yet been signed
+  off on it.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
-- Top slew at SS: in the release, 2 pins on the frozen top, on one
-  stream-input net whose port buffer drives 116 um. Top run 28 mends that
-  net with repeaters, but its route takes 4 pins of two other nets to
-  327.5 ps and setup to -0.3 ps on one path. Top run 29's size stage
-  mends both, but its route moves other nets' wires, and 9 pins of 5
-  nets read 321 to 340 ps. The size stage now aims at 280 ps, with
-  repeater chains on nets of 60 um or more (`runs/closure.rst`, section
-  10); top run 30, its first run, reads 14 pins at SS (371.9 ps) in
-  sign-off. Top runs 31 and 32, after the trim stage, read none over
-  the limit at any corner in sign-off.
-- Slew across the bank boundary, seen only flat (`make flat-sta`, `make
-  flat-sta-eco`, which judge every pin's slew since commit fcef04e): in
+- Slew across the bank boundary in the ECO, seen only flat (`make
+  flat-sta-eco`, which judges every pin's slew since commit fcef04e): in
   the release the top's nets to the bank inputs `ctl_flush` and
-  `ctl_occ_part[1]` to `[3]` reach the banks' input buffers at up to
-  757 ps (frozen, 14 pins in the banks) and 853 ps (ECO, 7 pins) at SS,
-  and pins are over at TT and FF too. The bank's Liberty view gives its
-  inputs no slew limit, so neither the top's flow nor sign-off sees these
-  nets. Top run 28's boundary stage keeps every bank input at or under
-  250 ps at SS on the top's own reading; the ECO's round 5 now does the
-  same, and has not yet run on it.
+  `ctl_occ_part[1]` to `[3]` reached the banks' input buffers at up to
+  853 ps (ECO, 7 pins) at SS. The bank's Liberty view gives its inputs no
+  slew limit, so neither the top's flow nor sign-off sees these nets. The
+  frozen top's boundary stage keeps every bank input at or under 250 ps
+  at SS, and flat timing of run 33 reads no pin over at any corner; the
+  ECO's round 5 does the same, and has not yet run on it.
 - Output ports: in the release the APB, interrupt and scan outputs read
   up to 972 ps at SS (found after the release by a read with a limit on
   every port; no check of the project or of sign-off judges a port's
-  slew); top run 28 keeps them under 250 ps.
+  slew); top run 28's boundary stage kept them under 250 ps, and later
+  runs have not been read so.
 - The levels group of the top carries the bank's die-area OPEN.
 
 Every open item stands in `signoff/pending` with its figure and cause.
