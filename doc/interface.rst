@@ -303,8 +303,9 @@ A LEVEL write updates the pending level in the core. The active level changes
 only at the end of a pass, in CLEAR, so every row of a pass is hashed at one
 level. A write that completes in DRAIN or FLUSH, or in RUN after its first
 four ``apb_clk`` cycles, applies to the next pass. A write that completes
-during CLEAR, or in the first four ``apb_clk`` cycles of RUN, applies to the
-next pass or to the one after, and LEVEL shows which. Writes to LEVEL while a
+during CLEAR, or in the first four ``apb_clk`` cycles of the RUN that
+follows, applies either to the pass that begins when CLEAR ends or to the
+pass after it, and LEVEL shows which. Writes to LEVEL while a
 pass runs are allowed and never disturb it.
 
 6.2 Requests that meet
