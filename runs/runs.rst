@@ -187,9 +187,10 @@ polish; its row gives sign-off's slack, clocks and electrical groups
 no slew pin over the limit. Its DRC was not run. Top run 33 (commit
 15366e0) resumes run 32 at the third polish's result and adds the gate
 stage, which gives one clock gate the LVT flavor (``closure.rst``, section
-13). Its row gives its whole sign-off run (``-j 6 --record``), whose only
-miss is the pending setup row that it made untrue; its area is sign-off's
-cell area.
+13). Its row gives its whole sign-off run (``-j 6 --record``), which,
+run again once the pending setup row that run 33 made untrue was out, is
+SIGNOFF OPEN on the die-area rows alone; its area is sign-off's cell
+area.
 
 Run A was made on the first top RTL, before its wide registers were gated.
 Run 2 removed the four-cycle multicycle path on ``scan_en``. Run 3 replaced
