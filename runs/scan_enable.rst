@@ -204,10 +204,14 @@ which reaches the SE pins inside the banks as well, reads +8,230.7 ps of
 setup at SS and +16.5 ps of hold at FF from ``scan_en``, and passes at
 every corner of both modes. ``make scan-sim`` shifts all 20 top chains.
 
-8. Not done
-===========
+8. Kit-update ECO of run 33
+===========================
 
-The kit-update ECO of run 33 (``make eco-top FLOW_THREADS=8``) was running
-when these records were written; its sign-off
-(``signoff/huqin_hag_eco.toml``), ``make flat-sta-eco``, ``make
-scan-sim-eco`` and the top's hand-off views wait on it.
+The kit-update ECO of run 33 (``make eco-top FLOW_THREADS=8``,
+``eco.rst``, section 12) times ``scan_en`` in shift mode in its sign-off
+at +8,292.3 ps of setup at SS (``u_bank1/scan_en``) and +22.8 ps of hold
+at FF (``u_hash.out_value[203]/SE``), and in flat timing (``make
+flat-sta-eco``) at +8,151.3 ps and +22.8 ps, with all 19,664 SE pins
+reached. ``make scan-sim-eco`` shifts all 20 top chains. The ECO is not
+signed off: it misses port-register skew at FF in function mode by
+1.4 ps (``signoff/pending``).

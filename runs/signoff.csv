@@ -47,17 +47,17 @@ huqin_hag,timed_endpoints,55498
 huqin_hag,wire_length_um,770716
 huqin_hag_eco,bench_rows_per_kcycle,4000
 huqin_hag_eco,bench_same_key_rows_per_kcycle,1000
-huqin_hag_eco,bench_uniform_rows_per_kcycle,3527
-huqin_hag_eco,cell_area_um2,8310.53
+huqin_hag_eco,bench_uniform_rows_per_kcycle,3465
+huqin_hag_eco,cell_area_um2,8427.68
 huqin_hag_eco,core_area_um2,76722.4
 huqin_hag_eco,die_area_um2,79191.4
-huqin_hag_eco,excepted_endpoints,1284
-huqin_hag_eco,exceptions,22
-huqin_hag_eco,hold_slack_ns,0.010097
+huqin_hag_eco,excepted_endpoints,31632
+huqin_hag_eco,exceptions,23
+huqin_hag_eco,hold_slack_ns,0.00808
 huqin_hag_eco,max_delays_ns,11
 huqin_hag_eco,period_ns,1
-huqin_hag_eco,power_mw,408.751
-huqin_hag_eco,setup_slack_ns,0.001875
+huqin_hag_eco,power_mw,409.05
+huqin_hag_eco,setup_slack_ns,0.002154
 huqin_hag_eco,synth_cells,41387
-huqin_hag_eco,timed_endpoints,45382
-huqin_hag_eco,wire_length_um,765068
+huqin_hag_eco,timed_endpoints,55498
+huqin_hag_eco,wire_length_um,773357

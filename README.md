@@ -80,9 +80,11 @@ every timing, electrical, clock, DRC and LVS check of sign-off (setup
 +7.7 ps at SS, hold +5.8 ps at FF). Its sign-off, run again once the
 setup row that it made untrue was out of `signoff/pending`, is SIGNOFF
 OPEN on the die-area goal and the bank's OPEN alone, as the bank's is. Flat
-timing, clock report and scan shift pass on it. The kit-update ECO of
-run 33 (`make eco-top`, about 8 h) was running at this commit; the top
-is signed off in neither form.
+timing, clock report and scan shift pass on it. Its kit-update ECO
+(`make eco-top`, 4 h 11 min) meets setup, hold, slew, the frozen
+comparison, DRC and LVS in sign-off, but misses port-register skew at
+FF by 1.4 ps (51.4 ps on 47 registers of `u_ingress`'s skid buffer),
+so the ECO is not signed off (`runs/eco.rst`, section 12).
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -98,6 +100,7 @@ is signed off in neither form.
 | `huqin_hag`, after the release | top run 31 (commit 662ebd4), `signoff run -j 6 --record` | SIGNOFF FAIL, 24 groups pass: slack FAIL (setup -9.0 ps at SS on 2 endpoints, hold -3.0 ps at FF on 2 scan paths); electrical and clocks FAIL only on pending rows that run 31 made untrue (slew and port skew met, rows taken out after the run); open: the bank's OPEN, the die-area goal |
 | `huqin_hag`, after the release | top run 32 (commit c19aa9f), `signoff run --only slack,clocks,electrical -j 6` | SIGNOFF PARTIAL: slack OPEN (setup -5.4 ps at SS on 1 endpoint, listed; hold +5.8 ps), electrical PASS, clocks PASS; the other groups not run |
 | `huqin_hag`, after the release | top run 33 (commit 15366e0), `signoff run -j 6 --record`, run again with the pending setup row taken out | SIGNOFF OPEN on the die-area goal and the bank's OPEN alone; 27 groups pass (setup +7.7 ps at SS, hold +5.8 ps at FF). The first run had failed only on that row, which run 33 made untrue |
+| `huqin_hag_eco`, after the release | kit-update ECO of top run 33 (commit 15366e0), `signoff run -j 10 --record` | SIGNOFF FAIL, 27 groups pass: clocks FAIL on port skew at FF (51.4 ps against 50 ps, 47 of 1,591 port registers; listed after the run); slack (setup +2.2 ps at SS, hold +8.1 ps at FF), frozen, electrical, DRC and LVS pass; open: the bank's OPEN, the die-area goal |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -130,7 +133,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 33: +8,367.5 ps, +16.5 ps in sign-off, +8,230.7 ps, +16.5 ps flat | bank: +8,933 ps, +15.9 ps; **top not yet run** (the top's ECO on run 33 was running) |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 33: +8,367.5 ps, +16.5 ps in sign-off, +8,230.7 ps, +16.5 ps flat | bank: +8,933 ps, +15.9 ps; top, ECO of run 33: +8,292.3 ps, +22.8 ps in sign-off, **ECO not signed off** (port skew at FF) |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -142,9 +145,9 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 bank SRAMs, 8 of 8 top SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
-| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`; run 33: 20 of 20) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf) |
-| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`; run 33: pass, setup +7.7 ps at SS, hold +4.5 ps at FF) | pass at both levels (`make flat-sta-eco`) |
-| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF; run 33: none at any corner | bank pass; **top 8 pins at SS, 6 at TT and FF (open)** |
+| Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`; run 33: 20 of 20) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf; ECO of run 33: 20 of 20) |
+| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`; run 33: pass, setup +7.7 ps at SS, hold +4.5 ps at FF) | pass at both levels (`make flat-sta-eco`; ECO of run 33: pass, setup +2.2 ps at SS, hold +2.8 ps at FF) |
+| Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF; run 33: none at any corner | bank pass; release: **top 8 pins at SS, 6 at TT and FF**; ECO of run 33: none at any corner |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
 | Top setup at SS, routed, func | 0 ps or better | run 33: +7.7 ps (release: +1.8 ps) | +1.9 ps |
@@ -152,7 +155,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Top output budgets | 0 ps or better | run 33: pass (+31.2 ps at SS; release: +12.8 ps) | pass |
 | `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | pass |
 | Top slew at SS | at most 320 ps | run 33: pass, worst 311.9 ps (release: **2 pins at 348 ps**) | pass: no pin over at any corner |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | run 33: pass, 58.4 ps, 34.8 ps at SS (release: pass) | pass |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | run 33: pass, 58.4 ps, 34.8 ps at SS (release: pass) | release: pass; ECO of run 33: 37.8 ps, **51.4 ps at FF (open)** |
 | Top static IR drop per rail | at most 2.5% | run 33: 1.49% VDD, 1.28% VSS (release: the same) | 1.49% VDD, 1.28% VSS |
 | Top power at the workload | recorded | run 33: 408.1 mW (release: 407.8 mW) | 408.8 mW |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | run 33: pass | pass |
@@ -184,33 +187,32 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Top slew after the release: top runs 31 to 33 read no pin over the
   limit at any corner in sign-off (run 33: worst 311.9 ps at SS), and
   flat timing of run 33 reads none in the banks either.
+- Slew across the bank boundary, seen only flat (`make flat-sta`, `make
+  flat-sta-eco`, which judge every pin's slew since commit fcef04e): the
+  release read bank input pins at up to 757 ps (frozen) and 853 ps (ECO)
+  at SS. The boundary stages now keep every bank input at or under
+  250 ps, and flat timing of top run 33 and of its ECO reads no pin over
+  at any corner, banks included.
 - Top setup after the release: top run 30 missed by 18.3 ps, run 31 by
   9.0 ps and run 32 by 5.4 ps (`runs/closure.rst`, sections 11 and 12);
   run 33 meets it by 7.7 ps after the gate stage (section 13).
 
 ### Open
 
-- The kit-update ECO of the current frozen top (top run 33): `make
-  eco-top FLOW_THREADS=8` was running at this commit (its first round
-  had ended), and its sign-off (`signoff/huqin_hag_eco.toml`),
-  `make flat-sta-eco`, `make scan-sim-eco` and the top's hand-off views
-  wait on it. Until then the ECO column gives the release's ECO of top
-  run 27, whose frozen SDC held `scan_en` high.
-- `scan_en` at the top after the ECO: the frozen top times it in sign-off
-  and flat (run 33, the status table); the ECO has not yet been signed
-  off on it.
+- Port-register skew at FF in the top's kit-update ECO of run 33: 51.4 ps
+  against 50 ps on 47 stream-input registers of `u_ingress`'s skid
+  buffer (the frozen top reads 41.6 ps). No ECO round judges port skew.
+  A faster clock gate and root buffer above them, read in OpenSTA on
+  sign-off's extraction, bring the worst register 4.4 ps earlier
+  (`runs/eco.rst`, section 12); no stage makes that change yet. The
+  top's ECO column above still gives the release's ECO of top run 27,
+  except where it names run 33, and the top's ECO hand-off views are
+  those of the ECO of run 33.
+- `scan_en` at the top after the ECO: the ECO of run 33 times it in
+  sign-off and flat (the status table), but is not signed off.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
-- Slew across the bank boundary in the ECO, seen only flat (`make
-  flat-sta-eco`, which judges every pin's slew since commit fcef04e): in
-  the release the top's nets to the bank inputs `ctl_flush` and
-  `ctl_occ_part[1]` to `[3]` reached the banks' input buffers at up to
-  853 ps (ECO, 7 pins) at SS. The bank's Liberty view gives its inputs no
-  slew limit, so neither the top's flow nor sign-off sees these nets. The
-  frozen top's boundary stage keeps every bank input at or under 250 ps
-  at SS, and flat timing of run 33 reads no pin over at any corner; the
-  ECO's round 5 does the same, and has not yet run on it.
 - Output ports: in the release the APB, interrupt and scan outputs read
   up to 972 ps at SS (found after the release by a read with a limit on
   every port; no check of the project or of sign-off judges a port's
