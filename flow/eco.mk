@@ -31,7 +31,7 @@ eco_top_env  = DESIGN=huqin_hag BUILD_DIR=$(ECO_FROZEN_TOP) ECO_DIR=$(ECO_TOP) E
 ECO_CELL_LEFS := $(abspath $(KIT_UPDATE_DIR)/asap7_tech_1x_201209.lef) $(filter-out %/asap7_tech_1x_201209.lef,$(CELL_LEFS))
 
 .PHONY: eco eco-bank eco-bank-extract eco-bank-round1 eco-bank-round2 eco-bank-finish eco-bank-gds eco-bank-check \
-        eco-bank-views eco-bank-abstract eco-top eco-top-extract eco-top-round1 eco-top-round2 eco-top-polish1 eco-top-round3 eco-top-polish eco-top-round4 eco-top-round5 eco-top-finish \
+        eco-bank-views eco-bank-abstract eco-top eco-top-extract eco-top-round1 eco-top-round2 eco-top-polish1 eco-top-round3 eco-top-polish eco-top-round4 eco-top-round5 eco-top-skew eco-top-finish \
         eco-top-gds eco-top-check eco-signoff eco-signoff-bank eco-signoff-top eco-check-case
 
 eco: eco-bank eco-bank-views eco-top
@@ -96,11 +96,12 @@ eco-top-round1: eco-top-extract eco-bank-views
 # no flavor can mend and routes the new cells' nets (route3.odb), a second
 # polish on route3's extraction writes polish2.odb, round 4 sizes cells
 # in place and buffers the last slew misses on that extraction
-# (route4.odb, named by ROUND4_OUT in place of the script's default), and
+# (route4.odb, named by ROUND4_OUT in place of the script's default),
 # round 5 takes every net over a slew margin on round 4's own extraction
-# and writes eco2.odb, which the finish reads (eco/huqin_hag_polish.tcl,
-# eco/huqin_hag_round3.tcl, eco/huqin_hag_round4.tcl,
-# eco/huqin_hag_round5.tcl)
+# (route5.odb), and a last step on route5's extraction takes the clock
+# cells above late port registers to faster flavors and writes eco2.odb,
+# which the finish reads (eco/huqin_hag_polish.tcl, eco/huqin_hag_round3.tcl,
+# eco/huqin_hag_round4.tcl, eco/huqin_hag_round5.tcl, eco/huqin_hag_skew.tcl)
 eco-top-round2: eco-top-round1
 	$(call stage,$(ECO_TOP)/route2.odb,$(ECO_TOP)/eco1.odb.sha256,\
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round2,eco/huqin_hag_eco.tcl,$(ECO_TOP)/logs/round2.log) && \
@@ -127,11 +128,16 @@ eco-top-round4: eco-top-polish
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round4 ROUND4_OUT=$(ECO_TOP)/route4.odb,eco/huqin_hag_round4.tcl,$(ECO_TOP)/logs/round4.log))
 
 eco-top-round5: eco-top-round4
-	$(call stage,$(ECO_TOP)/eco2.odb,$(ECO_TOP)/route4.odb.sha256 eco/huqin_hag_round5.tcl flow/boundary_repeaters.tcl,\
+	$(call stage,$(ECO_TOP)/route5.odb,$(ECO_TOP)/route4.odb.sha256 eco/huqin_hag_round5.tcl flow/boundary_repeaters.tcl,\
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=round5_extract,eco/huqin_hag_round5.tcl,$(ECO_TOP)/logs/round5_extract.log) && \
-	  $(call openroad_run,$(eco_top_env) ECO_STEP=round5,eco/huqin_hag_round5.tcl,$(ECO_TOP)/logs/round5.log))
+	  $(call openroad_run,$(eco_top_env) ECO_STEP=round5 ROUND5_OUT=$(ECO_TOP)/route5.odb,eco/huqin_hag_round5.tcl,$(ECO_TOP)/logs/round5.log))
 
-eco-top-finish: eco-top-round5
+eco-top-skew: eco-top-round5
+	$(call stage,$(ECO_TOP)/eco2.odb,$(ECO_TOP)/route5.odb.sha256 eco/huqin_hag_skew.tcl,\
+	  $(call openroad_run,$(eco_top_env) ECO_STEP=skew_extract,eco/huqin_hag_skew.tcl,$(ECO_TOP)/logs/skew_extract.log) && \
+	  $(call openroad_run,$(eco_top_env) ECO_STEP=skew,eco/huqin_hag_skew.tcl,$(ECO_TOP)/logs/skew.log))
+
+eco-top-finish: eco-top-skew
 	$(call stage,$(ECO_TOP)/final.odb,$(ECO_TOP)/eco2.odb.sha256,\
 	  $(call openroad_run,$(eco_top_env) ECO_STEP=finish,eco/huqin_hag_eco.tcl,$(ECO_TOP)/logs/finish.log))
 
