@@ -212,6 +212,17 @@ The kit-update ECO of run 33 (``make eco-top FLOW_THREADS=8``,
 at +8,292.3 ps of setup at SS (``u_bank1/scan_en``) and +22.8 ps of hold
 at FF (``u_hash.out_value[203]/SE``), and in flat timing (``make
 flat-sta-eco``) at +8,151.3 ps and +22.8 ps, with all 19,664 SE pins
-reached. ``make scan-sim-eco`` shifts all 20 top chains. The ECO is not
-signed off: it misses port-register skew at FF in function mode by
-1.4 ps (``signoff/pending``).
+reached. ``make scan-sim-eco`` shifts all 20 top chains. That sign-off
+failed on port-register skew at FF in function mode, by 1.4 ps.
+
+With the skew step after round 5 (commit 1b6fbe7, ``eco.rst``, section
+13) the ECO's sign-off (``signoff run signoff/huqin_hag_eco.toml -j 10
+--record``) is SIGNOFF OPEN on the die-area goal and the bank's OPEN
+alone. It times ``scan_en`` at +8,292.3 ps of setup at SS
+(``u_bank1/scan_en``) and +22.2 ps of hold at FF
+(``u_hash.out_value[203]/SE``, ``timing/shift/FF/sta.tsv``). ``make
+flat-sta-eco STA_LEVELS=huqin_hag`` reads +8,151.3 ps and +22.2 ps with
+all 19,664 SE pins reached, and ``make scan-sim-eco`` shifts 4 of 4 bank
+and 20 of 20 top chains. Both levels, frozen and after the ECO, now time
+``scan_en`` in shift mode in sign-off, and no sign-off of them fails
+on anything but the die-area rows.

@@ -53,10 +53,10 @@ huqin_hag_eco,core_area_um2,76722.4
 huqin_hag_eco,die_area_um2,79191.4
 huqin_hag_eco,excepted_endpoints,31632
 huqin_hag_eco,exceptions,23
-huqin_hag_eco,hold_slack_ns,0.00808
+huqin_hag_eco,hold_slack_ns,0.008201
 huqin_hag_eco,max_delays_ns,11
 huqin_hag_eco,period_ns,1
-huqin_hag_eco,power_mw,409.05
+huqin_hag_eco,power_mw,409.158
 huqin_hag_eco,setup_slack_ns,0.002154
 huqin_hag_eco,synth_cells,41387
 huqin_hag_eco,timed_endpoints,55498

@@ -10,7 +10,7 @@ and OpenROAD Tcl flow.
 
 ![Top routed, banks as abstracts](runs/huqin_hag_final.png)
 
-The picture is the final layout report of top run 32 (`build/huqin_hag/reports/final.png`),
+The picture is the final layout report of top run 33 (`build/huqin_hag/reports/final.png`),
 reduced with ImageMagick `convert` (the commands of `make pictures`, run
 by hand while the top's kit-update ECO was running); its outline is the
 one in the table below.
@@ -81,10 +81,14 @@ every timing, electrical, clock, DRC and LVS check of sign-off (setup
 setup row that it made untrue was out of `signoff/pending`, is SIGNOFF
 OPEN on the die-area goal and the bank's OPEN alone, as the bank's is. Flat
 timing, clock report and scan shift pass on it. Its kit-update ECO
-(`make eco-top`, 4 h 11 min) meets setup, hold, slew, the frozen
-comparison, DRC and LVS in sign-off, but misses port-register skew at
-FF by 1.4 ps (51.4 ps on 47 registers of `u_ingress`'s skid buffer),
-so the ECO is not signed off (`runs/eco.rst`, section 12).
+(`make eco-top`, 4 h 11 min) met setup, hold, slew, the frozen
+comparison, DRC and LVS in sign-off, but missed port-register skew at
+FF by 1.4 ps (51.4 ps on 47 registers of `u_ingress`'s skid buffer,
+`runs/eco.rst`, section 12). A skew step after round 5 now takes the
+clock gate and buffers above late port registers to faster flavors,
+with no route (commit 1b6fbe7, `runs/eco.rst`, section 13). With it the
+ECO reads 44.1 ps there, and its sign-off is SIGNOFF OPEN on the
+die-area goal and the bank's OPEN alone, as the frozen top's is.
 
 | Configuration | Database | Verdict in the release run |
 |---|---|---|
@@ -101,6 +105,7 @@ so the ECO is not signed off (`runs/eco.rst`, section 12).
 | `huqin_hag`, after the release | top run 32 (commit c19aa9f), `signoff run --only slack,clocks,electrical -j 6` | SIGNOFF PARTIAL: slack OPEN (setup -5.4 ps at SS on 1 endpoint, listed; hold +5.8 ps), electrical PASS, clocks PASS; the other groups not run |
 | `huqin_hag`, after the release | top run 33 (commit 15366e0), `signoff run -j 6 --record`, run again with the pending setup row taken out | SIGNOFF OPEN on the die-area goal and the bank's OPEN alone; 27 groups pass (setup +7.7 ps at SS, hold +5.8 ps at FF). The first run had failed only on that row, which run 33 made untrue |
 | `huqin_hag_eco`, after the release | kit-update ECO of top run 33 (commit 15366e0), `signoff run -j 10 --record` | SIGNOFF FAIL, 27 groups pass: clocks FAIL on port skew at FF (51.4 ps against 50 ps, 47 of 1,591 port registers; listed after the run); slack (setup +2.2 ps at SS, hold +8.1 ps at FF), frozen, electrical, DRC and LVS pass; open: the bank's OPEN, the die-area goal |
+| `huqin_hag_eco`, after the release | kit-update ECO of top run 33 with the skew step (commit 1b6fbe7), `signoff run -j 10 --record`, with the port-skew row of `signoff/pending` taken out first | SIGNOFF OPEN on the die-area goal and the bank's OPEN alone; 28 groups pass (port skew 44.1 ps at FF, setup +2.2 ps at SS, hold +8.2 ps at FF) |
 
 The outlines of both levels at RTL freeze, kept by every later run and by
 both ECOs:
@@ -120,7 +125,10 @@ eco-bank`, `make eco-top`, the top's ending with round 5, `runs/eco.rst`,
 section 11). Top rows that name run 33 give the current frozen top, top
 run 33 (commit 15366e0), in its sign-off (`signoff run
 signoff/huqin_hag.toml -j 6 --record`) and its own checks, with the
-release's figure after it; the top's ECO column is still the release's.
+release's figure after it. In the ECO column such rows give the
+kit-update ECO of run 33 with its skew step (commit 1b6fbe7, `signoff run
+signoff/huqin_hag_eco.toml -j 10 --record`, `runs/eco.rst`, section 13),
+and the other top rows are still the release's.
 Figures not read by the sign-off command name their own
 target and commit. Paths that touch an SRAM, and every power and IR figure,
 rest on the SRAM's typical-only view, so they are estimates. Runs are
@@ -133,7 +141,7 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Rows per 1,000 cycles, uniform keys | recorded | 3,465 (bench `uniform`, over 30,000 cycles; 3,460 to 3,473 with `+seed=1` to `5`) | 3,465 |
 | Bench, gate-level simulation, coverage, mutants | pass | pass at both levels (lines 100% bank, 99.8% top; branches 98.5% bank, 99.2% top; mutants 27 of 30 bank, 28 of 30 top) | pass, the same figures |
 | Bank setup at SS, routed | 0 ps or better | +6.8 ps | +1.3 ps |
-| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 33: +8,367.5 ps, +16.5 ps in sign-off, +8,230.7 ps, +16.5 ps flat | bank: +8,933 ps, +15.9 ps; top, ECO of run 33: +8,292.3 ps, +22.8 ps in sign-off, **ECO not signed off** (port skew at FF) |
+| `scan_en` in shift mode, setup at SS, hold at FF (commit ca7a459 on) | 0 ps or better | bank run 17: +8,952 ps, +13.4 ps, 2,388 of 2,388 SE pins; top run 33: +8,367.5 ps, +16.5 ps in sign-off, +8,230.7 ps, +16.5 ps flat | bank: +8,933 ps, +15.9 ps; top, ECO of run 33: +8,292.3 ps, +22.2 ps in sign-off, +8,151.3 ps, +22.2 ps flat |
 | Bank hold at FF, routed | 0 ps or better | +3.9 ps | +5.2 ps |
 | Bank slew, capacitance, fanout | Liberty and SDC limits | pass (worst slew 281 ps) | pass (worst slew 305 ps) |
 | Bank DRC, LVS, equivalence, crossings, routing | pass | pass | pass |
@@ -141,23 +149,23 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 | Bank cell area, power at the workload | recorded | 2,061.7 um2, 81.6 mW | 2,066.7 um2, 81.7 mW |
 | Bank frozen placement but the replaced cells | unchanged | n/a | pass: 14,888 start cells held, 0 moved |
 | Top frozen ports, pins, outline, placement but the replaced cells | unchanged | n/a | pass |
-| Banned cells in the ECO netlist | none | n/a | bank 0 of 39,008 instances (108 MAJx2 replaced); top 0 of 159,421 (5 MAJx2 replaced) |
+| Banned cells in the ECO netlist | none | n/a | bank 0 of 39,008 instances (108 MAJx2 replaced); top 0 of 159,421 (5 MAJx2 replaced); ECO of run 33: 0 of 160,421 |
 | SRAM places and pins as frozen | same | n/a | pass, 12 of 12 bank SRAMs, 8 of 8 top SRAMs |
 | Bank starting utilization, die area | 53%, at most 7,850 um2 | **32.4%, 9,932 um2 (open)** | same outline |
 | SLVT share of cells, routed | at most 28% | 10.8% bank (run 16), 12.8% top (run 23) | not measured |
 | Scan chains, shift simulation | every chain | 4 of 4 bank, 20 of 20 top (`make scan-sim`; run 33: 20 of 20) | 4 of 4 bank, 20 of 20 top (`make scan-sim-eco`, the top's on commit 279cabf; ECO of run 33: 20 of 20) |
-| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`; run 33: pass, setup +7.7 ps at SS, hold +4.5 ps at FF) | pass at both levels (`make flat-sta-eco`; ECO of run 33: pass, setup +2.2 ps at SS, hold +2.8 ps at FF) |
+| Flat timing across the hierarchy, SS, TT, FF, both modes | no negative slack | pass at both levels (`make flat-sta`; run 33: pass, setup +7.7 ps at SS, hold +4.5 ps at FF) | pass at both levels (`make flat-sta-eco`; ECO of run 33 with the skew step: pass, setup +2.2 ps at SS, hold +2.8 ps at FF) |
 | Flat slew at every pin, banks included (commit fcef04e) | cell limits | bank pass; **top 16 pins at SS, 10 at TT and FF (open)**; after the release, top run 28: **4 top pins at SS (open)**, none at TT or FF, none in the banks; top run 29: **9 pins at SS (open)**, the count that sign-off reads at the top, none at TT or FF; run 33: none at any corner | bank pass; release: **top 8 pins at SS, 6 at TT and FF**; ECO of run 33: none at any corner |
 | Top starting utilization, die area (flat) | 52%, at most 58,100 um2 | **37.95%, 79,191 um2 (open)** | same outline |
 | Plain channel between partitions | at most 12 um | 9.0 um | same |
-| Top setup at SS, routed, func | 0 ps or better | run 33: +7.7 ps (release: +1.8 ps) | +1.9 ps |
-| Top hold at FF, routed | 0 ps or better | run 33: +5.8 ps (release: +7.7 ps) | +10.1 ps |
+| Top setup at SS, routed, func | 0 ps or better | run 33: +7.7 ps (release: +1.8 ps) | ECO of run 33: +2.2 ps (release: +1.9 ps) |
+| Top hold at FF, routed | 0 ps or better | run 33: +5.8 ps (release: +7.7 ps) | ECO of run 33: +8.2 ps (release: +10.1 ps) |
 | Top output budgets | 0 ps or better | run 33: pass (+31.2 ps at SS; release: +12.8 ps) | pass |
 | `rst_n` to `s_axis_tready` and `m_axis_tvalid` | 1 ns func, 10 ns shift | pass | pass |
-| Top slew at SS | at most 320 ps | run 33: pass, worst 311.9 ps (release: **2 pins at 348 ps**) | pass: no pin over at any corner |
-| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | run 33: pass, 58.4 ps, 34.8 ps at SS (release: pass) | release: pass; ECO of run 33: 37.8 ps, **51.4 ps at FF (open)** |
+| Top slew at SS | at most 320 ps | run 33: pass, worst 311.9 ps (release: **2 pins at 348 ps**) | ECO of run 33: pass, worst 310.9 ps (release: pass) |
+| Top clock-pin slew at TT, port-register skew | 60 ps, 50 ps | run 33: pass, 58.4 ps, 34.8 ps at SS (release: pass) | ECO of run 33: pass, 37.8 ps, 44.1 ps at FF (before the skew step 51.4 ps; release: pass) |
 | Top static IR drop per rail | at most 2.5% | run 33: 1.49% VDD, 1.28% VSS (release: the same) | 1.49% VDD, 1.28% VSS |
-| Top power at the workload | recorded | run 33: 408.1 mW (release: 407.8 mW) | 408.8 mW |
+| Top power at the workload | recorded | run 33: 408.1 mW (release: 407.8 mW) | ECO of run 33: 409.2 mW (release: 408.8 mW) |
 | Top LVS, equivalence, crossings, routing, exceptions | pass | run 33: pass | pass |
 | Top DRC | pass | run 33: pass | pass |
 
@@ -180,7 +188,8 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Own checks: flat timing slack, scan shift through every chain, clock
   reports, floorplan and scan targets, frozen and ECO (the flat slew check
   is open, below).
-- Hand-off views of both levels before and after the ECO (`make handoff`).
+- Hand-off views of both levels before and after the ECO (`make handoff`);
+  the top's are those of run 33 and of its ECO with the skew step.
 - Top port-register skew after the release: top run 30 read 54.7 ps
   against 50 ps; top runs 31 to 33 meet it after the trim stage's three
   clock-buffer swaps (`runs/closure.rst`, section 12).
@@ -196,28 +205,27 @@ listed in `runs/runs.rst`, with records of the deciding runs beside it.
 - Top setup after the release: top run 30 missed by 18.3 ps, run 31 by
   9.0 ps and run 32 by 5.4 ps (`runs/closure.rst`, sections 11 and 12);
   run 33 meets it by 7.7 ps after the gate stage (section 13).
+- Output-port slew: in the release the APB, interrupt and scan outputs
+  read up to 972 ps at SS (found after the release by a read with a limit
+  on every port). Top run 28's boundary stage kept them under 250 ps. An
+  OpenSTA session on sign-off's layout, extraction and function-mode SDC
+  at SS, with a limit set on every output, reads all 654 output ports
+  under 250 ps in top run 33 (worst `m_axis_tdata[435]`, 247.6 ps) and in
+  its ECO with the skew step (`m_axis_tdata[224]`, 246.7 ps). No check
+  of the project or of sign-off judges a port's slew, so a later run is
+  known only by such a read.
+- Port-register skew at FF in the top's kit-update ECO of run 33: 51.4 ps
+  on 47 registers of `u_ingress`'s skid buffer after round 5, 44.1 ps
+  after the skew step (`runs/eco.rst`, sections 12 and 13).
+- `scan_en` in shift mode at both levels, frozen and after the ECO: every
+  sign-off times it and is SIGNOFF OPEN on the die-area rows alone
+  (`runs/scan_enable.rst`).
 
 ### Open
 
-- Port-register skew at FF in the top's kit-update ECO of run 33: 51.4 ps
-  against 50 ps on 47 stream-input registers of `u_ingress`'s skid
-  buffer (the frozen top reads 41.6 ps). No ECO round judges port skew.
-  A faster clock gate and root buffer above them, read in OpenSTA on
-  sign-off's extraction, bring the worst register 4.4 ps earlier
-  (`runs/eco.rst`, section 12); no stage makes that change yet. The
-  top's ECO column above still gives the release's ECO of top run 27,
-  except where it names run 33, and the top's ECO hand-off views are
-  those of the ECO of run 33.
-- `scan_en` at the top after the ECO: the ECO of run 33 times it in
-  sign-off and flat (the status table), but is not signed off.
 - Starting utilization and die area of both levels: the SRAM row sets the
   bank's outline and the strip's wire demand the top's (the specification
   derives both bounds).
-- Output ports: in the release the APB, interrupt and scan outputs read
-  up to 972 ps at SS (found after the release by a read with a limit on
-  every port; no check of the project or of sign-off judges a port's
-  slew); top run 28's boundary stage kept them under 250 ps, and later
-  runs have not been read so.
 - The levels group of the top carries the bank's die-area OPEN.
 
 Every open item stands in `signoff/pending` with its figure and cause.
